@@ -1,0 +1,326 @@
+// ----------------------------------------------------------------------------
+// zfp_lane.sv: complex multiply-accumulate lane with store unit
+// ----------------------------------------------------------------------------
+
+module zfp_lane #(
+  parameter int INDEX = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [1:0]   in_mode,
+  input  logic         in_conj_a,
+  input  logic         in_conj_b,
+  input  logic [1:0]   in_shift,
+  input  logic         in_negate,
+  input  logic [1:0]   in_ident,
+  input  logic         in_diag,
+  input  logic [1:0]   in_diag_lane,
+  input  logic [127:0] a_word,
+  input  logic [31:0]  b_rf,
+
+  output logic         out_valid,
+  output logic [31:0]  out_res,
+  output logic [31:0]  out_plain
+);
+
+  // ==========================================================================
+  // Codes
+  // ==========================================================================
+
+  localparam logic [1:0] MODE_BROADCAST = 2'd0;
+  localparam logic [1:0] MODE_PACKED0   = 2'd1;
+  localparam logic [1:0] MODE_PACKED1   = 2'd2;
+  localparam logic [1:0] MODE_PACKED2   = 2'd3;
+
+  localparam logic [1:0] SHIFT_GRAM    = 2'd0;
+  localparam logic [1:0] SHIFT_INNER   = 2'd1;
+  localparam logic [1:0] SHIFT_SERIES  = 2'd2;
+
+  localparam logic [1:0] IDENT_NONE = 2'd0;
+  localparam logic [1:0] IDENT_14   = 2'd1;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  logic gclk;
+  logic v6;
+  logic v7;
+  logic v8;
+  logic v9;
+  logic v10;
+  logic v11;
+
+  zfp_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (in_valid | v6 | v7 | v8 | v9 | v10 | v11 | out_valid | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // ==========================================================================
+  // Operand select
+  // ==========================================================================
+
+  logic [1:0]  a_select;
+  logic [1:0]  b_select;
+  logic [31:0] a_entry;
+  logic [31:0] b_entry;
+
+  // Lane 0 forms Z(4b+3, 4b+3) in the second packed pass.
+  always_comb begin
+    a_select = 2'(INDEX);
+    b_select = 2'd0;
+    case (in_mode)
+      MODE_PACKED0: b_select = 2'd0;
+      MODE_PACKED1: begin
+        b_select = INDEX == 0 ? 2'd3 : 2'd1;
+        a_select = INDEX == 0 ? 2'd3 : 2'(INDEX);
+      end
+      MODE_PACKED2: b_select = 2'd2;
+      default:      b_select = 2'd0;
+    endcase
+  end
+
+  assign a_entry = a_word[32*a_select +: 32];
+  assign b_entry = in_mode == MODE_BROADCAST ? b_rf : a_word[32*b_select +: 32];
+
+  // ==========================================================================
+  // Stage 6: operands
+  // ==========================================================================
+
+  logic signed [16:0] a_re;
+  logic signed [16:0] a_im;
+  logic signed [16:0] b_re;
+  logic signed [16:0] b_im;
+  logic               first6;
+  logic               last6;
+  logic [5:0]         store6;
+  logic               diag_here;
+
+  assign diag_here = in_diag && in_diag_lane == 2'(INDEX);
+
+  // Conjugation negates Q in 17 bits, so -32768 needs no saturation.
+  always_ff @(posedge gclk)
+    if (!rst_n)
+      v6 <= 1'b0;
+    else
+      v6 <= in_valid;
+
+  always_ff @(posedge gclk)
+    if (in_valid) begin
+      a_re   <= 17'(signed'(a_entry[15:0]));
+      a_im   <= in_conj_a ? -17'(signed'(a_entry[31:16])) : 17'(signed'(a_entry[31:16]));
+      b_re   <= 17'(signed'(b_entry[15:0]));
+      b_im   <= in_conj_b ? -17'(signed'(b_entry[31:16])) : 17'(signed'(b_entry[31:16]));
+      first6 <= in_first;
+      last6  <= in_last;
+      store6 <= {in_shift, in_negate, in_ident, diag_here};
+    end
+
+  // ==========================================================================
+  // Stages 7 and 8: products
+  // ==========================================================================
+
+  // Each 17x17 product is split on bit 9 of its second factor: two partial
+  // products in stage 7, their sum in stage 8.
+  logic signed [26:0] lo_rr;
+  logic signed [26:0] lo_ii;
+  logic signed [26:0] lo_ri;
+  logic signed [26:0] lo_ir;
+  logic signed [24:0] hi_rr;
+  logic signed [24:0] hi_ii;
+  logic signed [24:0] hi_ri;
+  logic signed [24:0] hi_ir;
+  logic               first7;
+  logic               last7;
+  logic [5:0]         store7;
+
+  always_ff @(posedge gclk)
+    if (!rst_n)
+      v7 <= 1'b0;
+    else
+      v7 <= v6;
+
+  always_ff @(posedge gclk)
+    if (v6) begin
+      lo_rr  <= a_re * signed'({1'b0, b_re[8:0]});
+      lo_ii  <= a_im * signed'({1'b0, b_im[8:0]});
+      lo_ri  <= a_re * signed'({1'b0, b_im[8:0]});
+      lo_ir  <= a_im * signed'({1'b0, b_re[8:0]});
+      hi_rr  <= a_re * signed'(b_re[16:9]);
+      hi_ii  <= a_im * signed'(b_im[16:9]);
+      hi_ri  <= a_re * signed'(b_im[16:9]);
+      hi_ir  <= a_im * signed'(b_re[16:9]);
+      first7 <= first6;
+      last7  <= last6;
+      store7 <= store6;
+    end
+
+  logic signed [33:0] p_rr;
+  logic signed [33:0] p_ii;
+  logic signed [33:0] p_ri;
+  logic signed [33:0] p_ir;
+  logic               first8;
+  logic               last8;
+  logic [5:0]         store8;
+
+  always_ff @(posedge gclk)
+    if (!rst_n)
+      v8 <= 1'b0;
+    else
+      v8 <= v7;
+
+  always_ff @(posedge gclk)
+    if (v7) begin
+      p_rr   <= (34'(hi_rr) <<< 9) + 34'(lo_rr);
+      p_ii   <= (34'(hi_ii) <<< 9) + 34'(lo_ii);
+      p_ri   <= (34'(hi_ri) <<< 9) + 34'(lo_ri);
+      p_ir   <= (34'(hi_ir) <<< 9) + 34'(lo_ir);
+      first8 <= first7;
+      last8  <= last7;
+      store8 <= store7;
+    end
+
+  // ==========================================================================
+  // Stage 9: complex sum
+  // ==========================================================================
+
+  logic signed [34:0] sum_re;
+  logic signed [34:0] sum_im;
+  logic               first9;
+  logic               last9;
+  logic [5:0]         store9;
+
+  always_ff @(posedge gclk)
+    if (!rst_n)
+      v9 <= 1'b0;
+    else
+      v9 <= v8;
+
+  always_ff @(posedge gclk)
+    if (v8) begin
+      sum_re <= 35'(p_rr) - 35'(p_ii);
+      sum_im <= 35'(p_ri) + 35'(p_ir);
+      first9 <= first8;
+      last9  <= last8;
+      store9 <= store8;
+    end
+
+  // ==========================================================================
+  // Stage 10: accumulate
+  // ==========================================================================
+
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+  logic [5:0]         store10;
+
+  always_ff @(posedge gclk)
+    if (!rst_n)
+      v10 <= 1'b0;
+    else
+      v10 <= v9 && last9;
+
+  always_ff @(posedge gclk)
+    if (v9) begin
+      acc_re  <= first9 ? 40'(sum_re) : acc_re + 40'(sum_re);
+      acc_im  <= first9 ? 40'(sum_im) : acc_im + 40'(sum_im);
+      store10 <= store9;
+    end
+
+  // ==========================================================================
+  // Stage 11: round to nearest, ties away from zero
+  // ==========================================================================
+
+  logic signed [39:0] half;
+  logic signed [39:0] bias_re;
+  logic signed [39:0] bias_im;
+  logic signed [39:0] round_re;
+  logic signed [39:0] round_im;
+  logic signed [28:0] scaled_re;
+  logic signed [28:0] scaled_im;
+  logic [3:0]         store11;
+
+  always_comb
+    case (store10[5:4])
+      SHIFT_GRAM:   half = 40'sd1 <<< 20;
+      SHIFT_INNER:  half = 40'sd1 <<< 11;
+      SHIFT_SERIES: half = 40'sd1 <<< 13;
+      default:      half = 40'sd1 <<< 14;
+    endcase
+
+  // A negative sum rounds as floor((x + half - 1) / 2^s).
+  assign bias_re  = acc_re[39] ? half - 40'sd1 : half;
+  assign bias_im  = acc_im[39] ? half - 40'sd1 : half;
+  assign round_re = acc_re + bias_re;
+  assign round_im = acc_im + bias_im;
+
+  always_ff @(posedge gclk)
+    if (!rst_n)
+      v11 <= 1'b0;
+    else
+      v11 <= v10;
+
+  always_ff @(posedge gclk)
+    if (v10) begin
+      case (store10[5:4])
+        SHIFT_GRAM: begin
+          scaled_re <= 29'(round_re >>> 21);
+          scaled_im <= 29'(round_im >>> 21);
+        end
+        SHIFT_INNER: begin
+          scaled_re <= 29'(round_re >>> 12);
+          scaled_im <= 29'(round_im >>> 12);
+        end
+        SHIFT_SERIES: begin
+          scaled_re <= 29'(round_re >>> 14);
+          scaled_im <= 29'(round_im >>> 14);
+        end
+        default: begin
+          scaled_re <= 29'(round_re >>> 15);
+          scaled_im <= 29'(round_im >>> 15);
+        end
+      endcase
+      store11 <= store10[3:0];
+    end
+
+  // ==========================================================================
+  // Stage 12: negate, identity, saturate
+  // ==========================================================================
+
+  logic signed [29:0] signed_re;
+  logic signed [29:0] signed_im;
+  logic signed [29:0] ident_re;
+  logic signed [29:0] total_re;
+
+  function automatic logic [15:0] saturate(input logic signed [29:0] x);
+    if (x > 30'sd32767)
+      return 16'h7fff;
+    if (x < -30'sd32768)
+      return 16'h8000;
+    return x[15:0];
+  endfunction
+
+  assign signed_re = store11[3] ? -30'(scaled_re) : 30'(scaled_re);
+  assign signed_im = store11[3] ? -30'(scaled_im) : 30'(scaled_im);
+  assign ident_re  = !store11[0] || store11[2:1] == IDENT_NONE ? 30'sd0 : store11[2:1] == IDENT_14 ? 30'sd16384 : 30'sd32768;
+  assign total_re  = signed_re + ident_re;
+
+  always_ff @(posedge gclk)
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= v11;
+
+  always_ff @(posedge gclk)
+    if (v11) begin
+      out_res   <= {saturate(signed_im), saturate(total_re)};
+      out_plain <= {saturate(30'(scaled_im)), saturate(30'(scaled_re))};
+    end
+
+endmodule
