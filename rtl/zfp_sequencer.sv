@@ -510,7 +510,7 @@ module zfp_sequencer (
     if (phase == PH_PRELOAD || phase == PH_PRELOAD2)
       pad_next = 2'd3;
     if (phase == PH_INNER && terms == 2'd1 && at_tap_last)
-      pad_next = tap_first == 2'd1 || tap_last == 6'd1 ? 2'd2 : 2'd1;
+      pad_next = 2'd2;
     if ((phase == PH_SQUARE || phase == PH_SQUARE2) && groups == 3'd1 && at_tap_last && at_mid_last)
       pad_next = 2'd2;
   end

@@ -200,13 +200,15 @@ module zfp_writeback (
 
   logic readout_start;
 
+  // The read-out takes its parameters now, because the next output may load
+  // the tile writer in this same cycle.
+  assign readout_start = tile_active && item_last && tile_done;
+
   always_ff @(posedge gclk)
     if (!rst_n) begin
-      tile_active   <= 1'b0;
-      tile_step     <= 3'd0;
-      readout_start <= 1'b0;
+      tile_active <= 1'b0;
+      tile_step   <= 3'd0;
     end else begin
-      readout_start <= tile_active && item_last && tile_done;
       if (tile_load) begin
         tile_active <= 1'b1;
         tile_step   <= 3'd0;
@@ -410,6 +412,6 @@ module zfp_writeback (
   assign push_last  = head_final;
   assign push_pivot = out_pivot;
 
-  assign wb_idle = !tile_active && !readout_start && !readout_active && queue_count == 2'd0 && !second_pending;
+  assign wb_idle = !tile_active && !readout_active && queue_count == 2'd0 && !second_pending;
 
 endmodule
