@@ -25,6 +25,7 @@ for module in $modules; do
   sources=("tests/models/asap7_cells.v" "rtl/${module}.sv")
   case $module in
     zfp_stream_out) sources=("tests/models/asap7_cells.v" "rtl/zfp_clock_gate.sv" "rtl/${module}.sv") ;;
+    zfp_csr)        sources=("rtl/zfp_status.sv" "rtl/${module}.sv") ;;
   esac
   work=$out/$module
   rm -rf "$work"
@@ -32,7 +33,7 @@ for module in $modules; do
 
   # build
   if ! verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
-        --x-assign unique --x-initial unique \
+        --x-assign unique --x-initial unique --timescale 1ns/1ps \
         -Itests/unit --top-module "$bench" -Mdir "$work/obj" -o "$bench" \
         "${sources[@]}" "tests/unit/${bench}.sv" > "$work/verilator_build.log" 2>&1; then
     echo "FAIL $module: Verilator build, see $work/verilator_build.log"
