@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# settings.mk: flow settings by stage
+# ----------------------------------------------------------------------------
+
+export DESIGN_TOP      = stevia_zfp
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+export THREADS         = 8
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+LIB_DIR                = $(PLATFORM_DIR)/lib/NLDM
+LIB_GROUPS             = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+                         OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
+                         SEQ_%_SS_nldm_220123.lib
+
+# LVT first: it gives the flip-flops, clock gates and ties. RVT carries the slack-rich logic.
+export PRIMARY_VT_TAG  = L
+VT_LIST                = LVT RVT
+SLOW_LIBS              = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
+
+export MACRO_MASTER    = fakeram_256x128
+export MACRO_LIBS      = $(LIB_DIR)/$(MACRO_MASTER).lib
+export MACRO_LEFS      = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+export SLOW_LIB_FILES  = $(SLOW_LIBS) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, and the platform's own list bars the weak and scan cells.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_LIBS      = $(SLOW_LIBS)
+export DFF_LIB         = $(LIB_DIR)/asap7sc7p5t_SEQ_$(word 1,$(VT_LIST))_SS_nldm_220123.lib
+export SYNTH_KEEP_MODULES = zfp_lane zfp_regfile zfp_eru zfp_sequencer zfp_mem \
+                         zfp_stream_in zfp_stream_out zfp_csr
+export CLOCK_PERIOD_PS = 1017
+export CLOCK_GATE_MIN_FLOPS = 4
+export ABC_SCRIPT      = $(FLOW_HOME)/scripts/abc_speed.script
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export SITE            = asap7sc7p5t
+export CORE_UTILIZATION = 54
+export CORE_ASPECT     = 1.3
+export CORE_MARGIN     = 2.16
+export MACRO_CHANNEL   = 16
+export MACRO_HALO      = 2
+export TAP_DISTANCE    = 25
+export ROUTING_LAYERS  = M2-M7
+export CLOCK_LAYERS    = M4-M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY   = 0.62
+export SCAN_CHAINS     = 8
