@@ -64,8 +64,8 @@ module zfp_csr (
   logic        response_pending;
   logic        write_fire;
   logic [9:0]  write_word;
-  logic [31:0] write_data;
-  logic [3:0]  write_strobe;
+  logic [2:0]  write_bits;
+  logic        write_byte0;
 
   logic        read_pending;
   logic [31:0] read_value;
@@ -109,8 +109,8 @@ module zfp_csr (
 
   always_ff @(posedge clk)
     if (ctl_wvalid && ctl_wready) begin
-      write_data   <= ctl_wdata;
-      write_strobe <= ctl_wstrb;
+      write_bits  <= ctl_wdata[2:0];
+      write_byte0 <= ctl_wstrb[0];
     end
 
   // ==========================================================================
@@ -125,11 +125,11 @@ module zfp_csr (
       irq_enable <= 3'b000;
       irq_clear  <= 3'b000;
     end else begin
-      if (write_fire && write_word == WordCtrl && write_strobe[0])
-        enable <= write_data[0];
-      if (write_fire && write_word == WordIrqEnable && write_strobe[0])
-        irq_enable <= write_data[2:0];
-      irq_clear <= write_fire && write_word == WordIrqStatus ? write_data[2:0] : 3'b000;
+      if (write_fire && write_word == WordCtrl && write_byte0)
+        enable <= write_bits[0];
+      if (write_fire && write_word == WordIrqEnable && write_byte0)
+        irq_enable <= write_bits;
+      irq_clear <= write_fire && write_word == WordIrqStatus ? write_bits : 3'b000;
     end
 
   // ==========================================================================

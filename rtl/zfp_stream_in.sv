@@ -59,7 +59,7 @@ module zfp_stream_in (
 
   logic         beat_valid;
   logic [127:0] beat_data;
-  logic [15:0]  beat_user;
+  logic [14:0]  beat_user;
   logic [7:0]   beat_index;
   logic         beat_first;
   logic         beat_write;
@@ -157,7 +157,7 @@ module zfp_stream_in (
   always_ff @(posedge clk)
     if (accept) begin
       beat_data   <= ch_tdata;
-      beat_user   <= ch_tuser;
+      beat_user   <= ch_tuser[14:0];
       beat_index  <= accept_count;
       beat_first  <= !packet_open;
       beat_write  <= !packet_open || packet_ok;
@@ -178,7 +178,7 @@ module zfp_stream_in (
   // entries of users K and above in the last group
   always_comb
     for (int c = 0; c < 4; c++)
-      entry_keep[c] = beat_first || {beat_index[7:6], 2'(c)} < packet_users;
+      entry_keep[c] = beat_first || {1'b0, beat_index[7:6], 2'(c)} < packet_users;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
