@@ -24,7 +24,7 @@ module zfp_csr (
   input  logic        ctl_rready,
   output logic [31:0] ctl_rdata,
   output logic [1:0]  ctl_rresp,
-  output logic        irq,
+  output logic        ctl_irq,
 
   // core-domain levels
   input  logic [2:0]  irq_status,
@@ -176,6 +176,6 @@ module zfp_csr (
     else
       irq_line <= |(irq_status & irq_enable);
 
-  assign irq = irq_line && rst_n;
+  assign ctl_irq = irq_line && rst_n;
 
 endmodule

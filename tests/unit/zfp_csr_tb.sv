@@ -76,7 +76,6 @@ module zfp_csr_tb;
     .clk         (clk_ctrl),
     .rst_n       (rst_ctrl_n),
     .core_reset  (!rst_core_n),
-    .irq         (ctl_irq),
     .*
   );
 
