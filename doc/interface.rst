@@ -111,7 +111,8 @@ holds:
   until ch_tlast and drops them all.
 
 A dropped packet produces no weights and does not occupy a buffer once ch_tlast
-is accepted. A packet that is complete and well formed is committed when its
+is accepted. A good packet reserves its buffer when its last beat is accepted, so
+ch_tready can fall in the next cycle. A packet that is complete and well formed is committed when its
 last beat is accepted, and its subband starts as soon as the core is free and
 CTRL.ENABLE is set.
 
@@ -136,7 +137,9 @@ Bits     Name    Meaning
 
 wt_tvalid, once high, stays high with stable wt_tdata, wt_tuser and wt_tlast until
 wt_tready is high, except in a core reset. The output FIFO holds eight beats.
-While it is full, computation of the weights stalls.
+It is seven entries and the output register, which drives wt_tdata. While it is
+full, computation of the weights stalls. wt_tdata is not reset and is unknown
+until the first beat, while wt_tvalid, wt_tuser and wt_tlast are reset to zero.
 
 5. Control registers
 ====================
@@ -149,7 +152,11 @@ outside the map read as zero and ignore writes. Every response is OKAY. A write
 completes when both its address and its data have been accepted, in either
 order. One write and one read may be in progress at once, and a new address is
 accepted only when the previous response of the same kind has been taken.
-ctl_wstrb applies to the read-write registers, one bit per byte.
+ctl_wstrb applies to the read-write registers, one bit per byte. A write to
+IRQ_STATUS ignores ctl_wstrb. A write takes effect on the clk_ctrl edge after both
+its address and its data are held, the same edge that raises ctl_bvalid. Read data
+is sampled on the edge that accepts the read address. ctl_irq is registered, so
+it follows IRQ_STATUS and IRQ_ENABLE one control cycle later.
 
 The following table gives the register map.
 
@@ -191,7 +198,7 @@ following table.
 ==========================================================  ======================================================
 Case                                                        Outcome
 ==========================================================  ======================================================
-Write and read of one register accepted in the same cycle   the read returns the value from before the write
+Read accepted on or before the edge on which a write acts   the read returns the value from before the write
 W1C of a bit in the same core cycle as a new event           the bit stays set, since the event wins
 W1C of a bit whose event occurs one core cycle later         the bit is cleared, then set again
 Counter increment and read in the same control cycle         the read returns either the old or new count
