@@ -149,7 +149,7 @@ module stevia_zfp (
     .ctl_rready  (ctl_rready),
     .ctl_rdata   (ctl_rdata),
     .ctl_rresp   (ctl_rresp),
-    .irq         (ctl_irq),
+    .ctl_irq     (ctl_irq),
     .irq_status  (irq_status),
     .done_count  (done_count),
     .drop_count  (drop_count),

@@ -94,18 +94,18 @@ module zfp_lane #(
   // Stage 6: operands
   // ==========================================================================
 
-  logic signed [16:0] a_re;
-  logic signed [16:0] a_im;
-  logic signed [16:0] b_re;
-  logic signed [16:0] b_im;
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
   logic               first6;
   logic               last6;
+  logic [1:0]         conj6;
   logic [5:0]         store6;
   logic               diag_here;
 
   assign diag_here = in_diag && in_diag_lane == 2'(INDEX);
 
-  // Conjugation negates Q in 17 bits, so -32768 needs no saturation.
   always_ff @(posedge gclk)
     if (!rst_n)
       v6 <= 1'b0;
@@ -114,12 +114,13 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (in_valid) begin
-      a_re   <= 17'(signed'(a_entry[15:0]));
-      a_im   <= in_conj_a ? -17'(signed'(a_entry[31:16])) : 17'(signed'(a_entry[31:16]));
-      b_re   <= 17'(signed'(b_entry[15:0]));
-      b_im   <= in_conj_b ? -17'(signed'(b_entry[31:16])) : 17'(signed'(b_entry[31:16]));
+      a_re   <= a_entry[15:0];
+      a_im   <= a_entry[31:16];
+      b_re   <= b_entry[15:0];
+      b_im   <= b_entry[31:16];
       first6 <= in_first;
       last6  <= in_last;
+      conj6  <= {in_conj_a, in_conj_b};
       store6 <= {in_shift, in_negate, in_ident, diag_here};
     end
 
@@ -127,18 +128,25 @@ module zfp_lane #(
   // Stages 7 and 8: products
   // ==========================================================================
 
-  // Each 17x17 product is split on bit 9 of its second factor: two partial
-  // products in stage 7, their sum in stage 8.
-  logic signed [26:0] lo_rr;
-  logic signed [26:0] lo_ii;
-  logic signed [26:0] lo_ri;
-  logic signed [26:0] lo_ir;
-  logic signed [24:0] hi_rr;
-  logic signed [24:0] hi_ii;
-  logic signed [24:0] hi_ri;
-  logic signed [24:0] hi_ir;
+  // Each 16x16 product is cut into five slices of its second factor, each
+  // two Booth rows deep: short products in stage 7, their sum in stage 8.
+  function automatic logic signed [19:0] slice(input logic signed [15:0] x, input logic signed [15:0] y, input int k);
+    case (k)
+      0:       return 20'(x * signed'({1'b0, y[2:0]}));
+      1:       return 20'(x * signed'({1'b0, y[5:3]}));
+      2:       return 20'(x * signed'({1'b0, y[8:6]}));
+      3:       return 20'(x * signed'({1'b0, y[11:9]}));
+      default: return 20'(x * signed'(y[15:12]));
+    endcase
+  endfunction
+
+  logic signed [19:0] part_rr [5];
+  logic signed [19:0] part_ii [5];
+  logic signed [19:0] part_ri [5];
+  logic signed [19:0] part_ir [5];
   logic               first7;
   logic               last7;
+  logic [1:0]         conj7;
   logic [5:0]         store7;
 
   always_ff @(posedge gclk)
@@ -149,25 +157,29 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (v6) begin
-      lo_rr  <= a_re * signed'({1'b0, b_re[8:0]});
-      lo_ii  <= a_im * signed'({1'b0, b_im[8:0]});
-      lo_ri  <= a_re * signed'({1'b0, b_im[8:0]});
-      lo_ir  <= a_im * signed'({1'b0, b_re[8:0]});
-      hi_rr  <= a_re * signed'(b_re[16:9]);
-      hi_ii  <= a_im * signed'(b_im[16:9]);
-      hi_ri  <= a_re * signed'(b_im[16:9]);
-      hi_ir  <= a_im * signed'(b_re[16:9]);
+      for (int k = 0; k < 5; k++) begin
+        part_rr[k] <= slice(a_re, b_re, k);
+        part_ii[k] <= slice(a_im, b_im, k);
+        part_ri[k] <= slice(a_re, b_im, k);
+        part_ir[k] <= slice(a_im, b_re, k);
+      end
       first7 <= first6;
       last7  <= last6;
+      conj7  <= conj6;
       store7 <= store6;
     end
 
-  logic signed [33:0] p_rr;
-  logic signed [33:0] p_ii;
-  logic signed [33:0] p_ri;
-  logic signed [33:0] p_ir;
+  function automatic logic signed [31:0] join5(input logic signed [19:0] part [5]);
+    return 32'(part[0]) + (32'(part[1]) <<< 3) + (32'(part[2]) <<< 6) + (32'(part[3]) <<< 9) + (32'(part[4]) <<< 12);
+  endfunction
+
+  logic signed [31:0] p_rr;
+  logic signed [31:0] p_ii;
+  logic signed [31:0] p_ri;
+  logic signed [31:0] p_ir;
   logic               first8;
   logic               last8;
+  logic [1:0]         conj8;
   logic [5:0]         store8;
 
   always_ff @(posedge gclk)
@@ -178,12 +190,13 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (v7) begin
-      p_rr   <= (34'(hi_rr) <<< 9) + 34'(lo_rr);
-      p_ii   <= (34'(hi_ii) <<< 9) + 34'(lo_ii);
-      p_ri   <= (34'(hi_ri) <<< 9) + 34'(lo_ri);
-      p_ir   <= (34'(hi_ir) <<< 9) + 34'(lo_ir);
+      p_rr   <= join5(part_rr);
+      p_ii   <= join5(part_ii);
+      p_ri   <= join5(part_ri);
+      p_ir   <= join5(part_ir);
       first8 <= first7;
       last8  <= last7;
+      conj8  <= conj7;
       store8 <= store7;
     end
 
@@ -193,6 +206,12 @@ module zfp_lane #(
 
   logic signed [34:0] sum_re;
   logic signed [34:0] sum_im;
+  logic               minus_ii;
+
+  // Conjugates enter as signs of the partial products, so a Q part of
+  // -32768 is never negated on its own.
+  assign minus_ii = conj8[1] == conj8[0];
+
   logic               first9;
   logic               last9;
   logic [5:0]         store9;
@@ -205,8 +224,8 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (v8) begin
-      sum_re <= 35'(p_rr) - 35'(p_ii);
-      sum_im <= 35'(p_ri) + 35'(p_ir);
+      sum_re <= 35'(p_rr) + 35'(minus_ii ? ~p_ii : p_ii) + 35'(minus_ii);
+      sum_im <= 35'(conj8[0] ? ~p_ri : p_ri) + 35'(conj8[1] ? ~p_ir : p_ir) + 35'({conj8[1] & conj8[0], conj8[1] ^ conj8[0]});
       first9 <= first8;
       last9  <= last8;
       store9 <= store8;
@@ -293,10 +312,11 @@ module zfp_lane #(
   // Stage 12: negate, identity, saturate
   // ==========================================================================
 
-  logic signed [29:0] signed_re;
-  logic signed [29:0] signed_im;
+  logic signed [29:0] flip_re;
+  logic signed [29:0] flip_im;
   logic signed [29:0] ident_re;
   logic signed [29:0] total_re;
+  logic signed [29:0] total_im;
 
   function automatic logic [15:0] saturate(input logic signed [29:0] x);
     if (x > 30'sd32767)
@@ -306,10 +326,13 @@ module zfp_lane #(
     return x[15:0];
   endfunction
 
-  assign signed_re = store11[3] ? -30'(scaled_re) : 30'(scaled_re);
-  assign signed_im = store11[3] ? -30'(scaled_im) : 30'(scaled_im);
-  assign ident_re  = !store11[0] || store11[2:1] == IDENT_NONE ? 30'sd0 : store11[2:1] == IDENT_14 ? 30'sd16384 : 30'sd32768;
-  assign total_re  = signed_re + ident_re;
+  // Negation is the one's complement plus a carry in, so each part needs a
+  // single adder ahead of the saturation.
+  assign flip_re  = store11[3] ? ~30'(scaled_re) : 30'(scaled_re);
+  assign flip_im  = store11[3] ? ~30'(scaled_im) : 30'(scaled_im);
+  assign ident_re = !store11[0] || store11[2:1] == IDENT_NONE ? 30'sd0 : store11[2:1] == IDENT_14 ? 30'sd16384 : 30'sd32768;
+  assign total_re = flip_re + ident_re + 30'(store11[3]);
+  assign total_im = flip_im + 30'(store11[3]);
 
   always_ff @(posedge gclk)
     if (!rst_n)
@@ -319,7 +342,7 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (v11) begin
-      out_res   <= {saturate(signed_im), saturate(total_re)};
+      out_res   <= {saturate(total_im), saturate(total_re)};
       out_plain <= {saturate(30'(scaled_im)), saturate(30'(scaled_re))};
     end
 

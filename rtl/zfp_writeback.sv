@@ -241,9 +241,19 @@ module zfp_writeback (
 
   assign item_value = item_mirror ? tile_mirror[32*item_lane +: 32] : tile_value[32*item_lane +: 32];
   assign band_ready = !tile_active;
-  assign w1_en      = tile_active || band_valid;
-  assign w1_addr    = tile_active ? {1'b1, tile_buf, item_entry} : band_addr;
-  assign w1_data    = tile_active ? item_value : band_data;
+
+  // The port is registered, so every write lands one cycle after its choice.
+  always_ff @(posedge gclk)
+    if (!rst_n)
+      w1_en <= 1'b0;
+    else
+      w1_en <= tile_active || band_valid;
+
+  always_ff @(posedge gclk)
+    if (tile_active || band_valid) begin
+      w1_addr <= tile_active ? {1'b1, tile_buf, item_entry} : band_addr;
+      w1_data <= tile_active ? item_value : band_data;
+    end
 
   // Diagonal and first sub-diagonal of the Gram go to the elimination unit.
   assign item_row  = {tile_aux[5:4], item_entry[3:2]};
@@ -272,7 +282,8 @@ module zfp_writeback (
     for (int k = 0; k < 4; k++)
       readout_entry[k] = readout_rows ? {1'b1, readout_buf, readout_word, 2'(k)} : {1'b1, readout_buf, 2'(k), readout_word};
 
-  assign r1_en   = readout_active && readout_step != 2'd2;
+  // Step 3 waits for the last tile entry to pass the write register.
+  assign r1_en   = readout_active && (readout_step == 2'd0 || readout_step == 2'd1);
   assign r1_addr = readout_step == 2'd0 ? readout_entry[0] : readout_entry[3];
   assign r2_en   = readout_active && readout_step == 2'd0;
   assign r2_addr = readout_entry[1];
@@ -293,7 +304,7 @@ module zfp_writeback (
     end else if (readout_start) begin
       readout_active <= 1'b1;
       readout_word   <= 2'd0;
-      readout_step   <= 2'd0;
+      readout_step   <= 2'd3;
     end else if (readout_active) begin
       if (readout_step != 2'd2)
         readout_step <= readout_step + 2'd1;
@@ -412,6 +423,6 @@ module zfp_writeback (
   assign push_last  = head_final;
   assign push_pivot = out_pivot;
 
-  assign wb_idle = !tile_active && !readout_active && queue_count == 2'd0 && !second_pending;
+  assign wb_idle = !tile_active && !w1_en && !readout_active && queue_count == 2'd0 && !second_pending;
 
 endmodule
