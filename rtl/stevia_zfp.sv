@@ -86,7 +86,6 @@ module stevia_zfp (
   logic         sb_release;
   logic         drop_event;
   logic         in_full;
-  logic         write_active;
 
   zfp_stream_in u_stream_in (
     .clk          (clk_core),
@@ -108,7 +107,7 @@ module stevia_zfp (
     .sb_release   (sb_release),
     .drop_event   (drop_event),
     .in_full      (in_full),
-    .write_active (write_active)
+    .write_active ()
   );
 
   // ==========================================================================

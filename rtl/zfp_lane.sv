@@ -224,8 +224,8 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (v8) begin
-      sum_re <= 35'(p_rr) + 35'(minus_ii ? ~p_ii : p_ii) + 35'(minus_ii);
-      sum_im <= 35'(conj8[0] ? ~p_ri : p_ri) + 35'(conj8[1] ? ~p_ir : p_ir) + 35'({conj8[1] & conj8[0], conj8[1] ^ conj8[0]});
+      sum_re <= 35'(p_rr) + (minus_ii ? ~35'(p_ii) : 35'(p_ii)) + 35'(minus_ii);
+      sum_im <= (conj8[0] ? ~35'(p_ri) : 35'(p_ri)) + (conj8[1] ? ~35'(p_ir) : 35'(p_ir)) + 35'({conj8[1] & conj8[0], conj8[1] ^ conj8[0]});
       first9 <= first8;
       last9  <= last8;
       store9 <= store8;

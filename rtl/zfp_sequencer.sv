@@ -97,7 +97,6 @@ module zfp_sequencer (
   localparam logic [1:0] SHIFT_SERIES  = 2'd2;
   localparam logic [1:0] SHIFT_WEIGHTS = 2'd3;
 
-  localparam logic [1:0] IDENT_NONE = 2'd0;
   localparam logic [1:0] IDENT_14   = 2'd1;
   localparam logic [1:0] IDENT_15   = 2'd2;
 
