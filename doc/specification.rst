@@ -163,3 +163,296 @@ delta is 1 on the diagonal (I part only) and 0 elsewhere. A = I + B is formed
 entry by entry as A(i, j) = B(i, j) with I part sat(B(i, i) I + 2^14) on the
 diagonal. For Zinv, l runs over j-1 .. j+1 within 0 .. N-1. For W, j runs over
 0 .. N-1. Weights of padding users come out as zero.
+
+4. Microarchitecture
+====================
+
+4.1 Datapath
+------------
+
+The core consists of four complex MAC lanes (``zfp_lane``), the 64-entry
+register file (``zfp_regfile``), the sequencer (``zfp_sequencer``), the
+writeback unit (``zfp_writeback``), the SRAM block (``zfp_mem``) with its four
+``zfp_sram`` macro wrappers, and the elimination unit (``zfp_eru``). Every SRAM
+word carries four complex entries, and lane c always produces entry c of an
+output word. Operand A of lane c is entry c of the word read from an SRAM in that
+cycle. Operand B is the entry broadcast from register-file read port R0 to all
+four lanes, except in the packed Gram passes, where each lane takes both operands
+from the channel word (section 4.2).
+
+The sequencer issues at most one operation a cycle from its loop counters. An
+operation moves through the fixed stages below, one stage a cycle, and never
+stalls once issued. The following table gives what each stage does for an
+operation issued in cycle 0.
+
+======  =========================  ===========================================================================
+Cycle   Unit                       Action
+======  =========================  ===========================================================================
+0       sequencer                  loop counters decoded into an operation and its output descriptor
+1       SRAM block                 broadcast source word read (product, Q product, weights, Gram off-diagonal)
+2       SRAM block                 source word captured
+3       sequencer                  broadcast entry selected, identity of I + B added, registered
+4       SRAM block                 broadcast entry written to register-file entry 31, operand word read
+5       SRAM block, register file  operand word captured, R0 read
+6       lanes                      operand registers loaded
+7, 8    lanes                      partial products, then products
+9       lanes                      complex sums, with the conjugate signs
+10      lanes                      40-bit accumulate, cleared on the first tap
+11, 12  lanes                      rounding, then negation, identity and saturation
+13      writeback                  result to the write queue, the tile writer or the weight stream
+14      SRAM block                 earliest write of a result word
+======  =========================  ===========================================================================
+
+The Gram off-diagonal passes read a new Hb word for every tap. In the product, Q
+product and weights phases a broadcast source word serves four consecutive taps
+and is held in the sequencer, so these phases read their broadcast macro only in
+every fourth cycle. Entry 31 is written in cycle 4 and read in cycle
+5 of the same operation, and the next operation writes it again one cycle later.
+
+4.2 Lanes
+---------
+
+Each lane forms the four real products of a complex multiply from 16-bit operands.
+A conjugate of either operand is applied as the sign of the partial products
+inside the complex sum, so a Q part of -32768 is never negated on its own. Each
+16x16 product is split on its second factor into five slices of at most two Booth
+rows, which are summed in the next stage. The accumulator is 40 bits wide for I
+and for Q and is loaded, not added, on the first tap of an output.
+
+The store unit rounds with rnd(acc, s) on both parts, optionally negates, adds the
+identity constant to the I part of the lane that holds a diagonal entry, and
+saturates. It also delivers st(acc, s) without negation or identity, which the
+Gram and the S store of the three-term square use. The following table gives the
+store of each phase.
+
+===========================  =======  ======  ========================  ==================
+Phase                        Shift s  Negate  Identity on the diagonal  Result
+===========================  =======  ======  ========================  ==================
+Gram                         21       no      none                      Z
+inner matrix, T = 2 or 3     12       yes     2^14                      B
+inner matrix, T = 1          12       yes     2^15                      C
+square                       14       no      2^14 (none for S)         F, and S for T = 3
+second square                14       no      2^14                      G
+Q product, product, inverse  14       no      none                      Q, C, Zinv
+weights                      15       no      none                      W
+===========================  =======  ======  ========================  ==================
+
+The packed Gram passes of block b read channel word (m, b) and choose the lane
+operands from its entries e0 to e3, as the following table gives. The conjugate
+is always on operand B.
+
+====  ===========  ===========================  ======================================
+Pass  Lane 0       Lanes 1 to 3                 Results
+====  ===========  ===========================  ======================================
+0     e0 conj(e0)  e_c conj(e0)                 Z(4b+c, 4b), c = 0..3
+1     e3 conj(e3)  e_c conj(e1)                 Z(4b+3, 4b+3), Z(4b+c, 4b+1), c = 1..3
+2     unused       e_c conj(e2), lanes 2 and 3  Z(4b+c, 4b+2), c = 2, 3
+====  ===========  ===========================  ======================================
+
+4.3 Memory map
+--------------
+
+A slot is 64 words of one macro and holds one 16x16 matrix. A row-major word
+(i, w) holds M(i, 4w..4w+3) at address slot + 4i + w, and a column-major word
+(k, p) holds M(4p..4p+3, k) at address slot + 4k + p. Channel word (m, q) lies at
+address 64q + m of the channel buffer that the stream wrote. The following table
+gives the slot map.
+
+================  =================================================  ================  ================  ================
+Macro             Slot 0 (0-63)                                      Slot 1 (64-127)   Slot 2 (128-191)  Slot 3 (192-255)
+================  =================================================  ================  ================  ================
+u_chan0, u_chan1  channel, group 0                                   channel, group 1  channel, group 2  channel, group 3
+u_mat0            Z, then S and Q (T = 3)                            unused            F                 Zinv
+u_mat1            Hb (word m = H(4b..4b+3, m)), then C column-major  B                 G (T = 3)         unused
+================  =================================================  ================  ================  ================
+
+The band of X^-1 stays in the register file from the elimination onwards, so slot
+1 of u_mat0 is not used. Each phase reads at most one word and writes at most one
+word of a macro in a cycle, and never both in the same cycle. The following table
+gives the accesses of each phase, with R1 for a read in cycle 1, R4 for a read in
+cycle 4 and W for writes.
+
+===================  ======================  ================================  ======================================
+Phase                Channel buffer          u_mat0                            u_mat1
+===================  ======================  ================================  ======================================
+Gram, packed passes  R4                      W (Z tiles)                       W (Hb copy, pass 0, cycle 6)
+Gram, off-diagonal   R4                      W (Z words and tiles)             R1 (Hb)
+inner matrix                                 R4 (Z)                            W (B, or C tiles for T = 1)
+row preload                                  R4 (S, T = 3)                     R4 (B)
+square                                       W (F, S)                          R4 (B)
+second square                                R4 (S)                            W (G)
+Q product                                    R1 (F, one cycle in four), W (Q)  R4 (G)
+product                                      R4 (F or Q)                       R1 (B, one cycle in four), W (C tiles)
+inverse                                      W (Zinv)                          R4 (C)
+weights              R1 (one cycle in four)  R4 (Zinv)
+===================  ======================  ================================  ======================================
+
+Writes pass a two-entry queue in the writeback unit. The head of the queue is
+written in the first cycle in which its macro has no read in cycle 1 or cycle 4,
+which delays a write in the product and Q product phases by at most one cycle.
+The stream writes the other channel buffer while the lanes read one, and each
+macro's clock gate opens only in a cycle with an access.
+
+4.4 Register file
+-----------------
+
+The 64 entries of 32 bits are shared as the following table gives.
+
+=======  =========================================================================
+Entries  Use
+=======  =========================================================================
+0-30     band of X^-1: x_i at 2i (Q = 0), s_(i+1) = X^-1(i+1, i) at 2i+1
+31       broadcast entry, written in cycle 4 and read in cycle 5 of each operation
+32-47    tile buffer 0, or row buffer 0 (even rows) in the squares
+48-63    tile buffer 1, or row buffer 1 (odd rows) in the squares
+=======  =========================================================================
+
+Tile entry 4r + c holds row r, column c of a 4x4 tile. The following table gives
+the use of the ports by phase. Write port W1 is registered in the writeback unit,
+so a tile or band entry is written one cycle after it is chosen. A read in the
+cycle of a write to the same entry returns the old value.
+
+=====================  =======================  ==========================  =======================  ==============================
+Phase                  W0                       W1                          R0                       R1-R3
+=====================  =======================  ==========================  =======================  ==============================
+Gram                   entry 31 (off-diagonal)  tile entries, band          entry 31 (off-diagonal)  tile read-out (rows)
+inner matrix                                    band, tile entries (T = 1)  band                     tile read-out (columns, T = 1)
+row preload            row buffer 0
+square, second square  next row, captured                                   row buffer
+Q product              entry 31                                             entry 31
+product                entry 31                 tile entries                entry 31                 tile read-out (columns)
+inverse                                                                     band
+weights                entry 31                                             entry 31
+=====================  =======================  ==========================  =======================  ==============================
+
+In the squares, row i of B (or S) is broadcast from row buffer i mod 2 while row
+i+1 is captured from the operand path when tap j = i+1 passes, four entries over
+four cycles through W0. Row 0 is loaded by the row preload phase, which reads the
+G words of row 0, one every four cycles.
+
+4.5 Phase schedule
+------------------
+
+The sequencer runs the phases of a subband in the order below. Each loop order
+lists the outer loop first and the tap loop last, and every output is one word
+of four lanes. The following table gives the phases, with their length for
+K = 16 and T = 2 where they occur.
+
+==================  =====================  ===================  ===================================  =============================  ======
+Phase               Loops                  Operand A            Broadcast B                          Output                         Cycles
+==================  =====================  ===================  ===================================  =============================  ======
+Gram, packed        block b, pass 0..2, m  channel word (m, b)  entries of the same word             Z tile of block b              768
+Gram, off-diagonal  block b, q > b, k, m   channel word (m, q)  conj H(k, m) from Hb                 Z(4q..4q+3, k) and its mirror  1,536
+inner matrix        i, w, l = i-1..i+1     Z word (l, w)        X^-1(i, l), conj for l = i+1         B row-major                    184
+row preload         w                      B word (0, w)                                             row buffer 0                   16
+square              i, w, j                B word (j, w)        B(i, j), row buffer                  F (and S) row-major            1,024
+product             w, i, j                F word (j, w)        (I + B)(i, j), B word (i, j/4)       C column-major, through tiles  1,024
+inverse             j, q, l = j-1..j+1     conj C word (l, q)   X^-1(j, l), conj for l = j+1         Zinv row-major                 184
+weights             m, q, j                Zinv word (j, q)     conj H(j, m), channel word (m, j/4)  beat (m, q)                    4,096
+==================  =====================  ===================  ===================================  =============================  ======
+
+The phase sequence depends on T as the following table gives.
+
+=  ===================================================================================================================================
+T  Phases
+=  ===================================================================================================================================
+1  Gram, inner matrix (C, column groups outermost), inverse, weights
+2  Gram, inner matrix, row preload, square, product, inverse, weights
+3  Gram, inner matrix, row preload, square (S and F), row preload of S, second square (G), Q product, product with Q, inverse, weights
+=  ===================================================================================================================================
+
+The Q product runs i, w, j with G words (j, w) as operand A and rows of F from
+u_mat0 as broadcast, and writes Q row-major to slot 0 of u_mat0. With T = 1 the
+inner matrix runs column groups outermost, so that four consecutive rows form a
+tile that is written out as column-major words of C.
+
+The Gram of block b copies the channel words (m, b) to Hb during its first packed
+pass. Each off-diagonal pass writes the mirrored column segment directly as the
+row-major word (k, q) and puts the segment into column k mod 4 of a tile, whose
+rows become the words (4q..4q+3, b) after the fourth pass. The packed passes write
+their ten entries and six mirrors into a tile that becomes the four words of the
+diagonal block. Mirrors are sat(-Q) as section 2.4 requires.
+
+4.6 Phase joins and stalls
+--------------------------
+
+A phase starts only when the previous phase's operations have left the lanes and
+its results are written, so every read finds its data written by construction.
+The Gram of the next subband is the exception. It starts three cycles after the
+last weights operation, because it reads the other channel buffer and writes only
+Hb and Z, which the weights phase does not read. The channel buffer is released
+to the stream unit in the cycle after the last weights operation.
+
+Within a phase the sequencer inserts bubbles in the cases below.
+
+* Inner matrix row i waits until the elimination unit reports steps_done > i.
+* A weights output starts only while the output FIFO has room for it and for every
+  output already in flight (descriptor count + 1 < free_count).
+* The row preload issues one read every four cycles, the rate of W0.
+* With T = 1, two bubbles follow every inner output, so that outputs are at least
+  four cycles apart for the four tile writes.
+* With G = 1, two bubbles follow every row of a square, so that the captured row
+  lands before it is broadcast.
+
+4.7 Writeback
+-------------
+
+The sequencer pushes a descriptor for every output when it issues the output's
+last tap, and the writeback unit takes it from an eight-entry queue when the lane
+results arrive in cycle 13. A descriptor sends the result word to the write queue
+(with a second word for the S store), loads the tile writer, or pushes a weight
+beat. The tile writer writes the entries of one output through W1, one a cycle,
+and forwards the Gram's diagonal entries (zin_kind 0, I part) and first
+sub-diagonal entries (zin_kind 1) to the elimination unit as it writes them. When
+a tile is complete, the read-out reads four words of it on R1 to R3, rows for the
+Gram and columns for C, and queues them for u_mat0 or u_mat1. Band entries from
+the elimination unit use W1 in cycles in which the tile writer is idle.
+
+4.8 Throughput
+--------------
+
+The following table gives the measured cycles of each phase for back-to-back
+subbands with K = 16 and T = 2, counted from the last issue of one phase to the
+last issue of the next.
+
+=========================  ==========  ========  ================
+Phase                      MAC cycles  Measured  Joins and drains
+=========================  ==========  ========  ================
+Gram                       2,304       2,304     0
+inner matrix               184         215       31
+row preload                0           28        28
+square                     1,024       1,035     11
+product                    1,024       1,039     15
+inverse                    184         216       32
+weights                    4,096       4,111     15
+start of the next subband  0           3         3
+total                      8,816       8,951     135
+=========================  ==========  ========  ================
+
+The interval between the last weight beats of consecutive subbands is therefore
+8,951 cycles, against 9,225 cycles from the requirement's formula and the limit of
+9,250. A single subband takes about 9,240 cycles from its first channel beat to
+its last weight beat. Other values of K and T run at the same rates with the
+bubbles of section 4.6.
+
+4.9 Clock gating
+----------------
+
+Every coarse gate is a ``zfp_clock_gate`` whose enable is ORed with the inverted
+core reset, so all gates are open during reset, and whose test enable is scan_en.
+The following table gives the gates of the core and what opens them.
+
+=====================  =======================  ==========================================================
+Gate                   Instance                 Open while
+=====================  =======================  ==========================================================
+lane                   g_lane[c].u_lane.u_gate  an operation enters or any lane stage holds one
+register file storage  u_regfile.u_store_gate   W0 or W1 writes
+register file reads    u_regfile.u_read_gate    R0 to R3 read
+sequencer              u_sequencer.u_gate       a subband runs, results are in flight, or a start is due
+writeback              u_writeback.u_gate       descriptors, tile writes, read-out or queued writes remain
+SRAM capture           u_mem.u_gate             a macro read was issued in this or the previous cycle
+each SRAM              u_mem.u_<macro>.u_gate   the macro is accessed in this cycle
+elimination unit       u_eru_gate               the unit is busy, starts, or has zin or band traffic
+=====================  =======================  ==========================================================
+
+With no subband queued and no traffic, every gate of the core is closed.
