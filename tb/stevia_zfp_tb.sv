@@ -32,6 +32,7 @@ module stevia_zfp_tb;
   localparam int CASE_SPAN        = 4096;
   localparam int MAX_SUBBANDS     = 64;
   localparam int FAIL_PRINT_LIMIT = 40;
+  localparam int PACKET_SLOTS     = 64;
   localparam int AXI_TIMEOUT      = 64;
   localparam int SUBBAND_TIMEOUT  = 16000;
   localparam int SETTLE_CYCLES    = 24;
@@ -358,7 +359,7 @@ module stevia_zfp_tb;
   // Port samples
   // -------------------------------------------------------------------------
 
-  typedef struct {
+  typedef struct packed {
     logic         in_reset;
     logic         first_cycle;
     logic         ch_tvalid;
@@ -373,7 +374,7 @@ module stevia_zfp_tb;
     logic [7:0]   scan_out;
   } core_sample_t;
 
-  typedef struct {
+  typedef struct packed {
     logic         in_reset;
     logic         first_cycle;
     logic         release_edge;
@@ -453,7 +454,7 @@ module stevia_zfp_tb;
   // Channel stream source
   // -------------------------------------------------------------------------
 
-  typedef struct {
+  typedef struct packed {
     int          source;
     int          length;
     int          offset;
@@ -465,7 +466,9 @@ module stevia_zfp_tb;
     int          gap;
   } packet_t;
 
-  packet_t     in_queue [$];
+  packet_t     in_ring [PACKET_SLOTS];
+  int          ring_head        = 0;
+  int          ring_count       = 0;
   packet_t     current;
   bit          current_active   = 1'b0;
   int          current_taken    = 0;
@@ -503,7 +506,10 @@ module stevia_zfp_tb;
   endfunction
 
   task automatic send(packet_t packet);
-    in_queue.push_back(packet);
+    while (ring_count == PACKET_SLOTS)
+      @(core_step);
+    in_ring[(ring_head + ring_count) % PACKET_SLOTS] = packet;
+    ring_count++;
   endtask
 
   task automatic send_subband(int case_index, int index);
@@ -556,8 +562,10 @@ module stevia_zfp_tb;
 
     if (!core_seen.ch_tvalid || taken) begin
       ch_tvalid <= 1'b0;
-      if (!current_active && in_queue.size() != 0 && !ch_hold) begin
-        current        = in_queue.pop_front();
+      if (!current_active && ring_count != 0 && !ch_hold) begin
+        current        = in_ring[ring_head];
+        ring_head      = (ring_head + 1) % PACKET_SLOTS;
+        ring_count--;
         current_active = 1'b1;
         current_taken  = 0;
       end
@@ -584,7 +592,7 @@ module stevia_zfp_tb;
   end
 
   function automatic bit source_idle();
-    return in_queue.size() == 0 && !current_active;
+    return ring_count == 0 && !current_active;
   endfunction
 
   // -------------------------------------------------------------------------
@@ -691,8 +699,10 @@ module stevia_zfp_tb;
         if (core_seen.wt_tvalid !== 1'b0)
           fail("wt_tvalid is high while the core is in reset");
       end else begin
-        if ($isunknown({core_seen.ch_tready, core_seen.wt_tvalid, core_seen.wt_tdata, core_seen.wt_tuser, core_seen.wt_tlast, core_seen.scan_out}))
+        if ($isunknown({core_seen.ch_tready, core_seen.wt_tvalid, core_seen.wt_tuser, core_seen.wt_tlast, core_seen.scan_out}))
           fail("a core-domain output is unknown after reset");
+        if (core_seen.wt_tvalid && $isunknown(core_seen.wt_tdata))
+          fail("wt_tdata is unknown in a valid beat");
         if (core_seen.first_cycle && core_seen.ch_tready !== 1'b1)
           fail("ch_tready is low in the first cycle after core reset release");
         if (wt_held && !core_seen.wt_tvalid)
@@ -1020,7 +1030,7 @@ module stevia_zfp_tb;
       @(core_step);
       if (++waited > subbands * SUBBAND_TIMEOUT) begin
         fail($sformatf("timed out with %0d subbands still expected (beat %0d) and %0d packets to send",
-                       expect_queue.size(), wt_beat, in_queue.size() + current_active));
+                       expect_queue.size(), wt_beat, ring_count + current_active));
         return;
       end
     end
@@ -1032,7 +1042,7 @@ module stevia_zfp_tb;
     while (!source_idle()) begin
       @(core_step);
       if (++waited > SUBBAND_TIMEOUT) begin
-        fail($sformatf("channel beats not accepted (%0d packets left)", in_queue.size() + current_active));
+        fail($sformatf("channel beats not accepted (%0d packets left)", ring_count + current_active));
         return;
       end
     end
@@ -1653,13 +1663,77 @@ module stevia_zfp_tb;
   // Run: registers
   // -------------------------------------------------------------------------
 
-  task automatic run_registers();
+  // The write to IRQ_ENABLE acts on the edge after both its halves are taken;
+  // a read accepted on or before that edge returns the old value.
+  task automatic write_then_read(logic [2:0] value, int read_delay);
     logic [31:0] data;
     logic [31:0] old_value;
-    longint      accepted_before;
     int          ar_edge;
     int          aw_edge;
     int          w_edge;
+    int          acting_edge;
+    int          waited;
+    old_value = {29'b0, expect_irq_enable};
+    @(ctrl_step);
+    ctl_awvalid <= 1'b1;
+    ctl_awaddr  <= ADDR_IRQ_ENABLE;
+    ctl_wvalid  <= 1'b1;
+    ctl_wdata   <= {29'b0, value};
+    ctl_wstrb   <= 4'hF;
+    ctl_bready  <= 1'b1;
+    ctl_araddr  <= ADDR_IRQ_ENABLE;
+    ctl_rready  <= 1'b1;
+    ar_edge = -1;
+    aw_edge = -1;
+    w_edge  = -1;
+    waited  = 0;
+    while ((ar_edge < 0 || aw_edge < 0 || w_edge < 0) && waited < AXI_TIMEOUT) begin
+      if (waited == read_delay)
+        ctl_arvalid <= 1'b1;
+      @(ctrl_step);
+      if (ctrl_seen.ctl_arvalid && ctrl_seen.ctl_arready) begin
+        ar_edge = waited;
+        ctl_arvalid <= 1'b0;
+      end
+      if (ctrl_seen.ctl_awvalid && ctrl_seen.ctl_awready) begin
+        aw_edge = waited;
+        ctl_awvalid <= 1'b0;
+      end
+      if (ctrl_seen.ctl_wvalid && ctrl_seen.ctl_wready) begin
+        w_edge = waited;
+        ctl_wvalid <= 1'b0;
+      end
+      waited++;
+    end
+
+    data   = 'x;
+    waited = 0;
+    while ((ctrl_seen.ctl_bready || ctrl_seen.ctl_rready) && waited < AXI_TIMEOUT) begin
+      @(ctrl_step);
+      if (ctrl_seen.ctl_rvalid && ctrl_seen.ctl_rready) begin
+        data = ctrl_seen.ctl_rdata;
+        ctl_rready <= 1'b0;
+      end
+      if (ctrl_seen.ctl_bvalid && ctrl_seen.ctl_bready)
+        ctl_bready <= 1'b0;
+      waited++;
+    end
+    master_idle();
+    expect_irq_enable = value;
+
+    acting_edge = (aw_edge > w_edge ? aw_edge : w_edge) + 1;
+    if (ar_edge <= acting_edge) begin
+      if (data !== old_value)
+        fail($sformatf("read at offset %0d from the write returned 0x%08x, expected the old 0x%08x",
+                       ar_edge - acting_edge + 1, data, old_value));
+    end else if (data !== {29'b0, value})
+      fail($sformatf("read after the write acted returned 0x%08x, expected 0x%08x", data, {29'b0, value}));
+    expect_settings();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    longint      accepted_before;
     int          waited;
 
     power_on(1, 1);
@@ -1714,60 +1788,11 @@ module stevia_zfp_tb;
     expect_irq_enable = 3'b001;
     expect_settings();
 
-    step("write and read of one register in one cycle");
-    old_value = {29'b0, expect_irq_enable};
-    @(ctrl_step);
-    ctl_awvalid <= 1'b1;
-    ctl_awaddr  <= ADDR_IRQ_ENABLE;
-    ctl_wvalid  <= 1'b1;
-    ctl_wdata   <= 32'h6;
-    ctl_wstrb   <= 4'hF;
-    ctl_bready  <= 1'b1;
-    ctl_arvalid <= 1'b1;
-    ctl_araddr  <= ADDR_IRQ_ENABLE;
-    ctl_rready  <= 1'b1;
-    ar_edge = -1;
-    aw_edge = -1;
-    w_edge  = -1;
-    waited  = 0;
-    while ((ar_edge < 0 || aw_edge < 0 || w_edge < 0) && waited < AXI_TIMEOUT) begin
-      @(ctrl_step);
-      if (ctrl_seen.ctl_arvalid && ctrl_seen.ctl_arready) begin
-        ar_edge = waited;
-        ctl_arvalid <= 1'b0;
-      end
-      if (ctrl_seen.ctl_awvalid && ctrl_seen.ctl_awready) begin
-        aw_edge = waited;
-        ctl_awvalid <= 1'b0;
-      end
-      if (ctrl_seen.ctl_wvalid && ctrl_seen.ctl_wready) begin
-        w_edge = waited;
-        ctl_wvalid <= 1'b0;
-      end
-      waited++;
-    end
-    data   = 'x;
-    waited = 0;
-    while ((ctrl_seen.ctl_bready || ctrl_seen.ctl_rready) && waited < AXI_TIMEOUT) begin
-      @(ctrl_step);
-      if (ctrl_seen.ctl_rvalid && ctrl_seen.ctl_rready) begin
-        data = ctrl_seen.ctl_rdata;
-        ctl_rready <= 1'b0;
-      end
-      if (ctrl_seen.ctl_bvalid && ctrl_seen.ctl_bready)
-        ctl_bready <= 1'b0;
-      waited++;
-    end
-    master_idle();
-    expect_irq_enable = 3'b110;
-    if (ar_edge != aw_edge || ar_edge != w_edge)
-      $display("note: address and data taken on control cycles %0d, %0d, %0d (ar, aw, w)", ar_edge, aw_edge, w_edge);
-    if (ar_edge <= aw_edge || ar_edge <= w_edge) begin
-      if (data !== old_value)
-        fail($sformatf("read in the cycle of the write returned 0x%08x, expected the old 0x%08x", data, old_value));
-    end else if (data !== 32'h6)
-      fail($sformatf("read after the write returned 0x%08x, expected 0x6", data));
-    expect_settings();
+    step("read on, before and after the edge on which a write acts");
+    write_then_read(3'b110, 0);
+    write_then_read(3'b011, 1);
+    write_then_read(3'b101, 2);
+    write_then_read(3'b010, 3);
 
     step("second write address held while a write response is outstanding");
     accepted_before = aw_taken;
@@ -1853,7 +1878,8 @@ module stevia_zfp_tb;
     expect_events();
     clear_irq(IRQ_DROP | IRQ_PIVOT);
     expect_events();
-    clear_irq(IRQ_DONE);
+    axi_write_timed(ADDR_IRQ_STATUS, 32'h1, 4'b0000, 0, 0, 0);
+    expect_irq_done = 1'b0;
     expect_events();
     write_irq_enable(3'b000);
     send_subband(CASE_SMALL, 3);
@@ -1918,37 +1944,48 @@ module stevia_zfp_tb;
     core_low_ns  = (period_ps - period_ps / 2) / 1000.0;
     $display("run %s: clk_core %0d ps, clk_ctrl %0d ps", test_name, period_ps, 2 * period_ps);
 
-    case (test_name)
-      "workload":    watchdog_cycles = 100000;
-      "sweep":       watchdog_cycles = 200000;
-      "malformed":   watchdog_cycles = 300000;
-      "degenerate":  watchdog_cycles = 90000;
-      default:       watchdog_cycles = 70000;
-    endcase
+    if (test_name == "workload")
+      watchdog_cycles = 100000;
+    else if (test_name == "sweep")
+      watchdog_cycles = 200000;
+    else if (test_name == "malformed")
+      watchdog_cycles = 300000;
+    else if (test_name == "degenerate")
+      watchdog_cycles = 90000;
+    else
+      watchdog_cycles = 70000;
 
     load_cases();
     fork
       run_clocks();
     join_none
 
-    case (test_name)
-      "workload":     run_workload();
-      "sweep":        run_sweep();
-      "backpressure": run_backpressure();
-      "malformed":    run_malformed();
-      "degenerate":   run_degenerate();
-      "core_reset":   run_core_reset();
-      "ctrl_reset":   run_ctrl_reset();
-      "both_resets":  run_both_resets();
-      "registers":    run_registers();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "workload")
+      run_workload();
+    else if (test_name == "sweep")
+      run_sweep();
+    else if (test_name == "backpressure")
+      run_backpressure();
+    else if (test_name == "malformed")
+      run_malformed();
+    else if (test_name == "degenerate")
+      run_degenerate();
+    else if (test_name == "core_reset")
+      run_core_reset();
+    else if (test_name == "ctrl_reset")
+      run_ctrl_reset();
+    else if (test_name == "both_resets")
+      run_both_resets();
+    else if (test_name == "registers")
+      run_registers();
+    else
+      fail($sformatf("unknown test %s", test_name));
 
     step("end of run");
     settle();
     if (!source_idle() || expect_queue.size() != 0)
       fail($sformatf("run ended with %0d packets unsent and %0d subbands expected",
-                     in_queue.size() + current_active, expect_queue.size()));
+                     ring_count + current_active, expect_queue.size()));
     $display("run %s: %0d subbands out, %0d weight beats, %0d channel beats, %0d core cycles",
              test_name, last_beat_cycle.size(), wt_beats_taken, ch_beats_taken, core_cycle);
     if (error_count != 0)

@@ -1,0 +1,173 @@
+===============================
+STEVIA-ZFP verification
+===============================
+
+.. ---------------------------------------------------------------------------
+.. verification.rst: top-level testbench, runs and checks
+.. ---------------------------------------------------------------------------
+
+1. Testbench
+============
+
+The top-level testbench (``stevia_zfp_tb``) instantiates the design once as
+``dut`` and drives only its ports. It was written from the specification and the
+interface reference, and its expected weights come from the bit-exact model.
+model/gen_cases.py writes the case files in tests/cases, and the bench reads them
+with ``$readmemh``. Each file holds 160-bit words: tdata in bits 127:0, tuser in
+143:128, tlast in 144 and, on weight beats, the subband's expected pivot flag in
+145. The .txt file beside each case lists its subbands.
+
+clk_core runs at the period given by ``+period_ns`` and clk_ctrl at twice that
+period, with its rising edges on every other rising edge of clk_core. Both clocks
+change in one process. The bench samples every port 2 ps before each rising
+edge and drives 2 ps after it, so no result depends on how the simulator orders
+processes at an edge. Resets are asserted and released a quarter cycle away from
+any edge.
+
+The bench keeps its own expected state of the core domain: the subbands committed
+and not yet returned, DONE_COUNT, DROP_COUNT, LAST_TAG and the IRQ_STATUS bits. It
+updates that state from the beats it sees accepted, by the packet rules of the
+interface reference, and clears it when the core domain enters reset. The
+registers are read and compared at quiet points, at least 24 core cycles after the
+last event.
+
+2. Runs
+=======
+
+Each run is selected by ``+test=NAME``. All nine together take about 3.5 s of
+wall time on the RTL (about 1 minute in sign-off, with the build). The runs and
+the review findings they cover are listed in the following table.
+
+============  ========================================================================  ============
+Run           Content                                                                   Findings
+============  ========================================================================  ============
+workload      six 16-user, two-term subbands back to back, wt_tready high, then 4,000   R3, m4, m5,
+              idle cycles with the clocks running and nothing queued                    m6, m9, m11
+sweep         K = 4, 5, 8, 13, 16 by T = 1, 2, 3, with 5% gaps on the channel stream    R2, R3, m2,
+                                                                                        m10, A1, A3
+degenerate    all-zero user, a copied user with a negative pivot, an all-zero channel   m1, m3
+              (PIVOT flag), full-scale and -32768 channels (saturation); registers
+              read before and after the last beat of each subband
+backpressure  first subband offered while the core is in reset, random wt_tready,       R1
+              output stalled with the FIFO full, a subband after 3,000 idle cycles,
+              wt_tready low across the last four beats of the last subband
+malformed     single-beat drops on a clk_ctrl edge, between edges and seven back to     R6
+              back, beat count one short and one long, TLAST early and 20 beats late,
+              USERS 0, 3, 17, 31 and TERMS 0, TUSER changing after the first beat,
+              done and drop in the same core cycle, DROP_COUNT wrapping at 2^16
+core_reset    core reset 100 beats into a packet (rest dropped as a new packet), during R5
+              output with the FIFO full, and while a frame streams; clean subbands after
+ctrl_reset    control reset with a read response held and with a write response held,  R5, m12
+              a read and a write in the first control cycle after release, the
+              subband in computation completes and the next waits for ENABLE
+both_resets   both resets in mid-traffic, released core first and control first, with  R5
+              a beat and an AXI4-Lite access in the first cycle after each release
+registers     reset values, unmapped offsets and byte offsets, read-only registers,     R6, m12
+              write strobes, data before address, reads on, before and after the
+              edge on which a write acts, held responses, IN_FULL, W1C (also with
+              no strobes), IRQ_ENABLE, ENABLE cleared in computation
+============  ========================================================================  ============
+
+The workload run prints ``FIGURE subband_cycles N``, the longest interval in
+clk_core cycles between the last weight beats of consecutive subbands. Every
+interval counts, because the second packet is already loaded when the first
+subband finishes. It also prints the load window (``load_start_ns`` at the last
+beat of the first subband, ``load_end_ns`` at the last beat of the last) and the
+idle window (``idle_start_ns`` 1,000 cycles after that, ``idle_end_ns`` 3,000
+cycles later).
+
+3. Checks
+=========
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+``BENCH FAIL`` line with the run, the step, the time and the values seen and
+expected. The checks are listed in the following table.
+
+====================================  =================================================================
+Check                                 Rule
+====================================  =================================================================
+weight beats                          tdata, tuser and tlast of every beat equal the model's file
+unexpected beat                       no weight beat while no subband is expected
+core ports in reset                   ch_tready and wt_tvalid low from the fall of rst_core_n to the
+                                      second rising clk_core edge after it rises
+control ports in reset                ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid and
+                                      ctl_irq low over the same span of rst_ctrl_n and clk_ctrl
+first cycle after release             ch_tready high, and ctl_awready, ctl_wready and ctl_arready high
+unknown outputs                       no output unknown outside reset, wt_tdata only in a valid beat
+                                      (four-state simulators only)
+weight stream stability               wt_tvalid, wt_tdata, wt_tuser and wt_tlast held until taken
+response stability                    ctl_rvalid and ctl_rdata held until taken, ctl_bvalid held
+response order                        no response without a request, no new address of a kind while
+                                      a response of that kind is outstanding, every response OKAY
+registers                             values read against the bench's expected state
+ctl_irq                               equal to any bit of IRQ_STATUS and IRQ_ENABLE at quiet points
+throughput                            none in the bench; the figure is checked against 9,250 by sign-off
+watchdog                              every wait has a time-out, and each run has a cycle limit
+====================================  =================================================================
+
+Where the interface reference is silent, the bench decides as follows, and each
+point is open for the reference to state.
+
+* Register bits outside the listed fields read as zero.
+* IN_FULL stays high while a subband is in computation and the other buffer holds a
+  committed subband, because a buffer is freed only when its last weight is
+  computed.
+* In core reset STATUS reads as CORE_RESET alone.
+
+4. Checks seen to fail
+======================
+
+Every check was seen to fail once. Two sources of bad input were used: a copy of
+the case files with single bits flipped, run against the RTL, and a behavioural
+stand-in of the interface with one fault at a time, which is kept in the build
+folder and not in the repository. The fault and the first failing line are given
+in the following table.
+
+==========================================  ============  ======================================================
+Fault                                       Run           First failure
+==========================================  ============  ======================================================
+expected tdata bit 0 flipped                sweep         TDATA ...f31d, expected ...f31c
+expected tuser bit 3 flipped                sweep         TUSER 0x2420, expected 0x2428
+expected tlast cleared                      sweep         TLAST 1, expected 0
+one weight bit flipped                      sweep         TDATA ...fdd4, expected ...fcd4
+last beat without wt_tlast                  sweep         TLAST 0, expected 1
+a subband sent twice                        sweep         TDATA of the next subband wrong
+ch_tready not gated in reset                core_reset    ch_tready is high while the core is in reset
+wt_tvalid not gated in reset                core_reset    wt_tvalid is high while the core is in reset
+ch_tready one cycle late after release      core_reset    ch_tready is low in the first cycle after release
+AXI4-Lite ready not gated in reset          ctrl_reset    an AXI4-Lite ready is high in control reset
+read response kept through control reset    ctrl_reset    an AXI4-Lite response is valid in control reset
+ctl_irq not gated in reset                  ctrl_reset    ctl_irq is high in control reset
+readies one cycle late after release        ctrl_reset    readies 000 in the first cycle after release
+ENABLE kept through control reset           ctrl_reset    CTRL read 1 after control reset, expected 0
+weight beat changes while stalled           backpressure  weight beat changed before it was taken
+wt_tvalid drops while stalled               backpressure  wt_tvalid fell before the beat was taken
+spurious ctl_rvalid                         registers     ctl_rvalid is high with no read outstanding
+SLVERR write response                       registers     write response 2, expected OKAY
+read address taken with a response held     registers     read address accepted while a response outstanding
+write address taken with a response held    registers     write address accepted while a response outstanding
+read data changes while held                registers     read response changed before it was taken
+subband starts without ENABLE               registers     STATUS read 3, expected 2
+W1C ignored                                 registers     IRQ_STATUS read 1, expected 0
+write acting on the edge that takes it      registers     read at offset 1 from the write returned 0x3
+address bits 11:5 not decoded               registers     CTRL read 1, expected 0
+drops on one clock phase lost               malformed     IRQ_STATUS read 0, expected 2
+PIVOT never set                             degenerate    IRQ_STATUS read 1, expected 5
+LAST_TAG bit 0 wrong                        sweep         LAST_TAG read 0x2f, expected 0x2e
+core reset keeps the counters               core_reset    IRQ_STATUS read 3, expected 2
+CORE_RESET bit stuck low                    core_reset    STATUS in core reset read 0, expected 8
+no subband ever starts                      workload      timed out with 2 subbands still expected
+case files missing                          registers     case workload did not load
+wt_tdata unknown after reset (Icarus)       registers     a core-domain output is unknown after reset
+==========================================  ============  ======================================================
+
+5. Not checked
+==============
+
+The outcome of a W1C that meets an event in the same core cycle cannot be told
+apart at the ports from one that meets it a cycle later, because the core cycle
+in which a W1C takes effect is internal, so only the end state is checked. The
+four-state check of unknown outputs has no effect in Verilator, which is two-state.
+DONE_COUNT is not taken past 2^16, since that would take 65,536 subbands; its
+wrap rests on the DROP_COUNT run. Scan shift is covered by the project's scan
+simulation, not by this bench.
