@@ -54,11 +54,10 @@ module zfp_lane #(
   logic v8;
   logic v9;
   logic v10;
-  logic v11;
 
   zfp_clock_gate u_gate (
     .clk     (clk),
-    .enable  (in_valid | v6 | v7 | v8 | v9 | v10 | v11 | out_valid | !rst_n),
+    .enable  (in_valid | v6 | v7 | v8 | v9 | v10 | out_valid | !rst_n),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -125,29 +124,63 @@ module zfp_lane #(
     end
 
   // ==========================================================================
-  // Stages 7 and 8: products
+  // Stage 7: products in carry-save form
   // ==========================================================================
 
-  // Each 16x16 product is cut into five slices of its second factor, each
-  // two Booth rows deep: short products in stage 7, their sum in stage 8.
-  function automatic logic signed [19:0] slice(input logic signed [15:0] x, input logic signed [15:0] y, input int k);
-    case (k)
-      0:       return 20'(x * signed'({1'b0, y[2:0]}));
-      1:       return 20'(x * signed'({1'b0, y[5:3]}));
-      2:       return 20'(x * signed'({1'b0, y[8:6]}));
-      3:       return 20'(x * signed'({1'b0, y[11:9]}));
-      default: return 20'(x * signed'(y[15:12]));
-    endcase
+  // Radix-4 Booth rows of x * y, negated when asked by flipping every digit,
+  // sign-extended to 33 bits and reduced by a four-level carry-save tree. The
+  // two halves sum to the product modulo 2^33, which is exact for the complex
+  // sums of stage 8.
+  function automatic logic [65:0] booth_product(input logic signed [15:0] x, input logic signed [15:0] y, input logic minus);
+    logic [32:0] row [9];
+    logic [32:0] level1 [6];
+    logic [32:0] level2 [4];
+    logic [32:0] level3 [3];
+    logic [16:0] multiple;
+    logic [2:0]  digit;
+    logic        one;
+    logic        two;
+    logic        negative;
+    row[8] = 33'd0;
+    for (int k = 0; k < 8; k++) begin
+      digit    = {y[2*k+1], y[2*k], k == 0 ? 1'b0 : y[2*k-1]};
+      one      = digit[1] ^ digit[0];
+      two      = digit == 3'b011 || digit == 3'b100;
+      negative = digit[2] ^ minus;
+      multiple = one ? 17'(x) : two ? {x, 1'b0} : 17'd0;
+      row[k]   = (negative ? ~33'(signed'(multiple)) : 33'(signed'(multiple))) << (2 * k);
+      row[8][2*k] = negative;
+    end
+    for (int t = 0; t < 3; t++) begin
+      level1[2*t]   = row[3*t] ^ row[3*t+1] ^ row[3*t+2];
+      level1[2*t+1] = ((row[3*t] & row[3*t+1]) | (row[3*t] & row[3*t+2]) | (row[3*t+1] & row[3*t+2])) << 1;
+    end
+    for (int t = 0; t < 2; t++) begin
+      level2[2*t]   = level1[3*t] ^ level1[3*t+1] ^ level1[3*t+2];
+      level2[2*t+1] = ((level1[3*t] & level1[3*t+1]) | (level1[3*t] & level1[3*t+2]) | (level1[3*t+1] & level1[3*t+2])) << 1;
+    end
+    level3[0] = level2[0] ^ level2[1] ^ level2[2];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
+    level3[2] = level2[3];
+    return {level3[0] ^ level3[1] ^ level3[2], ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1};
   endfunction
 
-  logic signed [19:0] part_rr [5];
-  logic signed [19:0] part_ii [5];
-  logic signed [19:0] part_ri [5];
-  logic signed [19:0] part_ir [5];
-  logic               first7;
-  logic               last7;
-  logic [1:0]         conj7;
-  logic [5:0]         store7;
+  logic [65:0] cs_rr;
+  logic [65:0] cs_ii;
+  logic [65:0] cs_ri;
+  logic [65:0] cs_ir;
+  logic        first7;
+  logic        last7;
+  logic [5:0]  store7;
+  logic        minus_ii;
+  logic        minus_ri;
+  logic        minus_ir;
+
+  // Conjugates enter as signs of whole products, so a Q part of -32768 is
+  // never negated on its own.
+  assign minus_ii = conj6[1] == conj6[0];
+  assign minus_ri = conj6[0];
+  assign minus_ir = conj6[1];
 
   always_ff @(posedge gclk)
     if (!rst_n)
@@ -157,29 +190,23 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (v6) begin
-      for (int k = 0; k < 5; k++) begin
-        part_rr[k] <= slice(a_re, b_re, k);
-        part_ii[k] <= slice(a_im, b_im, k);
-        part_ri[k] <= slice(a_re, b_im, k);
-        part_ir[k] <= slice(a_im, b_re, k);
-      end
+      cs_rr  <= booth_product(a_re, b_re, 1'b0);
+      cs_ii  <= booth_product(a_im, b_im, minus_ii);
+      cs_ri  <= booth_product(a_re, b_im, minus_ri);
+      cs_ir  <= booth_product(a_im, b_re, minus_ir);
       first7 <= first6;
       last7  <= last6;
-      conj7  <= conj6;
       store7 <= store6;
     end
 
-  function automatic logic signed [31:0] join5(input logic signed [19:0] part [5]);
-    return 32'(part[0]) + (32'(part[1]) <<< 3) + (32'(part[2]) <<< 6) + (32'(part[3]) <<< 9) + (32'(part[4]) <<< 12);
-  endfunction
+  // ==========================================================================
+  // Stage 8: complex sum
+  // ==========================================================================
 
-  logic signed [31:0] p_rr;
-  logic signed [31:0] p_ii;
-  logic signed [31:0] p_ri;
-  logic signed [31:0] p_ir;
+  logic signed [32:0] sum_re;
+  logic signed [32:0] sum_im;
   logic               first8;
   logic               last8;
-  logic [1:0]         conj8;
   logic [5:0]         store8;
 
   always_ff @(posedge gclk)
@@ -190,70 +217,36 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (v7) begin
-      p_rr   <= join5(part_rr);
-      p_ii   <= join5(part_ii);
-      p_ri   <= join5(part_ri);
-      p_ir   <= join5(part_ir);
+      sum_re <= cs_rr[65:33] + cs_rr[32:0] + cs_ii[65:33] + cs_ii[32:0];
+      sum_im <= cs_ri[65:33] + cs_ri[32:0] + cs_ir[65:33] + cs_ir[32:0];
       first8 <= first7;
       last8  <= last7;
-      conj8  <= conj7;
       store8 <= store7;
     end
 
   // ==========================================================================
-  // Stage 9: complex sum
+  // Stage 9: accumulate
   // ==========================================================================
 
-  logic signed [34:0] sum_re;
-  logic signed [34:0] sum_im;
-  logic               minus_ii;
-
-  // Conjugates enter as signs of the partial products, so a Q part of
-  // -32768 is never negated on its own.
-  assign minus_ii = conj8[1] == conj8[0];
-
-  logic               first9;
-  logic               last9;
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
   logic [5:0]         store9;
 
   always_ff @(posedge gclk)
     if (!rst_n)
       v9 <= 1'b0;
     else
-      v9 <= v8;
+      v9 <= v8 && last8;
 
   always_ff @(posedge gclk)
     if (v8) begin
-      sum_re <= 35'(p_rr) + (minus_ii ? ~35'(p_ii) : 35'(p_ii)) + 35'(minus_ii);
-      sum_im <= (conj8[0] ? ~35'(p_ri) : 35'(p_ri)) + (conj8[1] ? ~35'(p_ir) : 35'(p_ir)) + 35'({conj8[1] & conj8[0], conj8[1] ^ conj8[0]});
-      first9 <= first8;
-      last9  <= last8;
+      acc_re  <= first8 ? 40'(sum_re) : acc_re + 40'(sum_re);
+      acc_im  <= first8 ? 40'(sum_im) : acc_im + 40'(sum_im);
       store9 <= store8;
     end
 
   // ==========================================================================
-  // Stage 10: accumulate
-  // ==========================================================================
-
-  logic signed [39:0] acc_re;
-  logic signed [39:0] acc_im;
-  logic [5:0]         store10;
-
-  always_ff @(posedge gclk)
-    if (!rst_n)
-      v10 <= 1'b0;
-    else
-      v10 <= v9 && last9;
-
-  always_ff @(posedge gclk)
-    if (v9) begin
-      acc_re  <= first9 ? 40'(sum_re) : acc_re + 40'(sum_re);
-      acc_im  <= first9 ? 40'(sum_im) : acc_im + 40'(sum_im);
-      store10 <= store9;
-    end
-
-  // ==========================================================================
-  // Stage 11: round to nearest, ties away from zero
+  // Stage 10: round to nearest, ties away from zero
   // ==========================================================================
 
   logic signed [39:0] half;
@@ -263,10 +256,10 @@ module zfp_lane #(
   logic signed [39:0] round_im;
   logic signed [28:0] scaled_re;
   logic signed [28:0] scaled_im;
-  logic [3:0]         store11;
+  logic [3:0]         store10;
 
   always_comb
-    case (store10[5:4])
+    case (store9[5:4])
       SHIFT_GRAM:   half = 40'sd1 <<< 20;
       SHIFT_INNER:  half = 40'sd1 <<< 11;
       SHIFT_SERIES: half = 40'sd1 <<< 13;
@@ -281,13 +274,13 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (!rst_n)
-      v11 <= 1'b0;
+      v10 <= 1'b0;
     else
-      v11 <= v10;
+      v10 <= v9;
 
   always_ff @(posedge gclk)
-    if (v10) begin
-      case (store10[5:4])
+    if (v9) begin
+      case (store9[5:4])
         SHIFT_GRAM: begin
           scaled_re <= 29'(round_re >>> 21);
           scaled_im <= 29'(round_im >>> 21);
@@ -305,11 +298,11 @@ module zfp_lane #(
           scaled_im <= 29'(round_im >>> 15);
         end
       endcase
-      store11 <= store10[3:0];
+      store10 <= store9[3:0];
     end
 
   // ==========================================================================
-  // Stage 12: negate, identity, saturate
+  // Stage 11: negate, identity, saturate
   // ==========================================================================
 
   logic signed [29:0] flip_re;
@@ -328,20 +321,20 @@ module zfp_lane #(
 
   // Negation is the one's complement plus a carry in, so each part needs a
   // single adder ahead of the saturation.
-  assign flip_re  = store11[3] ? ~30'(scaled_re) : 30'(scaled_re);
-  assign flip_im  = store11[3] ? ~30'(scaled_im) : 30'(scaled_im);
-  assign ident_re = !store11[0] || store11[2:1] == IDENT_NONE ? 30'sd0 : store11[2:1] == IDENT_14 ? 30'sd16384 : 30'sd32768;
-  assign total_re = flip_re + ident_re + 30'(store11[3]);
-  assign total_im = flip_im + 30'(store11[3]);
+  assign flip_re  = store10[3] ? ~30'(scaled_re) : 30'(scaled_re);
+  assign flip_im  = store10[3] ? ~30'(scaled_im) : 30'(scaled_im);
+  assign ident_re = !store10[0] || store10[2:1] == IDENT_NONE ? 30'sd0 : store10[2:1] == IDENT_14 ? 30'sd16384 : 30'sd32768;
+  assign total_re = flip_re + ident_re + 30'(store10[3]);
+  assign total_im = flip_im + 30'(store10[3]);
 
   always_ff @(posedge gclk)
     if (!rst_n)
       out_valid <= 1'b0;
     else
-      out_valid <= v11;
+      out_valid <= v10;
 
   always_ff @(posedge gclk)
-    if (v11) begin
+    if (v10) begin
       out_res   <= {saturate(total_im), saturate(total_re)};
       out_plain <= {saturate(30'(scaled_im)), saturate(30'(scaled_re))};
     end

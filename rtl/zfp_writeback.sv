@@ -117,7 +117,11 @@ module zfp_writeback (
     if (desc_push)
       desc_slot[desc_tail] <= desc_data;
 
-  assign head = desc_slot[desc_head];
+  // The head is registered and reloaded every cycle, so the decode of a result
+  // starts from flip-flops. A descriptor is written at least twelve cycles
+  // before its result arrives.
+  always_ff @(posedge gclk)
+    head <= desc_slot[result_valid ? desc_head + 3'd1 : desc_head];
 
   logic [2:0] head_kind;
   logic [1:0] head_mac;
