@@ -195,12 +195,12 @@ Cycle   Unit                       Action
 4       SRAM block                 broadcast entry written to register-file entry 31, operand word read
 5       SRAM block, register file  operand word captured, R0 read
 6       lanes                      operand registers loaded
-7, 8    lanes                      partial products, then products
-9       lanes                      complex sums, with the conjugate signs
-10      lanes                      40-bit accumulate, cleared on the first tap
-11, 12  lanes                      rounding, then negation, identity and saturation
-13      writeback                  result to the write queue, the tile writer or the weight stream
-14      SRAM block                 earliest write of a result word
+7       lanes                      Booth products in carry-save form, conjugate signs applied
+8       lanes                      complex sums
+9       lanes                      40-bit accumulate, cleared on the first tap
+10, 11  lanes                      rounding, then negation, identity and saturation
+12      writeback                  result to the write queue, the tile writer or the weight stream
+13      SRAM block                 earliest write of a result word
 ======  =========================  ===========================================================================
 
 The Gram off-diagonal passes read a new Hb word for every tap. In the product, Q
@@ -213,11 +213,13 @@ every fourth cycle. Entry 31 is written in cycle 4 and read in cycle
 ---------
 
 Each lane forms the four real products of a complex multiply from 16-bit operands.
-A conjugate of either operand is applied as the sign of the partial products
-inside the complex sum, so a Q part of -32768 is never negated on its own. Each
-16x16 product is split on its second factor into five slices of at most two Booth
-rows, which are summed in the next stage. The accumulator is 40 bits wide for I
-and for Q and is loaded, not added, on the first tap of an output.
+Every product is built from eight radix-4 Booth rows, sign-extended to 33 bits and
+reduced to two carry-save halves in one stage. A conjugate of either operand
+negates whole products, which is done by flipping the sign of every Booth digit,
+so a Q part of -32768 is never negated on its own. The next stage adds the four
+halves of each complex part, which is exact modulo 2^33 because every sum of two
+products lies within 2^31. The accumulator is 40 bits wide for I and for Q and is
+loaded, not added, on the first tap of an output.
 
 The store unit rounds with rnd(acc, s) on both parts, optionally negates, adds the
 identity constant to the I part of the lane that holds a diagonal entry, and
@@ -399,7 +401,7 @@ Within a phase the sequencer inserts bubbles in the cases below.
 
 The sequencer pushes a descriptor for every output when it issues the output's
 last tap, and the writeback unit takes it from an eight-entry queue when the lane
-results arrive in cycle 13. A descriptor sends the result word to the write queue
+results arrive in cycle 12. A descriptor sends the result word to the write queue
 (with a second word for the S store), loads the tile writer, or pushes a weight
 beat. The tile writer writes the entries of one output through W1, one a cycle,
 and forwards the Gram's diagonal entries (zin_kind 0, I part) and first
@@ -419,19 +421,19 @@ last issue of the next.
 Phase                      MAC cycles  Measured  Joins and drains
 =========================  ==========  ========  ================
 Gram                       2,304       2,304     0
-inner matrix               184         215       31
-row preload                0           28        28
+inner matrix               184         214       30
+row preload                0           27        27
 square                     1,024       1,035     11
-product                    1,024       1,039     15
-inverse                    184         216       32
-weights                    4,096       4,111     15
+product                    1,024       1,038     14
+inverse                    184         215       31
+weights                    4,096       4,110     14
 start of the next subband  0           3         3
-total                      8,816       8,951     135
+total                      8,816       8,946     130
 =========================  ==========  ========  ================
 
 The interval between the last weight beats of consecutive subbands is therefore
-8,951 cycles, against 9,225 cycles from the requirement's formula and the limit of
-9,250. A single subband takes about 9,240 cycles from its first channel beat to
+8,946 cycles, against 9,225 cycles from the requirement's formula and the limit of
+9,250. A single subband takes about 9,230 cycles from its first channel beat to
 its last weight beat. Other values of K and T run at the same rates with the
 bubbles of section 4.6.
 
