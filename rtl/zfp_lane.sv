@@ -242,7 +242,7 @@ module zfp_lane #(
     if (v8) begin
       acc_re  <= first8 ? 40'(sum_re) : acc_re + 40'(sum_re);
       acc_im  <= first8 ? 40'(sum_im) : acc_im + 40'(sum_im);
-      store9 <= store8;
+      store9  <= store8;
     end
 
   // ==========================================================================

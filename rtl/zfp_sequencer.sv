@@ -293,8 +293,6 @@ module zfp_sequencer (
 
       // Gram, packed passes then off-diagonal passes
       PH_GRAM: begin
-        op.first  = tap == 6'd0;
-        op.last   = tap == 6'd63;
         op.a_mac  = MAC_CHAN;
         op.conj_b = 1'b1;
         op.shift  = SHIFT_GRAM;
