@@ -433,7 +433,7 @@ total                      8,816       8,946     130
 
 The interval between the last weight beats of consecutive subbands is therefore
 8,946 cycles, against 9,225 cycles from the requirement's formula and the limit of
-9,250. A single subband takes about 9,230 cycles from its first channel beat to
+9,250. A single subband takes about 9,215 cycles from its first channel beat to
 its last weight beat. Other values of K and T run at the same rates with the
 bubbles of section 4.6.
 
