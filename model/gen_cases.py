@@ -130,6 +130,10 @@ def write_case(out_dir, name, seed):
     notes = []
     for index, (users, terms, kind) in enumerate(subband_list(name)):
         tag = (seed * 16 + index) & 0xFF
+        # Odd degenerate subbands carry the complement of their tag, so that every
+        # bit of the pivot tag in LAST_TAG is seen both at 0 and at 1.
+        if name == "degenerate" and index % 2:
+            tag ^= 0xFF
         h = make_channel(rng, users, kind)
         result = zm.subband(h, users, terms)
         beats_in += zm.input_beats(h, users, terms, tag)

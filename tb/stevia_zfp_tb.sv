@@ -314,8 +314,8 @@ module stevia_zfp_tb;
   // -------------------------------------------------------------------------
 
   // A domain is in reset from the fall of its pin to the second rising edge of
-  // its clock after the pin rises; at that edge the ports are still judged as
-  // in reset, and the first cycle after it is checked separately.
+  // its clock after the pin rises. The ports are still judged as in reset at
+  // that edge, and the first cycle after it is checked separately.
   logic core_in_reset      = 1'b1;
   int   core_release_count = 0;
   logic core_first_cycle   = 1'b0;
@@ -1084,7 +1084,7 @@ module stevia_zfp_tb;
     end
   endtask
 
-  // No weight beat may appear while core_seen.wt_tready is high and nothing is expected
+  // No weight beat may appear while nothing is expected
   task automatic expect_silence(int cycles);
     longint taken_before;
     taken_before = wt_beats_taken;
@@ -1663,8 +1663,8 @@ module stevia_zfp_tb;
   // Run: registers
   // -------------------------------------------------------------------------
 
-  // The write to IRQ_ENABLE acts on the edge after both its halves are taken;
-  // a read accepted on or before that edge returns the old value.
+  // The write to IRQ_ENABLE acts on the edge after both its halves are taken,
+  // and a read accepted on or before that edge returns the old value.
   task automatic write_then_read(logic [2:0] value, int read_delay);
     logic [31:0] data;
     logic [31:0] old_value;
