@@ -36,8 +36,8 @@ export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export SYNTH_LIBS      = $(SLOW_LIBS)
 export DFF_LIB         = $(LIB_DIR)/asap7sc7p5t_SEQ_$(word 1,$(VT_LIST))_SS_nldm_220123.lib
-export SYNTH_KEEP_MODULES = zfp_lane zfp_regfile zfp_eru zfp_sequencer zfp_mem \
-                         zfp_stream_in zfp_stream_out zfp_csr
+export SYNTH_KEEP_MODULES = zfp_lane zfp_regfile zfp_eru zfp_sequencer zfp_mem zfp_writeback \
+                         zfp_stream_in zfp_stream_out zfp_status zfp_csr
 export CLOCK_PERIOD_PS = 1017
 export CLOCK_GATE_MIN_FLOPS = 4
 export ABC_SCRIPT      = $(FLOW_HOME)/scripts/abc_speed.script

@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------------
+# Makefile: STEVIA-ZFP implementation flow
+# ----------------------------------------------------------------------------
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= python3
+
+include flow/settings.mk
+
+B              := build/flow
+export REPORTS := $(B)/reports
+export LOGS    := $(B)/logs
+export SDC_FILE := flow/constraints/stevia_zfp.sdc
+
+OPENROAD       := openroad -no_init -no_splash -exit -threads $(THREADS)
+ODB_PYTHON     := openroad -python -no_splash -exit
+
+# design.json names the sources once the RTL is complete; until then every file in rtl/ is read
+export SYNTH_FILES ?= $(or $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
+
+.PHONY: ci synth floorplan place timing pictures check-floorplan check-floorplan-bad ci-flow early clean-flow FORCE
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+place: $(B)/3_place.odb
+timing: $(B)/timing_findings.txt
+
+ci-flow: place timing check-floorplan
+
+ci:
+	signoff run signoff/stevia_zfp.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) early
+
+early: $(B)/3_place.odb
+	signoff run signoff/stevia_zfp.toml --early $< --out build/signoff-early
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so stages follow content, not file dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+SYNTH_VARS     := DESIGN_TOP SYNTH_LIBS MACRO_LIBS DFF_LIB DONT_USE_CELLS SYNTH_KEEP_MODULES \
+                  CLOCK_PERIOD_PS CLOCK_GATE_MIN_FLOPS ABC_SCRIPT PRIMARY_VT_TAG
+FLOORPLAN_VARS := TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIB_FILES MACRO_MASTER SITE CORE_UTILIZATION \
+                  CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_DISTANCE ROUTING_LAYERS \
+                  CLOCK_LAYERS DONT_USE_CELLS PRIMARY_VT_TAG
+PLACE_VARS     := PLACE_DENSITY SCAN_CHAINS DONT_USE_CELLS
+
+FLOORPLAN_SCRIPTS := flow/load.tcl flow/netlist.tcl flow/scan_swap.py flow/floorplan.tcl \
+                     flow/place_macros.py flow/place_pins.py flow/power.tcl
+PLACE_SCRIPTS  := flow/load.tcl flow/place.tcl flow/scan_stitch.py flow/repair.tcl
+
+$(B)/stamps/synth.sha: FORCE
+	$(call stamp,$(SYNTH_FILES) flow/synth.tcl,$(SYNTH_VARS))
+
+$(B)/stamps/floorplan.sha: $(B)/1_synth.v FORCE
+	$(call stamp,$(B)/1_synth.v $(SDC_FILE) $(FLOORPLAN_SCRIPTS),$(FLOORPLAN_VARS))
+
+$(B)/stamps/place.sha: $(B)/2_floorplan.odb FORCE
+	$(call stamp,$(B)/2_floorplan.odb $(SDC_FILE) $(PLACE_SCRIPTS),$(PLACE_VARS))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(B)/1_synth.v: $(B)/stamps/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@test -n "$(SYNTH_FILES)" || { echo "synth: no RTL sources"; exit 1; }
+	SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(REPORTS)/synth \
+	  yosys -c flow/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Floorplan: netlist, scan flops, outline, macros, pins, taps and grid
+# ----------------------------------------------------------------------------
+
+$(B)/2_floorplan.odb: $(B)/stamps/floorplan.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	NETLIST=$(B)/1_synth.v OUT_DB=$(B)/2_1_netlist.odb \
+	  $(OPENROAD) -log $(LOGS)/2_1_netlist.log flow/netlist.tcl
+	IN_DB=$(B)/2_1_netlist.odb OUT_DB=$(B)/2_2_scan.odb \
+	  $(ODB_PYTHON) flow/scan_swap.py 2>&1 | tee $(LOGS)/2_2_scan.log
+	IN_DB=$(B)/2_2_scan.odb OUT_DB=$(B)/2_3_outline.odb \
+	  $(OPENROAD) -log $(LOGS)/2_3_outline.log flow/floorplan.tcl
+	IN_DB=$(B)/2_3_outline.odb OUT_DB=$(B)/2_4_macros.odb \
+	  $(ODB_PYTHON) flow/place_macros.py 2>&1 | tee $(LOGS)/2_4_macros.log
+	IN_DB=$(B)/2_4_macros.odb OUT_DB=$(B)/2_5_pins.odb \
+	  $(ODB_PYTHON) flow/place_pins.py 2>&1 | tee $(LOGS)/2_5_pins.log
+	IN_DB=$(B)/2_5_pins.odb OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/2_6_power.log flow/power.tcl
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Placement: global, scan stitch, repair and legalization
+# ----------------------------------------------------------------------------
+
+$(B)/3_place.odb: $(B)/stamps/place.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	IN_DB=$(B)/2_floorplan.odb OUT_DB=$(B)/3_1_global.odb \
+	  $(OPENROAD) -log $(LOGS)/3_1_global.log flow/place.tcl
+	IN_DB=$(B)/3_1_global.odb OUT_DB=$(B)/3_2_scan.odb \
+	  $(ODB_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/3_2_scan.log
+	IN_DB=$(B)/3_2_scan.odb OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/3_3_repair.log flow/repair.tcl
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Timing and checks
+# ----------------------------------------------------------------------------
+
+# Both modes at the slow corner. A constraint whose object is not found fails the step.
+$(B)/timing_findings.txt: $(B)/3_place.odb flow/timing.tcl
+	for mode in func shift; do \
+	  IN_DB=$< SIGNOFF_MODE=$$mode $(OPENROAD) -log $(LOGS)/timing_$$mode.log flow/timing.tcl > /dev/null; \
+	done
+	! grep -H -E '^\[WARNING STA-[0-9]+\] .* not found' $(LOGS)/timing_func.log $(LOGS)/timing_shift.log
+	cat $(REPORTS)/findings_func.txt $(REPORTS)/findings_shift.txt > $@
+	grep -h -E '^(worst slack|tns)' $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt
+
+pictures: $(B)/3_place.odb
+	IN_DB=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/pictures.log flow/pictures.tcl > /dev/null
+	IN_DB=$< OUT_PNG=$(REPORTS)/images/units.png $(ODB_PYTHON) flow/unit_map.py
+	grep -A12 'Final congestion report' $(LOGS)/pictures.log
+
+check-floorplan: $(B)/3_place.odb
+	START_DB=$(B)/2_floorplan.odb IN_DB=$< $(ODB_PYTHON) flow/check_placed.py 2>&1 | tee $(LOGS)/check_placed.log
+
+# A copy with one channel pin moved to the east edge must fail the check.
+check-floorplan-bad: $(B)/3_place.odb
+	IN_DB=$< OUT_DB=$(B)/bad_pin.odb PIN='ch_tdata[0]' $(ODB_PYTHON) flow/move_pin.py
+	! START_DB=$(B)/2_floorplan.odb IN_DB=$(B)/bad_pin.odb $(ODB_PYTHON) flow/check_placed.py
+
+clean-flow:
+	rm -rf $(B)/*.odb $(B)/*.v $(B)/stamps

@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# load.tcl: libraries, database and constraints for a stage
+# ----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(IN_DB)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
