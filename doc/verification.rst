@@ -161,7 +161,26 @@ case files missing                          registers     case workload did not 
 wt_tdata unknown after reset (Icarus)       registers     a core-domain output is unknown after reset
 ==========================================  ============  ======================================================
 
-5. Not checked
+5. Mutants
+==========
+
+The sign-off mutant check was run on the RTL with these nine runs, and 46 of 50
+mutants were caught. A survivor that held LAST_TAG bit 15 at zero was answered by
+giving the odd subbands of the degenerate case complemented tags. The survivors
+that remain are listed in the following table.
+
+=================================================  ==========================================================
+Mutant                                             Reason no run fails
+=================================================  ==========================================================
+ERU clock-gate enable stuck at 1                   saves power only, so no port shows it
+sequencer wait_quiet set at the start of a         delays the start of a subband by a few cycles, and the
+subband                                            bench holds no cycle count other than the workload figure
+ERU busy with x_pend inverted                      timing only, as above
+register-file W0 address compare stuck at 0        no run shows a lost W0 write, which is left to the RTL
+                                                   owners to explain
+=================================================  ==========================================================
+
+6. Not checked
 ==============
 
 The outcome of a W1C that meets an event in the same core cycle cannot be told
