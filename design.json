@@ -31,6 +31,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=sweep",

@@ -174,10 +174,11 @@ Offset   Name         Access  Reset      Fields
                                          [15:8] tag of the last subband with a pivot flag
 =======  ===========  ======  =========  =======================================================
 
-STATUS fields are levels. BUSY is high while a subband is in computation.
-IN_FULL is high while both channel buffers hold committed subbands. OUT_PENDING
+Bits outside the listed fields read as zero. STATUS fields are levels. BUSY is high while a subband is in computation.
+IN_FULL is high while both channel buffers hold committed subbands, including
+the one in computation. OUT_PENDING
 is high while the output FIFO holds beats. CORE_RESET is high while the core
-domain is in reset.
+domain is in reset, and STATUS then reads exactly 0x8.
 
 IRQ_STATUS bits are sticky and are set by events in the core domain. DONE is set
 when the last beat of a subband is taken on the weight stream, DROP when a packet
