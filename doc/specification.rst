@@ -164,6 +164,42 @@ entry by entry as A(i, j) = B(i, j) with I part sat(B(i, i) I + 2^14) on the
 diagonal. For Zinv, l runs over j-1 .. j+1 within 0 .. N-1. For W, j runs over
 0 .. N-1. Weights of padding users come out as zero.
 
+3. Units and size
+=================
+
+The block contains the units below, one module each, with its clocks, resets and
+modes as given in the integration notes and its ports and registers in the
+interface reference. The lane count is fixed at four because every SRAM word and
+stream beat carries four complex entries, and four lanes take one word a cycle.
+Of the accepted range of 3 to 6 lanes, other counts leave word slots idle or need
+two operand words a cycle from a single-port macro, and none meets its throughput
+limit of 34,100/L + 700 cycles with this memory organization.
+
+The plan estimated 50,000 cells. The first full synthesis at the slow corner
+counted 88,153 cells (flow run 1 in runs/), so the planned size is corrected to
+about 90,000 cells, and about 100,000 once scan, the clock tree and hold buffers
+are added. The following table gives the count by unit.
+
+===========================  ========================  ===========  ==========
+Unit                         Module                    Planned      Synthesis
+===========================  ========================  ===========  ==========
+Complex MAC lanes (4)        zfp_lane                  26,000       47,221
+Register file                zfp_regfile               11,000       22,780
+Writeback                    zfp_writeback             (in lanes)   4,121
+Elimination and reciprocal   zfp_eru                   3,500        3,618
+Subband sequencer            zfp_sequencer             2,000        2,636
+SRAM interface               zfp_mem, zfp_sram         3,000        2,843
+Streams                      zfp_stream_in, _out       3,300        4,344
+Control and status           zfp_csr, zfp_status       1,200        572
+Top level                    stevia_zfp                             18
+Total                                                  50,000       88,153
+===========================  ========================  ===========  ==========
+
+The lanes are larger than planned because each 16x16 product is Booth encoded
+and reduced in carry-save form over two stages to meet 1.017 ns at the slow
+corner, and the register file because each of its four read ports is a full
+64-way multiplexer of 32 bits. Neither is padded or cut to reach a size.
+
 4. Microarchitecture
 ====================
 
