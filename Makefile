@@ -55,11 +55,11 @@ SYNTH_VARS     := DESIGN_TOP SYNTH_LIBS MACRO_LIBS DFF_LIB DONT_USE_CELLS SYNTH_
 FLOORPLAN_VARS := TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIB_FILES MACRO_MASTER SITE CORE_UTILIZATION \
                   CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO TAP_DISTANCE ROUTING_LAYERS \
                   CLOCK_LAYERS DONT_USE_CELLS PRIMARY_VT_TAG
-PLACE_VARS     := PLACE_DENSITY SCAN_CHAINS DONT_USE_CELLS
+GLOBAL_VARS    := PLACE_DENSITY DONT_USE_CELLS ROUTING_LAYERS CLOCK_LAYERS
+REPAIR_VARS    := SCAN_CHAINS DONT_USE_CELLS ROUTING_LAYERS CLOCK_LAYERS
 
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/netlist.tcl flow/scan_swap.py flow/floorplan.tcl \
                      flow/place_macros.py flow/place_pins.py flow/power.tcl
-PLACE_SCRIPTS  := flow/load.tcl flow/place.tcl flow/scan_stitch.py flow/repair.tcl
 
 $(B)/stamps/synth.sha: FORCE
 	$(call stamp,$(SYNTH_FILES) flow/synth.tcl,$(SYNTH_VARS))
@@ -67,8 +67,11 @@ $(B)/stamps/synth.sha: FORCE
 $(B)/stamps/floorplan.sha: $(B)/1_synth.v FORCE
 	$(call stamp,$(B)/1_synth.v $(SDC_FILE) $(FLOORPLAN_SCRIPTS),$(FLOORPLAN_VARS))
 
-$(B)/stamps/place.sha: $(B)/2_floorplan.odb FORCE
-	$(call stamp,$(B)/2_floorplan.odb $(SDC_FILE) $(PLACE_SCRIPTS),$(PLACE_VARS))
+$(B)/stamps/global.sha: $(B)/2_floorplan.odb FORCE
+	$(call stamp,$(B)/2_floorplan.odb $(SDC_FILE) flow/load.tcl flow/place.tcl,$(GLOBAL_VARS))
+
+$(B)/stamps/repair.sha: $(B)/3_1_global.odb FORCE
+	$(call stamp,$(B)/3_1_global.odb $(SDC_FILE) flow/load.tcl flow/scan_stitch.py flow/repair.tcl,$(REPAIR_VARS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -105,10 +108,13 @@ $(B)/2_floorplan.odb: $(B)/stamps/floorplan.sha
 # Placement: global, scan stitch, repair and legalization
 # ----------------------------------------------------------------------------
 
-$(B)/3_place.odb: $(B)/stamps/place.sha
+$(B)/3_1_global.odb: $(B)/stamps/global.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	IN_DB=$(B)/2_floorplan.odb OUT_DB=$(B)/3_1_global.odb \
+	IN_DB=$(B)/2_floorplan.odb OUT_DB=$@.tmp \
 	  $(OPENROAD) -log $(LOGS)/3_1_global.log flow/place.tcl
+	mv $@.tmp $@
+
+$(B)/3_place.odb: $(B)/stamps/repair.sha
 	IN_DB=$(B)/3_1_global.odb OUT_DB=$(B)/3_2_scan.odb \
 	  $(ODB_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/3_2_scan.log
 	IN_DB=$(B)/3_2_scan.odb OUT_DB=$@.tmp \
