@@ -135,9 +135,10 @@ $(B)/timing_findings.txt: $(B)/3_place.odb flow/timing.tcl
 	grep -h -E '^(worst slack|tns)' $(REPORTS)/timing_func.txt $(REPORTS)/timing_shift.txt
 
 pictures: $(B)/3_place.odb
-	IN_DB=$< QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/pictures.log flow/pictures.tcl > /dev/null
+	IN_DB=$< $(OPENROAD) -log $(LOGS)/congestion.log flow/congestion.tcl > /dev/null
+	grep -A14 'Final congestion report' $(LOGS)/congestion.log
+	@mkdir -p $(REPORTS)/images
 	IN_DB=$< OUT_PNG=$(REPORTS)/images/units.png $(ODB_PYTHON) flow/unit_map.py
-	grep -A12 'Final congestion report' $(LOGS)/pictures.log
 
 check-floorplan: $(B)/3_place.odb
 	START_DB=$(B)/2_floorplan.odb IN_DB=$< $(ODB_PYTHON) flow/check_placed.py 2>&1 | tee $(LOGS)/check_placed.log
