@@ -1,0 +1,342 @@
+==================================
+STEVIA-ZFP physical implementation
+==================================
+
+.. ---------------------------------------------------------------------------
+.. physical.rst: floorplan, power grid, clocking and their derivation
+.. ---------------------------------------------------------------------------
+
+1. Block
+========
+
+STEVIA-ZFP is hardened as one flat ASAP7 block with four fakeram_256x128 macros.
+The flow is the team's own sequence of Yosys and OpenROAD stages under make
+(synthesis, floorplan, global placement, scan stitching and repair), with
+Python on OpenDB for the scan swap, macro and pin placement and the checks.
+Every stage saves a database under build/flow, and a stage runs again only when
+the content of its inputs changes. All figures in this document were taken at
+the slow corner (SS, 0.63 V, 100 C). The SRAMs have a typical Liberty view only,
+so every figure that includes an SRAM arc is an estimate.
+
+2. Synthesis
+============
+
+2.1 Settings
+------------
+
+Synthesis reads the RTL with read_slang and maps to the slow Liberty of LVT and
+RVT cells. LVT comes first, so flip-flops, clock gates and tie cells are LVT.
+SLVT is left out at synthesis and is kept for timing repair, since the final
+netlist may hold at most 32% SLVT cells. Multipliers are Booth encoded and their
+partial products summed in a carry-save tree with a Kogge-Stone final adder. The
+platform's full-adder map is not used. Logic is mapped by ABC with a delay target
+of one core period.
+
+Flip-flops are mapped to DFFHQN cells, which have the scan twin SDFH. DFFHQx4,
+which has none, is excluded. Register enables that feed four or more flip-flops
+become ICGx1 clock gates, whose test enable is joined to scan_en by the scan
+step. The units listed in section 2.2 keep their hierarchy through mapping and
+are flattened only for the netlist, so each is optimized and counted alone.
+
+2.2 Cells by unit
+-----------------
+
+The following table compares the cell count of the synthesis from which the core
+was sized with the plan's estimate. Counts include the clock gates that
+synthesis inserted and exclude the scan swap.
+
+===================  =====================  ===========  ==========  =====
+Unit                 Module                 Estimate     Synthesis   Ratio
+===================  =====================  ===========  ==========  =====
+MAC lanes (4)        zfp_lane               26,000       47,221      1.82
+Register file        zfp_regfile            11,000       22,780      2.07
+Writeback            zfp_writeback          (in lanes)   4,121
+ERU                  zfp_eru                3,500        3,618       1.03
+Sequencer            zfp_sequencer          2,000        2,636       1.32
+SRAM interface       zfp_mem                3,000        2,843       0.95
+Streams              zfp_stream_in, _out    3,300        4,344       1.32
+CSR and status       zfp_csr, zfp_status    1,200        572         0.48
+Top level            stevia_zfp                          18
+Total                                       50,000       88,153      1.76
+===================  =====================  ===========  ==========  =====
+
+The lanes and the register file are about twice their estimates, and together
+they hold 80% of the cells. The total stays under the specification's ceiling
+of 100,000 cells.
+
+3. Core size
+============
+
+The core is sized for 54% utilization, counting standard cells, tap cells and
+macros over the core area, at a width-to-height ratio of 1.3. The scan swap is
+applied before sizing, so its area is counted. Tap cells, one every 25 um of
+each row with end caps beside every macro, take about 0.3% of the core and are
+allowed for in the divisor.
+
+The core height is rounded to a multiple of 2.16 um (8 rows, 45 M4 tracks). The
+macros' lower edges then lie on a row boundary and on the M4 pitch, so that the
+SRAM pins sit on routing tracks, and the macros' upper edges lie 0.24 um below
+the core's. The width is rounded to the 0.054 um site.
+
+The following table derives the core from the synthesized area.
+
+==================================  =========================================  ============
+Quantity                            Derivation                                 Value
+==================================  =========================================  ============
+Standard cells, after scan swap     from the netlist                           11,613.9 um2
+Macros                              4 x 16.72 x 84.0 um                        5,617.9 um2
+Core area                           (11,613.9 + 5,617.9) / (0.54 - 0.003)      32,089 um2
+Core height                         sqrt(32,089 / 1.3), to 2.16 um             157.68 um
+Core width                          32,089 / 157.68, to 0.054 um               203.53 um
+Core area, rounded                  203.53 x 157.68                            32,092 um2
+Aspect ratio                        203.53 / 157.68                            1.291
+Core margin                         on each side, 8 rows                       2.16 um
+Die                                 207.85 x 162.00                            33,672 um2
+==================================  =========================================  ============
+
+The 4,154 tap cells take 121 um2, so the design starts at 54.08% utilization.
+
+4. Floorplan
+============
+
+4.1 Macros
+----------
+
+The four SRAMs stand against the north edge in two face-to-face pairs. Their
+pins are all on one 84 um edge, so each pair faces a 16 um channel that holds
+the read capture and write data registers and, later, the hold buffers of both
+macros. The macros are found by master name and told apart by their instance
+names. Each carries a 2 um halo, and rows are cut back by the same amount around
+it, which keeps standard cells out.
+
+The following table gives the macro placement for the core of section 3.
+
+========  ===========  =============  ==================  ========================
+Macro     Orientation  Pins face      Lower left (um)     Position
+========  ===========  =============  ==================  ========================
+u_chan0   MY           east           (2.160, 75.600)     flush with the west edge
+u_chan1   R0           west           (34.830, 75.600)    16.0 um east of u_chan0
+u_mat0    MY           east           (156.222, 75.600)   16.0 um west of u_mat1
+u_mat1    R0           west           (188.946, 75.600)   flush with the east edge
+========  ===========  =============  ==================  ========================
+
+South of the macros lies a band 73.4 um tall across the whole core, and between
+the pairs an area 104.7 um wide and 84 um tall. Together they hold the lanes and
+the register file.
+
+4.2 Pins
+--------
+
+Pins are placed by prefix, in bus order, on the routing tracks of their layer.
+The following table gives the sides.
+
+======================================================  =====  =====  =====  ==========
+Ports                                                   Side   Layer  Pins   Pitch (um)
+======================================================  =====  =====  =====  ==========
+ch_tvalid, ch_tready, ch_tlast, ch_tuser, ch_tdata      west   M4     147    0.472
+wt_tvalid, wt_tready, wt_tlast, wt_tuser, wt_tdata      east   M4     147    0.472
+scan, AXI4-Lite, clocks and resets                      south  M5     128    1.559
+======================================================  =====  =====  =====  ==========
+
+The stream pins span the band below the macros. On the south edge the order from
+west to east is scan inputs, the AXI4-Lite write channels, rst_core_n, clk_core,
+clk_ctrl, rst_ctrl_n, the read channels and ctl_irq, and the scan outputs, so
+both clocks enter at the middle of the edge.
+
+4.3 Routing layers
+------------------
+
+Signals use M2 to M7 and clocks M4 to M7. M8 and M9 belong to the chip grid and
+carry nothing of the block.
+
+5. Power grid
+=============
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps, and M7 straps that
+are the block's supply pins. The core's M5 straps run over the SRAMs and drop
+onto their M4 supply rails through the SRAM grid. The M6 to M7 vias are placed at
+a cut pitch of 0.078 um, because the default arrays leave 34 nm between cuts and
+the rules want 45 nm. The M7 pitch of 10 um puts one VDD and one VSS strap of the
+block under every 40 um of the chip's M8 straps in any alignment.
+
+The following table gives the straps.
+
+=====  ==========  ===========  ============  ============  ===================
+Layer  Direction   Width (um)   Spacing (um)  Pitch (um)    Use
+=====  ==========  ===========  ============  ============  ===================
+M1     horizontal  0.018        rows          0.54          cell rails
+M2     horizontal  0.018        rows          0.54          cell rails
+M5     vertical    0.120        0.072         5.4           rails to M6, SRAMs
+M6     horizontal  0.288        0.096         5.4           distribution
+M7     vertical    0.544        0.320         10.0          block supply pins
+=====  ==========  ===========  ============  ============  ===================
+
+Static IR drop is analysed with 3 mW for each SRAM and the supply fed where the
+chip's M8 straps cross the M7 straps.
+
+6. Clocks and constraints
+=========================
+
+6.1 Clocks
+----------
+
+Both clocks are created on their ports, and clk_ctrl has the waveform of a divide
+by two that rises with clk_core. The two are timed as related clocks, with no
+clock groups and no false paths between them. The following table gives the
+clock constraints of each mode.
+
+=========  ============  =============  ==================  =================
+Clock      func (ps)     shift (ps)     Uncertainty (ps)    Waveform
+=========  ============  =============  ==================  =================
+clk_core   1017          8136           setup 30, hold 8    0, period / 2
+clk_ctrl   2034          16272          setup 30, hold 8    0, clk_core period
+=========  ============  =============  ==================  =================
+
+6.2 Ports
+---------
+
+Port delays count from the mean clock arrival at the registers, so the same
+constraints hold before and after the clock tree is built. scan_in[6:0] and
+scan_out[6:0] belong to clk_core, and scan_in[7] and scan_out[7] to clk_ctrl,
+since chain 7 holds the control domain. scan_en carries a delay on both clocks.
+The budgets are given in section 4 of the integration notes.
+
+6.3 Variation and exceptions
+----------------------------
+
+Cell and net delays are derated by 5% early and late. The SRAMs, which have only
+a typical view, carry 10%. The exceptions are the following.
+
+* scan_en is held at 0 in func and at 1 in shift by case analysis.
+* Each asynchronous reset is bounded by set_max_delay -ignore_clock_latency of
+  one period of its domain, and its hold check is removed, because the release is
+  taken up by the two-stage synchronizer.
+
+The flow releases the case analysis on scan_en for electrical repair only, so
+that its tree is buffered, and holds it low for setup repair.
+
+6.4 Timing budget
+-----------------
+
+A register-to-register path at the core clock has the following budget at the
+slow corner before the clock tree is built, with the late derate applied to the
+flip-flop.
+
+================================  ============
+Item                              Value (ps)
+================================  ============
+Period                            1017
+Setup uncertainty                 -30
+SDFHx1 (LVT) clock to QN          -59
+SDFHx1 (LVT) setup                -29
+Logic and wires                   899
+================================  ============
+
+About 25 stages of ASAP7 logic fit in this budget at the slow corner.
+
+7. Scan
+=======
+
+Every DFFHQN flip-flop is swapped for its SDFH twin before placement, and every
+clock gate's test enable is joined to scan_en. The two DFFASRHQN stages of each
+reset synchronizer are not scanned. After global placement the flip-flops are
+stitched into eight chains by location. The control domain forms chain 7. The
+core domain is cut into seven strips of equal flip-flop count from west to east,
+and each chain climbs the west half of its strip and returns down the east half
+in 4 um serpentine bands, so that it starts and ends at the south edge. SDFH has
+only an inverting output, so every chain inverts at each stage.
+
+The following table gives the chains of the placed design.
+
+=======  =========  =======  ==================
+Chain    Clock      Flops    Stitched length
+=======  =========  =======  ==================
+0        clk_core   1,436    3.05 mm
+1        clk_core   1,437    2.87 mm
+2        clk_core   1,437    2.93 mm
+3        clk_core   1,437    2.75 mm
+4        clk_core   1,437    2.61 mm
+5        clk_core   1,437    2.61 mm
+6        clk_core   1,437    2.37 mm
+7        clk_ctrl   43       0.13 mm
+=======  =========  =======  ==================
+
+The control domain holds only the AXI4-Lite slave and its registers, so chain 7
+is short. A shift takes 1,437 cycles, set by the core chains.
+
+Of the 166 clock gates, 15 are the coarse gates of the RTL and 151 were inserted
+by synthesis on register enables.
+
+8. Placement results
+====================
+
+8.1 Stages
+----------
+
+Global placement is timing driven at a target density of 0.62, with scan_en held
+low. Scan stitching, port buffers, electrical repair, setup repair and
+legalization follow. scan_en is released for electrical repair only, so that its
+tree of about 10,300 loads is buffered, and held low again for setup repair. The
+following table gives the run times at eight threads.
+
+==========================================  ===========  ==========================
+Stage                                       Run time     Output
+==========================================  ===========  ==========================
+Synthesis                                   7 min 24 s   1_synth.v
+Floorplan, scan swap, macros, pins, grid    40 s         2_floorplan.odb
+Timing-driven global placement              24 min       3_1_global.odb
+Scan stitch, repair, legalization           5 min 18 s   3_place.odb
+Timing in both modes                        1 min 30 s   timing_findings.txt
+Placed-design check                         20 s         check_placed.log
+==========================================  ===========  ==========================
+
+Most of the global placement time is spent in the two timing-driven passes, each
+of which repairs the whole design on one thread.
+
+8.2 Figures
+-----------
+
+The following table gives the placed design. Slack is at the slow corner with
+ideal clocks, 5% derates (10% on the SRAMs) and the setup uncertainty.
+
+===================================  ===================
+Figure                               Value
+===================================  ===================
+Standard cells (taps excluded)       89,483
+Tap cells                            4,154
+Scan flip-flops                      10,101
+Clock gates                          166
+Utilization at start                 54.08%
+Utilization after placement          54.77%
+Cell mix                             74% RVT, 26% LVT, no SLVT
+func setup WNS / TNS                 -44.9 ps / -1,649 ps
+func hold WNS (ideal clocks)         +18.8 ps
+shift setup WNS                      +4,702 ps
+Global route usage (M2 to M7)        15.0%, M2 31.3%
+Global route overflow                0
+===================================  ===================
+
+The remaining setup misses lie inside the lanes. The worst are the sum of the
+partial products into the product registers (24 stages), the store path into
+the scaled results (24 stages), the partial products themselves (25 stages) and
+the accumulator (26 stages).
+
+In shift mode OpenSTA passes no clock edge through a clock gate whose test enable
+is held high, so the registers behind gates are not timed by the flow in shift
+mode (20,151 endpoints). The shift figure covers the ungated registers and the
+ports only. Sign-off times the gated registers.
+
+8.3 Floorplan assessment
+------------------------
+
+Global routing of the placed design shows no overflow, and no layer is above a
+third of its capacity, so the macro channels and the register file's mux trees
+leave ample routing. The placement keeps each lane together and puts the register
+file against the south edge below the area between the pairs, with lanes 1 and 2
+to its west and north-west and lanes 0 and 3 between the macro pairs. The register
+file is therefore not at the centre of the lane array, as the plan places it, but
+its worst paths meet timing and the worst misses are inside the lanes, so the
+flow leaves the arrangement to the placer. The stream input logic fills the
+channel between the channel SRAMs, where the stream writes them, and the SRAM
+interface fills the channel between the matrix SRAMs. The south-west corner,
+next to the channel pins, is left sparsely used.
