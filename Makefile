@@ -19,7 +19,7 @@ export SDC_FILE := flow/constraints/stevia_zfp.sdc
 OPENROAD       := openroad -no_init -no_splash -exit -threads $(THREADS)
 ODB_PYTHON     := openroad -python -no_splash -exit
 
-# design.json names the sources once the RTL is complete; until then every file in rtl/ is read
+# Sources from design.json, else every file in rtl/
 export SYNTH_FILES ?= $(or $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
 
 .PHONY: ci synth floorplan place timing pictures check-floorplan check-floorplan-bad ci-flow early clean-flow FORCE

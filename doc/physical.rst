@@ -340,3 +340,22 @@ flow leaves the arrangement to the placer. The stream input logic fills the
 channel between the channel SRAMs, where the stream writes them, and the SRAM
 interface fills the channel between the matrix SRAMs. The south-west corner,
 next to the channel pins, is left sparsely used.
+
+The SRAM nets show where the arrangement costs wire. The following table gives
+the half-perimeter length of the nets on each macro's 267 signal pins.
+
+========  ===========  ==============  =============
+Macro     Pins face    Mean HPWL (um)  Max HPWL (um)
+========  ===========  ==============  =============
+u_chan0   east         48.6            134.9
+u_chan1   west         61.6            147.0
+u_mat0    east         36.8            95.3
+u_mat1    west         11.1            40.2
+========  ===========  ==============  =============
+
+Only u_mat1 has short nets. The SRAM interface selects between all four macros'
+read data in one place, which the placer puts in the matrix channel, so the
+channel SRAMs' read data crosses the core, and u_chan1, whose pins face west,
+reaches the lanes around its own 84 um edge. These paths meet timing at
+placement, but they argue for read capture registers in each channel, as the
+plan intends, or for u_chan1 facing east.

@@ -2,13 +2,7 @@
 # timing.tcl: placed timing at the slow corner in one mode
 # ----------------------------------------------------------------------------
 
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
-}
-read_db $::env(IN_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(SDC_FILE)
+source flow/load.tcl
 estimate_parasitics -placement
 
 set mode $::env(SIGNOFF_MODE)
