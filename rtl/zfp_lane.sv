@@ -249,28 +249,49 @@ module zfp_lane #(
   // Stage 10: round to nearest, ties away from zero
   // ==========================================================================
 
-  logic signed [39:0] half;
-  logic signed [39:0] bias_re;
-  logic signed [39:0] bias_im;
-  logic signed [39:0] round_re;
-  logic signed [39:0] round_im;
+  logic signed [28:0] quotient_re;
+  logic signed [28:0] quotient_im;
+  logic [1:0]         guard_re;
+  logic [1:0]         guard_im;
+  logic               round_up_re;
+  logic               round_up_im;
   logic signed [28:0] scaled_re;
   logic signed [28:0] scaled_im;
   logic [3:0]         store10;
 
+  // Quotient, half bit and sticky bit
   always_comb
     case (store9[5:4])
-      SHIFT_GRAM:   half = 40'sd1 <<< 20;
-      SHIFT_INNER:  half = 40'sd1 <<< 11;
-      SHIFT_SERIES: half = 40'sd1 <<< 13;
-      default:      half = 40'sd1 <<< 14;
+      SHIFT_GRAM: begin
+        quotient_re = 29'(acc_re >>> 21);
+        quotient_im = 29'(acc_im >>> 21);
+        guard_re    = {acc_re[20], |acc_re[19:0]};
+        guard_im    = {acc_im[20], |acc_im[19:0]};
+      end
+      SHIFT_INNER: begin
+        quotient_re = 29'(acc_re >>> 12);
+        quotient_im = 29'(acc_im >>> 12);
+        guard_re    = {acc_re[11], |acc_re[10:0]};
+        guard_im    = {acc_im[11], |acc_im[10:0]};
+      end
+      SHIFT_SERIES: begin
+        quotient_re = 29'(acc_re >>> 14);
+        quotient_im = 29'(acc_im >>> 14);
+        guard_re    = {acc_re[13], |acc_re[12:0]};
+        guard_im    = {acc_im[13], |acc_im[12:0]};
+      end
+      default: begin
+        quotient_re = 29'(acc_re >>> 15);
+        quotient_im = 29'(acc_im >>> 15);
+        guard_re    = {acc_re[14], |acc_re[13:0]};
+        guard_im    = {acc_im[14], |acc_im[13:0]};
+      end
     endcase
 
-  // A negative sum rounds as floor((x + half - 1) / 2^s).
-  assign bias_re  = acc_re[39] ? half - 40'sd1 : half;
-  assign bias_im  = acc_im[39] ? half - 40'sd1 : half;
-  assign round_re = acc_re + bias_re;
-  assign round_im = acc_im + bias_im;
+  // The floor quotient is incremented above the half, and at exactly the half
+  // only for a sum that is not negative, so no 40-bit bias add is needed.
+  assign round_up_re = guard_re[1] && (!acc_re[39] || guard_re[0]);
+  assign round_up_im = guard_im[1] && (!acc_im[39] || guard_im[0]);
 
   always_ff @(posedge gclk)
     if (!rst_n)
@@ -280,25 +301,9 @@ module zfp_lane #(
 
   always_ff @(posedge gclk)
     if (v9) begin
-      case (store9[5:4])
-        SHIFT_GRAM: begin
-          scaled_re <= 29'(round_re >>> 21);
-          scaled_im <= 29'(round_im >>> 21);
-        end
-        SHIFT_INNER: begin
-          scaled_re <= 29'(round_re >>> 12);
-          scaled_im <= 29'(round_im >>> 12);
-        end
-        SHIFT_SERIES: begin
-          scaled_re <= 29'(round_re >>> 14);
-          scaled_im <= 29'(round_im >>> 14);
-        end
-        default: begin
-          scaled_re <= 29'(round_re >>> 15);
-          scaled_im <= 29'(round_im >>> 15);
-        end
-      endcase
-      store10 <= store9[3:0];
+      scaled_re <= quotient_re + 29'(round_up_re);
+      scaled_im <= quotient_im + 29'(round_up_im);
+      store10   <= store9[3:0];
     end
 
   // ==========================================================================
