@@ -21,10 +21,13 @@ parser.add_argument("--swap", metavar="CHAIN:POSITION,CHAIN:POSITION",
 options = parser.parse_args()
 
 need_tool(CHECK, "openroad", "iverilog", "vvp")
-database = need_file(CHECK, ROOT / options.database)
-work = BUILD / ("scan_shift_bad" if options.cut or options.swap else "scan_shift")
+work = BUILD / ("scan_shift_cut" if options.cut else "scan_shift_swap" if options.swap else "scan_shift")
 shutil.rmtree(work, ignore_errors=True)
 work.mkdir(parents=True)
+
+# The flow may rewrite its database during the run, so both reads take one copy.
+database = work / "design.odb"
+shutil.copyfile(need_file(CHECK, ROOT / options.database), database)
 
 # ----------------------------------------------------------------------------
 # Chains and netlist from the database
