@@ -61,7 +61,7 @@ def run(check, command, log, timeout, env=None, cwd=ROOT):
 # The kit model ORs a write into the old word and carries timing placeholders
 # that Icarus cannot parse. The copy writes plainly and drops the specify
 # block. Its message on an unknown address is dropped too, because scan shift
-# prints it in every cycle; the array is still made unknown.
+# prints it in every cycle. The array is still made unknown.
 def fakeram_model(check, folder):
     source = need_file(check, PLATFORM / "verilog" / "fakeram_256x128.v")
     text = source.read_text()
@@ -93,6 +93,8 @@ LIBERTY_GROUPS = ("AO_{vt}VT_SS_nldm_211120.lib.gz", "INVBUF_{vt}VT_SS_nldm_2201
 # files, except those of tests/models/asap7_cells.v. Yosys cannot read the
 # clock gates' state table, so each gate size and threshold is a wrapper of
 # the ICGx1_ASAP7_75t_R model there. Taps, fill and decap are empty modules.
+# A cell whose function Yosys skipped would leave its output floating, so every
+# output of a model must be assigned.
 def cell_models(check, folder, netlist):
     need_tool(check, "yosys")
     folder.mkdir(parents=True, exist_ok=True)
@@ -117,6 +119,9 @@ def cell_models(check, folder, netlist):
                           f"  ICGx1_ASAP7_75t_R u_model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n"
                           f"endmodule\n")
         elif master in generated:
+            outputs = re.findall(r"^\s*output (\w+);", generated[master], re.M)
+            if not outputs or any(f"assign {name} =" not in generated[master] for name in outputs):
+                fail(check, f"the Liberty model of {master} leaves an output undriven")
             models.append(generated[master])
         elif re.match(r"(TAPCELL|FILLER|DECAP)", master):
             models.append(f"module {master} ();\nendmodule\n")

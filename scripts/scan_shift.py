@@ -55,7 +55,7 @@ def flop_at(place):
     return chains[chain]["flops"][position]
 
 
-# The database escapes brackets in flattened names; Verilog escapes the whole name instead.
+# The database escapes brackets in flattened names, while Verilog escapes the whole name.
 def scan_input(text, name):
     plain = name.replace("\\", "")
     written = plain if re.fullmatch(r"[A-Za-z_]\w*", plain) else "\\" + plain + " "
