@@ -26,8 +26,9 @@ so every figure that includes an SRAM arc is an estimate.
 
 Synthesis reads the RTL with read_slang and maps to the slow Liberty of LVT and
 RVT cells. LVT comes first, so flip-flops, clock gates and tie cells are LVT.
-SLVT is left out at synthesis and is kept for timing repair, since the final
-netlist may hold at most 32% SLVT cells. Multipliers are Booth encoded and their
+SLVT is left out at synthesis and offered to setup repair after placement
+alone, since the final netlist may hold at most 32% SLVT cells. The placed-design
+check holds the share to that limit. Multipliers are Booth encoded and their
 partial products summed in a carry-save tree with a Kogge-Stone final adder. The
 platform's full-adder map is not used. Logic is mapped by ABC with a delay target
 of one core period.
@@ -276,7 +277,8 @@ by synthesis on register enables.
 Global placement is timing driven at a target density of 0.62, with scan_en held
 low. Scan stitching, port buffers, electrical repair, setup repair and
 legalization follow. scan_en is released for electrical repair only, so that its
-tree of about 10,300 loads is buffered, and held low again for setup repair. The
+tree of about 10,000 loads is buffered, and held low again for setup repair,
+which may also swap in SLVT cells. The
 following table gives the run times at eight threads.
 
 ==========================================  ===========  ==========================

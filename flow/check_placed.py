@@ -141,6 +141,17 @@ for bterm in block.getBTerms():
 check(not wrong, f"signal pins on their edges by prefix ({len(wrong)} wrong{': ' + wrong[0] if wrong else ''})")
 
 # ----------------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------------
+
+logic_cells = [inst.getMaster().getName() for inst in block.getInsts()
+               if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("TAPCELL")]
+slvt = sum(1 for name in logic_cells if name.endswith("_SL"))
+share = 100.0 * slvt / len(logic_cells)
+limit = float(os.environ["SLVT_LIMIT"])
+check(share <= limit, f"SLVT {slvt} of {len(logic_cells)} cells, {share:.1f}% against at most {limit:.0f}%")
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 

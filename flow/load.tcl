@@ -12,3 +12,4 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_CELLS)

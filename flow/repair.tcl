@@ -21,7 +21,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup repair and legalization
 # ----------------------------------------------------------------------------
 
+# SLVT is released for setup repair alone, which swaps it in on failing paths only.
 estimate_parasitics -placement
+unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -skip_last_gasp -repair_tns 10
 
 detailed_placement

@@ -16,16 +16,21 @@ LIB_GROUPS             = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.
                          SEQ_%_SS_nldm_220123.lib
 
 # LVT first: it gives the flip-flops, clock gates and ties. RVT carries the slack-rich logic.
+# SLVT is held back for setup repair, which takes it only where a path needs it.
 export PRIMARY_VT_TAG  = L
 VT_LIST                = LVT RVT
+REPAIR_VT              = SLVT
 SLOW_LIBS              = $(foreach vt,$(VT_LIST),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
+REPAIR_LIBS            = $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(REPAIR_VT),$(LIB_GROUPS)))
+export REPAIR_CELLS    = *_ASAP7_75t_SL
+export SLVT_LIMIT      = 32
 
 export MACRO_MASTER    = fakeram_256x128
 export MACRO_LIBS      = $(LIB_DIR)/$(MACRO_MASTER).lib
 export MACRO_LEFS      = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
 export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export CELL_LEFS       = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
-export SLOW_LIB_FILES  = $(SLOW_LIBS) $(MACRO_LIBS)
+export CELL_LEFS       = $(foreach vt,$(VT_LIST) $(REPAIR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+export SLOW_LIB_FILES  = $(SLOW_LIBS) $(REPAIR_LIBS) $(MACRO_LIBS)
 
 # DFFHQx4 has no scan twin, and the platform's own list bars the weak and scan cells.
 export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
