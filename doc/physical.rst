@@ -42,28 +42,30 @@ are flattened only for the netlist, so each is optimized and counted alone.
 2.2 Cells by unit
 -----------------
 
-The following table compares the cell count of the synthesis from which the core
-was sized with the plan's estimate. Counts include the clock gates that
-synthesis inserted and exclude the scan swap.
+The following table compares the cell counts with the plan's estimates, for the
+first full synthesis in which every unit kept its boundary and for the current
+RTL, from which the core of section 3 is sized. Counts include the clock gates
+and exclude the scan swap.
 
-===================  =====================  ===========  ==========  =====
-Unit                 Module                 Estimate     Synthesis   Ratio
-===================  =====================  ===========  ==========  =====
-MAC lanes (4)        zfp_lane               26,000       47,221      1.82
-Register file        zfp_regfile            11,000       22,780      2.07
-Writeback            zfp_writeback          (in lanes)   4,121
-ERU                  zfp_eru                3,500        3,618       1.03
-Sequencer            zfp_sequencer          2,000        2,636       1.32
-SRAM interface       zfp_mem                3,000        2,843       0.95
-Streams              zfp_stream_in, _out    3,300        4,344       1.32
-CSR and status       zfp_csr, zfp_status    1,200        572         0.48
-Top level            stevia_zfp                          18
-Total                                       50,000       88,153      1.76
-===================  =====================  ===========  ==========  =====
+===================  =====================  ========  ===========  =========
+Unit                 Module                 Estimate  First        Current
+===================  =====================  ========  ===========  =========
+MAC lanes (4)        zfp_lane               26,000    47,221       33,777
+Register file        zfp_regfile            11,000    22,780       21,965
+Writeback            zfp_writeback                    4,121        4,099
+ERU                  zfp_eru                3,500     3,618        3,590
+Sequencer            zfp_sequencer          2,000     2,636        2,680
+SRAM interface       zfp_mem                3,000     2,843        2,843
+Streams              zfp_stream_in, _out    3,300     4,344        4,342
+CSR and status       zfp_csr, zfp_status    1,200     572          572
+Top level            stevia_zfp                       18           18
+Total                                       50,000    88,153       73,886
+===================  =====================  ========  ===========  =========
 
-The lanes and the register file are about twice their estimates, and together
-they hold 80% of the cells. The total stays under the specification's ceiling
-of 100,000 cells.
+The current design is 1.48 times the estimate. The register file is twice its
+estimate and the lanes 1.3 times, and together they hold three quarters of the
+cells. The writeback path has no line of its own in the plan. The total stays
+under the specification's ceiling of 100,000 cells.
 
 3. Core size
 ============
@@ -84,18 +86,18 @@ The following table derives the core from the synthesized area.
 ==================================  =========================================  ============
 Quantity                            Derivation                                 Value
 ==================================  =========================================  ============
-Standard cells, after scan swap     from the netlist                           11,613.9 um2
+Standard cells, after scan swap     from the netlist                           9,909.7 um2
 Macros                              4 x 16.72 x 84.0 um                        5,617.9 um2
-Core area                           (11,613.9 + 5,617.9) / (0.54 - 0.003)      32,089 um2
-Core height                         sqrt(32,089 / 1.3), to 2.16 um             157.68 um
-Core width                          32,089 / 157.68, to 0.054 um               203.53 um
-Core area, rounded                  203.53 x 157.68                            32,092 um2
-Aspect ratio                        203.53 / 157.68                            1.291
+Core area                           (9,909.7 + 5,617.9) / (0.54 - 0.003)       28,916 um2
+Core height                         sqrt(28,916 / 1.3), to 2.16 um             149.04 um
+Core width                          28,916 / 149.04, to 0.054 um               194.02 um
+Core area, rounded                  194.02 x 149.04                            28,917 um2
+Aspect ratio                        194.02 / 149.04                            1.302
 Core margin                         on each side, 8 rows                       2.16 um
-Die                                 207.85 x 162.00                            33,672 um2
+Die                                 198.34 x 153.36                            30,418 um2
 ==================================  =========================================  ============
 
-The 4,154 tap cells take 121 um2, so the design starts at 54.08% utilization.
+The 3,685 tap cells take 107 um2, so the design starts at 54.07% utilization.
 
 4. Floorplan
 ============
@@ -115,14 +117,14 @@ The following table gives the macro placement for the core of section 3.
 ========  ===========  =============  ==================  ========================
 Macro     Orientation  Pins face      Lower left (um)     Position
 ========  ===========  =============  ==================  ========================
-u_chan0   MY           east           (2.160, 75.600)     flush with the west edge
-u_chan1   R0           west           (34.830, 75.600)    16.0 um east of u_chan0
-u_mat0    MY           east           (156.222, 75.600)   16.0 um west of u_mat1
-u_mat1    R0           west           (188.946, 75.600)   flush with the east edge
+u_chan0   MY           east           (2.160, 66.960)     flush with the west edge
+u_chan1   R0           west           (34.830, 66.960)    16.0 um east of u_chan0
+u_mat0    MY           east           (146.718, 66.960)   16.0 um west of u_mat1
+u_mat1    R0           west           (179.442, 66.960)   flush with the east edge
 ========  ===========  =============  ==================  ========================
 
-South of the macros lies a band 73.4 um tall across the whole core, and between
-the pairs an area 104.7 um wide and 84 um tall. Together they hold the lanes and
+South of the macros lies a band 64.8 um tall across the whole core, and between
+the pairs an area 95.2 um wide and 84 um tall. Together they hold the lanes and
 the register file.
 
 4.2 Pins
@@ -134,9 +136,9 @@ The following table gives the sides.
 ======================================================  =====  =====  =====  ==========
 Ports                                                   Side   Layer  Pins   Pitch (um)
 ======================================================  =====  =====  =====  ==========
-ch_tvalid, ch_tready, ch_tlast, ch_tuser, ch_tdata      west   M4     147    0.472
-wt_tvalid, wt_tready, wt_tlast, wt_tuser, wt_tdata      east   M4     147    0.472
-scan, AXI4-Lite, clocks and resets                      south  M5     128    1.559
+ch_tvalid, ch_tready, ch_tlast, ch_tuser, ch_tdata      west   M4     147    0.414
+wt_tvalid, wt_tready, wt_tlast, wt_tuser, wt_tdata      east   M4     147    0.414
+scan, AXI4-Lite, clocks and resets                      south  M5     128    1.485
 ======================================================  =====  =====  =====  ==========
 
 The stream pins span the band below the macros. On the south edge the order from
@@ -252,20 +254,20 @@ The following table gives the chains of the placed design.
 =======  =========  =======  ==================
 Chain    Clock      Flops    Stitched length
 =======  =========  =======  ==================
-0        clk_core   1,436    3.05 mm
-1        clk_core   1,437    2.87 mm
-2        clk_core   1,437    2.93 mm
-3        clk_core   1,437    2.75 mm
-4        clk_core   1,437    2.61 mm
-5        clk_core   1,437    2.61 mm
-6        clk_core   1,437    2.37 mm
-7        clk_ctrl   43       0.13 mm
+0        clk_core   1,267    2.81 mm
+1        clk_core   1,267    2.51 mm
+2        clk_core   1,268    2.52 mm
+3        clk_core   1,267    2.30 mm
+4        clk_core   1,268    2.37 mm
+5        clk_core   1,267    2.29 mm
+6        clk_core   1,268    2.27 mm
+7        clk_ctrl   43       0.12 mm
 =======  =========  =======  ==================
 
 The control domain holds only the AXI4-Lite slave and its registers, so chain 7
-is short. A shift takes 1,437 cycles, set by the core chains.
+is short. A shift takes 1,268 cycles, set by the core chains.
 
-Of the 166 clock gates, 15 are the coarse gates of the RTL and 151 were inserted
+Of the 162 clock gates, 15 are the coarse gates of the RTL and 147 were inserted
 by synthesis on register enables.
 
 8. Placement results
@@ -277,19 +279,19 @@ by synthesis on register enables.
 Global placement is timing driven at a target density of 0.62, with scan_en held
 low. Scan stitching, port buffers, electrical repair, setup repair and
 legalization follow. scan_en is released for electrical repair only, so that its
-tree of about 10,000 loads is buffered, and held low again for setup repair,
-which may also swap in SLVT cells. The
-following table gives the run times at eight threads.
+tree of about 9,100 loads is buffered, and held low again for setup repair,
+which may also swap in SLVT cells. The following table gives the run times at
+eight threads, for the run on the current RTL.
 
 ==========================================  ===========  ==========================
 Stage                                       Run time     Output
 ==========================================  ===========  ==========================
-Synthesis                                   7 min 24 s   1_synth.v
-Floorplan, scan swap, macros, pins, grid    40 s         2_floorplan.odb
-Timing-driven global placement              24 min       3_1_global.odb
-Scan stitch, repair, legalization           5 min 18 s   3_place.odb
-Timing in both modes                        1 min 30 s   timing_findings.txt
-Placed-design check                         20 s         check_placed.log
+Synthesis                                   4 min 30 s   1_synth.v
+Floorplan, scan swap, macros, pins, grid    45 s         2_floorplan.odb
+Timing-driven global placement              16 min 30 s  3_1_global.odb
+Scan stitch, repair, legalization           3 min 30 s   3_place.odb
+Timing in both modes                        1 min 10 s   timing_findings.txt
+Placed-design check                         11 s         check_placed.log
 ==========================================  ===========  ==========================
 
 Most of the global placement time is spent in the two timing-driven passes, each
@@ -304,44 +306,42 @@ ideal clocks, 5% derates (10% on the SRAMs) and the setup uncertainty.
 ===================================  ===================
 Figure                               Value
 ===================================  ===================
-Standard cells (taps excluded)       89,483
-Tap cells                            4,154
-Scan flip-flops                      10,101
-Clock gates                          166
-Utilization at start                 54.08%
-Utilization after placement          54.77%
-Cell mix                             74% RVT, 26% LVT, no SLVT
-func setup WNS / TNS                 -44.9 ps / -1,649 ps
-func hold WNS (ideal clocks)         +18.8 ps
-shift setup WNS                      +4,702 ps
-Global route usage (M2 to M7)        15.0%, M2 31.3%
+Standard cells (taps excluded)       70,976
+Tap cells                            3,685
+Scan flip-flops                      8,915
+Clock gates                          162
+Utilization at start                 54.07%
+Utilization after placement          53.68%
+Cell mix                             71% RVT, 29% LVT, no SLVT
+func setup WNS / TNS                 +45.3 ps / 0
+func hold WNS (ideal clocks)         +18.9 ps
+shift setup WNS                      +4,629 ps
+Global route usage (M2 to M7)        14.8%, M2 31.2%
 Global route overflow                0
 ===================================  ===================
 
-The remaining setup misses lie inside the lanes. The worst are the sum of the
-partial products into the product registers (24 stages), the store path into
-the scaled results (24 stages), the partial products themselves (25 stages) and
-the accumulator (26 stages).
+Setup is met after global placement (+55.9 ps), so setup repair makes no change
+and no SLVT cell is used. The worst paths run from the writeback path's readout
+register into register file read port 1 (11 stages, 904 ps) and through the
+lanes' store path into their result registers (18 to 20 stages).
 
 In shift mode OpenSTA passes no clock edge through a clock gate whose test enable
 is held high, so the registers behind gates are not timed by the flow in shift
-mode (20,151 endpoints). The shift figure covers the ungated registers and the
-ports only. Sign-off times the gated registers.
+mode (about 20,000 endpoints). The shift figure covers the ungated registers and
+the ports only. Sign-off times the gated registers.
 
 8.3 Floorplan assessment
 ------------------------
 
 Global routing of the placed design shows no overflow, and no layer is above a
-third of its capacity, so the macro channels and the register file's mux trees
-leave ample routing. The placement keeps each lane together and puts the register
-file against the south edge below the area between the pairs, with lanes 1 and 2
-to its west and north-west and lanes 0 and 3 between the macro pairs. The register
-file is therefore not at the centre of the lane array, as the plan places it, but
-its worst paths meet timing and the worst misses are inside the lanes, so the
-flow leaves the arrangement to the placer. The stream input logic fills the
-channel between the channel SRAMs, where the stream writes them, and the SRAM
-interface fills the channel between the matrix SRAMs. The south-west corner,
-next to the channel pins, is left sparsely used.
+third of its capacity, so the register file's mux trees and the macro channels
+leave ample routing. The placement keeps each unit together. The four lanes fill
+the area between the macro pairs and the band just south of it, and the register
+file lies below them against the south edge, so it is not at the centre of the
+lane array, as the plan places it. The SRAM interface sits at the centre between
+the pairs, the writeback path and the output stream to the east, and the ERU in
+the south-east corner. Both 16 um channels and the south-west corner are left
+almost empty.
 
 The SRAM nets show where the arrangement costs wire. The following table gives
 the half-perimeter length of the nets on each macro's 267 signal pins.
@@ -349,15 +349,16 @@ the half-perimeter length of the nets on each macro's 267 signal pins.
 ========  ===========  ==============  =============
 Macro     Pins face    Mean HPWL (um)  Max HPWL (um)
 ========  ===========  ==============  =============
-u_chan0   east         48.6            134.9
-u_chan1   west         61.6            147.0
-u_mat0    east         36.8            95.3
-u_mat1    west         11.1            40.2
+u_chan0   east         70.5            120.8
+u_chan1   west         62.4            104.5
+u_mat0    east         34.3            85.7
+u_mat1    west         17.4            96.1
 ========  ===========  ==============  =============
 
-Only u_mat1 has short nets. The SRAM interface selects between all four macros'
-read data in one place, which the placer puts in the matrix channel, so the
-channel SRAMs' read data crosses the core, and u_chan1, whose pins face west,
-reaches the lanes around its own 84 um edge. These paths meet timing at
-placement, but they argue for read capture registers in each channel, as the
-plan intends, or for u_chan1 facing east.
+The SRAM interface selects between all four macros' read data ahead of a single
+capture register for each read port, so the placer puts it between the pairs and
+not in the channels, and the channel SRAMs' read data crosses the core. These
+paths meet timing at placement, but they argue for read capture registers in
+each channel, as the plan intends, or else for u_chan1 and u_mat0 facing the
+centre. The empty channels would then hold the capture registers and the hold
+buffers of the clock tree stage.
