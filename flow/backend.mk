@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------------
+# backend.mk: clock tree, routing, final views and sign-off
+# ----------------------------------------------------------------------------
+
+V              := build/views
+
+# Until the Makefile includes this fragment, recursive calls name it themselves.
+SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
+CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl
+BACKEND_VARS   := DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
+
+# make eco adds a repair round on the routed database ahead of the final stage.
+ECO            ?= 0
+FINAL_INPUT    := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
+
+.PHONY: cts grt route eco final gds views signoff
+
+cts:   $(B)/4_cts.odb
+grt:   $(B)/5_1_grt.odb
+route: $(B)/5_route.odb
+final: $(B)/6_final.odb
+gds:   $(B)/6_final.gds
+views: $(V)/stevia_zfp.gds $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib \
+       $(V)/stevia_zfp_func.sdc $(V)/stevia_zfp_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+$(B)/stamps/cts.sha: $(B)/3_place.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl,$(BACKEND_VARS))
+
+$(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS))
+
+$(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
+	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS))
+
+$(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/eco.tcl,$(BACKEND_VARS))
+
+$(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/final.tcl,$(BACKEND_VARS))
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(B)/4_cts.odb: $(B)/stamps/cts.sha
+	IN_DB=$(B)/3_place.odb OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(B)/5_1_grt.odb: $(B)/stamps/grt.sha
+	IN_DB=$(B)/4_cts.odb OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/grt.tcl
+	mv $@.tmp $@
+
+$(B)/5_route.odb: $(B)/stamps/route.sha
+	IN_DB=$(B)/5_1_grt.odb OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+	mv $@.tmp $@
+
+eco:
+	$(MAKE) $(SELF) views ECO=1
+
+$(B)/5_eco.odb: $(B)/stamps/eco.sha
+	IN_DB=$(B)/5_route.odb OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_eco.log flow/eco.tcl
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, abstract and parasitics
+# ----------------------------------------------------------------------------
+
+$(B)/6_final.odb: $(B)/stamps/final.sha
+	@mkdir -p $(V)
+	IN_DB=$(FINAL_INPUT) OUT_DB=$@.tmp OUT_DEF=$(B)/6_final.def \
+	OUT_NETLIST=$(V)/stevia_zfp.v OUT_LEF=$(V)/stevia_zfp.lef OUT_SPEF=$(B)/6_final.spef \
+	  $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+	cp $(B)/6_final.spef $(V)/stevia_zfp_slow.spef
+	cp $(B)/6_final.spef $(V)/stevia_zfp_fast.spef
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# A run-time copy of the platform's layer setup, with every LEF by absolute path, since
+# KLayout reads the .lyt's LEF paths from the DEF's folder and silently drops the vias otherwise.
+$(B)/6_final.gds: $(B)/6_final.odb flow/stream.py
+	@mkdir -p $(B)/klayout
+	cp $(PLATFORM_DIR)/KLayout/asap7.lyp $(B)/klayout/
+	sed -e 's|<base-path>.*</base-path>|<base-path>$(abspath $(B)/klayout)</base-path>|' \
+	    -e 's|<lef-files>.*</lef-files>|$(foreach f,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(f)</lef-files>)|' \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(B)/klayout/asap7.lyt
+	IN_DEF=$(B)/6_final.def OUT_GDS=$@.tmp TECH_FILE=$(B)/klayout/asap7.lyt \
+	CELL_GDS="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	  $(PYTHON_EXE) flow/stream.py 2>&1 | tee $(LOGS)/6_gds.log
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+$(V)/stevia_zfp.gds: $(B)/6_final.gds
+	@mkdir -p $(V)
+	cp $< $@
+
+# The timing models read the SDC without its driving cell, which write_timing_model would
+# otherwise count into every arc from an input.
+$(V)/model.sdc: $(SDC_FILE)
+	@mkdir -p $(V)
+	grep -v '^set_driving_cell' $< > $@
+
+$(V)/stevia_zfp_%.lib: $(B)/6_final.odb $(V)/model.sdc flow/views.tcl
+	IN_DB=$< IN_SPEF=$(B)/6_final.spef VIEW_CORNER=$* VIEW_KIND=model VIEW_SDC=$(V)/model.sdc \
+	OUT_VIEW=$@ $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+$(V)/stevia_zfp_%.sdc: $(B)/6_final.odb $(SDC_FILE) flow/views.tcl
+	IN_DB=$< IN_SPEF=$(B)/6_final.spef VIEW_CORNER=slow VIEW_KIND=sdc VIEW_SDC=$(SDC_FILE) \
+	SIGNOFF_MODE=$* OUT_VIEW=$@ $(OPENROAD) -log $(LOGS)/views_$*_sdc.log flow/views.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean build
+# ----------------------------------------------------------------------------
+
+signoff:
+	$(MAKE) $(SELF) clean-flow
+	rm -rf $(V)
+	$(MAKE) $(SELF) views ECO=$(ECO)
+	signoff run signoff/stevia_zfp.toml 2>&1 | tee $(LOGS)/signoff.log
+	$(PYTHON_EXE) scripts/run_checks.py $(B)/6_final.odb 2>&1 | tee $(LOGS)/run_checks.log

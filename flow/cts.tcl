@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: clock trees, domain matching and timing repair
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 0
+source flow/corners.tcl
+source flow/summary.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The platform's clock wire estimate is 51 ohm/um, while the tree is routed on M5 and above at 19.
+set_wire_rc -clock -layer M5
+
+# Both roots are the south-edge ports. The coarse gates of the lanes, register file, ERU,
+# sequencer, SRAMs and output FIFO are sinks of the root tree, and each gate's own tree is
+# balanced against the free registers through its insertion delay. Each SRAM clock pin is
+# the single load of its own gate, so the macro hangs on the register tree, never on a
+# separate macro tree.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Domain matching
+# ----------------------------------------------------------------------------
+
+# Core and control registers exchange commands and status every cycle, and the control tree
+# is far smaller than the core tree. It is delayed at its root by a chain of buffers beside
+# the port, so that both domains' registers have the same mean arrival at the slow corner.
+set ::clock_tree_built 1
+set core_arrival [mean_clock_arrival clk_core slow]
+set ctrl_arrival [mean_clock_arrival clk_ctrl slow]
+puts [format "cts: mean arrival clk_core %.1f ps, clk_ctrl %.1f ps" $core_arrival $ctrl_arrival]
+
+set port_box [[[ord::get_db_block] findBTerm clk_ctrl] getBBox]
+set port_x [expr {[ord::dbu_to_microns [$port_box xCenter]]}]
+set port_y [expr {[ord::dbu_to_microns [$port_box yMax]] + 2.0}]
+set delay_buffer BUFx4_ASAP7_75t_L
+set chain 0
+
+proc insert_delay_buffer {} {
+    global chain delay_buffer port_x port_y
+    insert_buffer -buffer_cell $delay_buffer -net [get_nets clk_ctrl] -location [list $port_x $port_y] \
+        -buffer_name ctrl_delay_$chain -net_name ctrl_delay_$chain
+    incr chain
+}
+
+# The first buffer also takes the port's long wire off the driver, so it gains less than the
+# rest. The step of the chain is measured on the second buffer.
+insert_delay_buffer
+estimate_parasitics -placement
+set first_arrival [mean_clock_arrival clk_ctrl slow]
+
+insert_delay_buffer
+estimate_parasitics -placement
+set second_arrival [mean_clock_arrival clk_ctrl slow]
+
+set step [expr {$second_arrival - $first_arrival}]
+if {$step < 1.0} {
+    error "cts: a delay buffer added only $step ps to clk_ctrl"
+}
+set needed [expr {$chain + int(round(($core_arrival - $second_arrival) / $step))}]
+puts [format "cts: %.1f ps a buffer, %d in the chain" $step $needed]
+
+while {$chain < $needed} {
+    insert_delay_buffer
+}
+
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: matched mean arrival clk_core %.1f ps, clk_ctrl %.1f ps" \
+    [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_ctrl slow]]
+
+# ----------------------------------------------------------------------------
+# Built-tree constraints
+# ----------------------------------------------------------------------------
+
+# Port delays now take their reference pins from the built trees.
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_latency -scenes slow > $::env(REPORTS)/4_cts_latency.txt
+report_clock_latency -scenes fast >> $::env(REPORTS)/4_cts_latency.txt
+report_clock_skew -setup -scenes slow >> $::env(REPORTS)/4_cts_latency.txt
+report_clock_skew -hold -scenes fast >> $::env(REPORTS)/4_cts_latency.txt
+
+# SRAM clock arrival against the register mean
+set latency_report [open $::env(REPORTS)/4_cts_latency.txt a]
+foreach corner {slow fast} {
+    puts $latency_report [format "%-24s %-5s %8.1f ps" "clk_core registers" $corner [mean_clock_arrival clk_core $corner]]
+    puts $latency_report [format "%-24s %-5s %8.1f ps" "clk_ctrl registers" $corner [mean_clock_arrival clk_ctrl $corner]]
+}
+foreach macro [get_cells -filter "ref_name == $::env(MACRO_MASTER)"] {
+    set vertex [lindex [[get_pins [get_full_name $macro]/clk] vertices] 0]
+    dict for {corner seconds} [dict get [::clock_arrival::at_vertex $vertex rise] clk_core] {
+        puts $latency_report [format "%-24s %-5s %8.1f ps" [get_full_name $macro] $corner [expr {$seconds * 1e12}]]
+    }
+}
+close $latency_report
+report_stage 4_cts_built
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
+repair_design
+
+unset_dont_use $::env(REPAIR_CELLS)
+repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp
+set_dont_use $::env(REPAIR_CELLS)
+
+# Hold is repaired at both corners with 10 ps beyond the SDC's 8 ps uncertainty, which
+# the flat timing at the top reads a few ps worse than the block alone.
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 4_cts
+global_connect
+write_db $::env(OUT_DB)

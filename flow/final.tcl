@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# final.tcl: fill, extraction, final timing and netlist
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/summary.tcl
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so everything layout is written ahead of it.
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUT_NETLIST)
+write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, so both corners read the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+read_spef -corner slow $::env(OUT_SPEF)
+read_spef -corner fast $::env(OUT_SPEF)
+
+# ----------------------------------------------------------------------------
+# Final timing and electrical checks
+# ----------------------------------------------------------------------------
+
+report_stage 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(REPORTS)/6_final_electrical.txt
+report_clock_skew -setup -scenes slow > $::env(REPORTS)/6_final_clock.txt
+report_clock_skew -hold -scenes fast >> $::env(REPORTS)/6_final_clock.txt
+report_clock_latency -scenes slow >> $::env(REPORTS)/6_final_clock.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -scenes slow \
+    > $::env(REPORTS)/6_final_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -scenes fast \
+    > $::env(REPORTS)/6_final_hold_paths.txt
