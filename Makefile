@@ -10,6 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= python3
 
 include flow/settings.mk
+-include flow/backend.mk
 
 B              := build/flow
 export REPORTS := $(B)/reports
@@ -22,7 +23,7 @@ ODB_PYTHON     := openroad -python -no_splash -exit
 # Sources from design.json, else every file in rtl/
 export SYNTH_FILES ?= $(or $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
 
-.PHONY: ci synth floorplan place timing pictures check-floorplan check-floorplan-bad ci-flow early clean-flow FORCE
+.PHONY: ci ci-function synth floorplan place timing pictures check-floorplan check-floorplan-bad ci-flow early clean-flow FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -31,10 +32,17 @@ timing: $(B)/timing_findings.txt
 
 ci-flow: place timing check-floorplan
 
+# CI: the function checks run beside the flow, each in its own output folder
 ci:
-	signoff run signoff/stevia_zfp.toml --only lock,design,bench
-	$(MAKE) ci-flow
-	$(MAKE) early
+	mkdir -p build
+	$(MAKE) ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) ci-flow early; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat build/ci-function.log; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+ci-function:
+	signoff run signoff/stevia_zfp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
 
 early: $(B)/3_place.odb
 	signoff run signoff/stevia_zfp.toml --early $< --out build/signoff-early

@@ -25,12 +25,10 @@ gds   = "build/flow/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/stevia_zfp.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/constraints/stevia_zfp.sdc"]
-vars = { MODE = "shift" }
 
 # ---------------------------------------------------------------------------
 # Macros
