@@ -44,8 +44,10 @@ reference.
 
 The block has a functional mode and a scan shift mode. In shift mode scan_en is
 high, clk_core runs at 122.88 MHz and clk_ctrl at half that. Full scan uses eight
-chains from scan_in[7:0] to scan_out[7:0]. No chain mixes the two clocks, and no
-chain contains a reset synchronizer. Every clock gate is an ICG cell whose test
+chains from scan_in[7:0] to scan_out[7:0]. Chains 0 to 6 hold the core domain and
+shift on clk_core. Chain 7 holds the control domain and shifts on clk_ctrl, so
+scan_in[7] and scan_out[7] are timed on clk_ctrl. No chain mixes the two clocks,
+and no chain contains a reset synchronizer. Every clock gate is an ICG cell whose test
 enable is tied to scan_en.
 
 4. Port timing
