@@ -176,8 +176,8 @@ ERU clock-gate enable stuck at 1                   saves power only, so no port 
 sequencer wait_quiet set at the start of a         delays the start of a subband by a few cycles, and the
 subband                                            bench holds no cycle count other than the workload figure
 ERU busy with x_pend inverted                      timing only, as above
-register-file W0 address compare stuck at 0        no run shows a lost W0 write, which is left to the RTL
-                                                   owners to explain
+register-file W0 address compare stuck at 0        the drawn copy is entry 30 (x_15 of the band), which
+(entry 30)                                         only W1 writes in every phase, so no schedule uses it
 =================================================  ==========================================================
 
 6. Not checked
