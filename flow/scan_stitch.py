@@ -103,17 +103,25 @@ for index, (clock, flops) in enumerate(chains):
             previous = odb.dbNet_create(block, f"{inst.getName()}_scan_qn")
             inst.findITerm("QN").connect(previous)
 
-    # The RTL ties scan_out low; its tie cell goes once the chain drives the port.
+    # The RTL ties scan_out low through a tie cell and output buffers. Once the
+    # chain drives the port, that driver chain is removed back to the tie cell,
+    # because a dead net left with the port's name becomes a second driver of the
+    # port in a written netlist.
     old = scan_out.getNet()
     scan_out.disconnect()
     scan_out.connect(previous)
-    if old is not None and len(old.getBTerms()) == 0:
+    while old is not None and not old.getBTerms():
+        if any(term.isInputSignal() for term in old.getITerms()):
+            break
+        upstream = None
         for term in list(old.getITerms()):
             cell = term.getInst()
-            if cell.getMaster().getName().startswith("TIE"):
-                odb.dbInst_destroy(cell)
-        if len(old.getITerms()) == 0:
-            odb.dbNet_destroy(old)
+            for pin in cell.getITerms():
+                if pin.isInputSignal() and pin.getNet() is not None:
+                    upstream = pin.getNet()
+            odb.dbInst_destroy(cell)
+        odb.dbNet_destroy(old)
+        old = upstream
 
     length = 0
     x, y = flops[0].getLocation()
