@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= python3
 
 include flow/settings.mk
--include flow/backend.mk
+include flow/backend.mk
 
 B              := build/flow
 export REPORTS := $(B)/reports
