@@ -75,8 +75,6 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $::env(REPORTS)/5_eco_drc.rpt \
     -save_guide_updates \
     -verbose 1

@@ -10,8 +10,17 @@ source flow/summary.tcl
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of every threshold flavour, so that each gap matches its neighbours' implant.
+# Decap cells are left out, because placed after routing they can break spacing to the wires.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

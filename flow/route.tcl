@@ -10,8 +10,6 @@ source flow/corners.tcl
 # ----------------------------------------------------------------------------
 
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $::env(REPORTS)/5_route_drc.rpt \
     -save_guide_updates \
     -verbose 1
