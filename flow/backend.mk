@@ -2,7 +2,11 @@
 # backend.mk: clock tree, routing, final views and sign-off
 # ----------------------------------------------------------------------------
 
+# The Makefile may include this fragment ahead of its own rules and of B, so the stage
+# folder is given here too and the default goal is left to the Makefile.
+B              ?= build/flow
 V              := build/views
+BACKEND_GOAL   := $(.DEFAULT_GOAL)
 
 # Until the Makefile includes this fragment, recursive calls name it themselves.
 SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
@@ -135,3 +139,5 @@ signoff:
 	$(MAKE) $(SELF) views ECO=$(ECO)
 	signoff run signoff/stevia_zfp.toml 2>&1 | tee $(LOGS)/signoff.log
 	$(PYTHON_EXE) scripts/run_checks.py $(B)/6_final.odb 2>&1 | tee $(LOGS)/run_checks.log
+
+.DEFAULT_GOAL  := $(BACKEND_GOAL)
