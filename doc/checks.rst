@@ -124,9 +124,9 @@ python3 scripts/vt_share.py [DB or netlist]            database or netlist      
 7. Results
 ==========
 
-The checks were run on the placed database of the flow (build/flow/3_place.odb,
-before clock tree synthesis) and on the RTL. The following table gives the
-figures.
+The checks were run on the RTL, on the placed database of the flow
+(build/flow/3_place.odb) and on the database after clock tree synthesis
+(build/flow/4_cts.odb). The following table gives the figures.
 
 ============  ========================================  ==============  =======
 Check         Input                                     Figure          Verdict
@@ -136,6 +136,8 @@ vt_share      placed database, 89,483 cells             0.00%           pass
 scan_shift    placed database                           8 of 8 failed   fail
 scan_shift    placed database, tie buffers removed      0 of 8 failed   pass
 power_ratio   placed database, tie buffers removed      0.0074          pass
+vt_share      clock tree database, 79,909 cells         0.00%           pass
+power_ratio   clock tree database                       0.0367          pass
 ============  ========================================  ==============  =======
 
 Every chain of the placed database fails, with its output 0 or unknown instead
@@ -146,15 +148,17 @@ then writes the buffer's output as the port itself, so the netlist has two
 drivers on every scan_out bit. On a copy of the database with those eight
 buffers removed, all eight chains return their patterns unchanged after exactly
 the recorded number of flops (1,436 or 1,437 on clk_core, 43 on clk_ctrl). The
-fix belongs in the stitch step, which must remove the buffers behind the old net
-along with the tie cell.
+later placed database, with 8,915 scan flops in chains of 1,267 or 1,268 and 43,
+fails in the same way. The fix belongs in the stitch step, which must remove the
+buffers behind the old net along with the tie cell.
 
-The power figures rest on placement parasitics and on a design with no clock
-tree yet, so the clock network, which will dominate the idle figure once it is
-built, is missing from both windows. The load window gives 27.67 mW of standard-cell
-power and the idle window 0.20 mW, with 324,682 of 324,700 pins and every
-register output annotated. The figure is an estimate until the check is run on
-the final database.
+The placed database has no clock tree, so its idle figure (0.20 mW against
+27.67 mW under load) leaves out most of the idle power. With the clock tree the
+load window gives 24.67 mW of standard-cell power and the idle window 0.91 mW,
+of which 0.72 mW is the clock network that keeps running to the closed gates.
+Every register output and 283,773 of 283,807 pins were annotated. Both figures
+use placement parasitics, so they are estimates until the check is run on the
+final database.
 
 8. Bad inputs
 =============
