@@ -158,3 +158,33 @@ check-floorplan-bad: $(B)/3_place.odb
 
 clean-flow:
 	rm -rf $(B)/*.odb $(B)/*.v $(B)/stamps
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+CHECK_DB ?= $(B)/6_final.odb
+
+.PHONY: checks check-xcheck check-vt check-scan check-power checks-bad
+
+checks: $(CHECK_DB)
+	$(PYTHON_EXE) scripts/run_checks.py $<
+
+check-xcheck:
+	$(PYTHON_EXE) scripts/xcheck.py
+
+check-vt: $(CHECK_DB)
+	$(PYTHON_EXE) scripts/vt_share.py $<
+
+check-scan: $(CHECK_DB)
+	$(PYTHON_EXE) scripts/scan_shift.py $<
+
+check-power: $(CHECK_DB)
+	$(PYTHON_EXE) scripts/power_ratio.py $<
+
+# Each check must fail on its own bad input.
+checks-bad: $(CHECK_DB)
+	! $(PYTHON_EXE) scripts/xcheck.py --drop-reset zfp_csr.sv:read_pending
+	! $(PYTHON_EXE) scripts/vt_share.py $(B)/1_synth.v --slvt-copy
+	! $(PYTHON_EXE) scripts/scan_shift.py $< --cut 3:700
+	! $(PYTHON_EXE) scripts/power_ratio.py $< --scan-en-high
