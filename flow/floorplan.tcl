@@ -32,6 +32,14 @@ set height [expr {$step * round(sqrt($core_area / $::env(CORE_ASPECT)) / $step)}
 set width [expr {$site_width * round($core_area / $height / $site_width)}]
 set margin $::env(CORE_MARGIN)
 
+# The outline is fixed at RTL freeze. The sizing above is then only reported.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    puts [format "floorplan: sized core %.3f x %.3f um, fixed core %s x %s um" \
+        $width $height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+    set width $::env(CORE_WIDTH)
+    set height $::env(CORE_HEIGHT)
+}
+
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f um2), aspect %.3f" \
     $cell_area $macro_area $width $height [expr {$width * $height}] [expr {$width / $height}]]
 

@@ -55,6 +55,10 @@ export SITE            = asap7sc7p5t
 export CORE_UTILIZATION = 54
 export CORE_ASPECT     = 1.3
 export CORE_MARGIN     = 2.16
+
+# Outline fixed at RTL freeze: 54% utilization at 1.3:1 for the frozen RTL
+export CORE_WIDTH      = 194.022
+export CORE_HEIGHT     = 149.04
 export MACRO_CHANNEL   = 16
 export MACRO_HALO      = 2
 export TAP_DISTANCE    = 25
