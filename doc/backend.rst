@@ -1,0 +1,313 @@
+==================================================
+STEVIA-ZFP clock tree, routing and hand-off views
+==================================================
+
+.. ---------------------------------------------------------------------------
+.. backend.rst: clock tree, routing, final results and hand-off views
+.. ---------------------------------------------------------------------------
+
+1. Flow
+=======
+
+The back end continues the placed database of the physical implementation
+datasheet with five OpenROAD stages under make: clock tree and repair, global
+route and repair, detailed route, fill with extraction, and the hand-off views.
+An optional ECO stage repairs the routed database ahead of fill. Each stage
+saves a database under build/flow and runs again only when the content of its
+inputs changes. Every stage from the clock tree on loads the slow corner (SS,
+0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C) together and repairs both.
+The SRAM has a typical view only, which serves both corners, so every figure
+that includes an SRAM arc is an estimate.
+
+The following table gives the stages, their make targets and their run times
+at eight threads for the run of section 6. The detailed route of that run had
+not ended when this datasheet was written, so the later stages have no times
+yet.
+
+=================  ============  ==============================  ============
+Stage              Target        Output                          Run time
+=================  ============  ==============================  ============
+Clock tree         make cts      4_cts.odb                       12 min 20 s
+Global route       make grt      5_1_grt.odb                     10 min 6 s
+Detailed route     make route    5_route.odb                     over 70 min
+Routed ECO         make eco      5_eco.odb                       not run
+Fill, extraction   make final    6_final.odb, 6_final.spef       not run
+GDS                make gds      6_final.gds                     not run
+Hand-off views     make views    build/views                     not run
+=================  ============  ==============================  ============
+
+make signoff empties the flow's build folder, builds the views from the RTL
+and runs the sign-off command and the project's own checks on the result.
+
+2. Clock trees
+==============
+
+2.1 Structure
+-------------
+
+Both clocks enter at the middle of the south edge, and each tree is rooted at
+its port. The clk_core tree has three levels of sinks. The root tree reaches the
+ungated registers and the coarse clock gates of the four lanes, the register
+file (store and read), the ERU, the sequencer, the SRAM interface, the
+writeback, the output FIFO and each SRAM. The fine gates that synthesis put on
+register enables hang below the coarse gates, and the registers below those.
+The tree builder balances each gate's subtree against the ungated registers
+through the gate's insertion delay.
+
+Each SRAM clock pin is the only load of its own coarse gate, so the macro is
+clocked from the register tree and never from a separate macro tree. The tree
+builder leaves those four one-pin nets unbuffered.
+
+The following table gives the clock tree settings.
+
+==============================  ====================================
+Setting                         Value
+==============================  ====================================
+Root buffer                     BUFx12f (LVT)
+Tree buffers                    BUFx8, BUFx12f (LVT)
+Sink clusters                   20 sinks, 40 um across
+Clock wire estimate             M5, 19.3 ohm/um
+Clock routing layers            M4 to M7
+Control delay chain             BUFx4 (LVT) beside the clk_ctrl port
+==============================  ====================================
+
+The platform estimates clock wires at 51.4 ohm/um, which is no layer of the
+stack. The tree is routed on M4 to M7, so the estimate is taken from M5, the
+first vertical layer of that range.
+
+2.2 Domain matching
+-------------------
+
+The control and core registers exchange commands and status every cycle, and
+the two clocks are timed as related. The clk_ctrl tree has only 31 registers
+and 2 gates, so it is far shorter than the clk_core tree. A chain of BUFx4
+cells between the clk_ctrl port and its root buffer delays it to the mean
+arrival of the clk_core registers at the slow corner. The first buffer also
+relieves the port's driver of the wire to the root buffer, so the chain's step
+is measured on the second buffer and the length is derived from it.
+
+The following table derives the chain of the run of section 6.
+
+==================================  ========================  ============
+Quantity                            Derivation                Value
+==================================  ========================  ============
+clk_core register mean, slow        after the tree            429.6 ps
+clk_ctrl register mean, slow        after the tree            142.7 ps
+Step of one BUFx4                   second buffer, measured   24.2 ps
+Chain length                        2 + round(gap / step)     12 buffers
+clk_ctrl register mean, slow        with the chain            429.6 ps
+clk_ctrl register mean, fast        with the chain            249.5 ps
+clk_core register mean, fast        after the tree            245.7 ps
+==================================  ========================  ============
+
+2.3 Arrivals
+------------
+
+The following table gives the clock arrival at the registers and the SRAMs
+after the tree, with placement parasitics.
+
+====================  ==============  ==============
+Sinks                 Slow (ps)       Fast (ps)
+====================  ==============  ==============
+clk_core, mean        429.6           245.7
+clk_core, range       329.5 to 514.7  191.9 to 309.4
+clk_ctrl, mean        429.6           249.5
+clk_ctrl, range       398.4 to 465.4  231.1 to 271.5
+u_chan0 clock pin     432.2           218.1
+u_chan1 clock pin     446.8           225.8
+u_mat0 clock pin      446.8           227.6
+u_mat1 clock pin      445.6           226.9
+====================  ==============  ==============
+
+The SRAMs are clocked within 17 ps of the register mean at the slow corner. The
+latest registers of clk_core are the ungated stream and status registers on the
+root tree, which the tree builder delays to meet the gated subtrees.
+
+Each coarse gate's clock pin is a sink of the root tree, so it is clocked about
+300 ps before the registers behind it at the slow corner. The gate's enable
+therefore has about 300 ps less than a register path. The worst such path, from
+the channel write enable of the stream input to the gate of u_chan0, had 404 ps
+of clock skew against it after the tree, and setup repair closed it.
+
+3. Timing repair
+================
+
+After the tree is built, the constraints are read again with the tree flag
+set, so that every port delay counts from the register nearest the mean
+arrival. Setup is repaired with a margin of 5 ps, and SLVT cells are released
+for that repair alone. Hold is repaired at both corners with a margin of 10 ps
+on top of the constraints' 8 ps uncertainty, since flat timing at the chip's
+top reads hold inside a block a few ps worse than the block alone. Setup and
+hold are repaired again on global-route parasitics, inside an incremental
+global route.
+
+The scan chains are stitched by location across gated and ungated branches, so
+the shift path from one scan flip-flop to the next is short and can see the
+whole spread of clk_core. Almost all hold buffers sit on scan inputs (SI) for
+that reason.
+
+4. Routing
+==========
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. The placed congestion
+map showed M2 as the busiest layer at a third of its tracks, with M3 next and
+the layers above lightly used. Global route therefore reserves 45% of M2 and
+30% of M3 for pin access, and 15% of M4 to M7. ASAP7 has no antenna rules, and
+check_antennas reports no violation.
+
+The following table gives the global route of the run of section 6.
+
+=====  ============  ============  ==========  ========
+Layer  Capacity      Demand        Usage       Overflow
+=====  ============  ============  ==========  ========
+M2     453,628       200,762       44.3%       0
+M3     789,859       290,980       36.8%       0
+M4     731,547       181,518       24.8%       0
+M5     781,759       70,733        9.1%        0
+M6     564,230       94,717        16.8%       0
+M7     565,934       2,358         0.4%        0
+=====  ============  ============  ==========  ========
+
+Fill uses plain filler cells only, because decap cells placed after routing
+can break spacing to the wires. The database, the DEF and the netlist are
+written before extraction, which drops the router's patches. ASAP7 has one set
+of extraction rules, so both corners read the same parasitics.
+
+5. Hand-off views
+=================
+
+The views are built into build/views. The timing models are written in one
+session for each corner, because with both corners loaded the fast model takes
+the slow clock-to-output. They are written from a run-time copy of the
+constraints without set_driving_cell, which write_timing_model would otherwise
+count into every input arc. The constraints by mode are written from the final
+database with the tree built, so their port delays carry the chosen reference
+pins.
+
+The following table lists the views.
+
+===========================  ===============================================
+File                         Content
+===========================  ===============================================
+stevia_zfp.gds               layout, streamed by KLayout with the platform's
+                             layer map, cells as instances, SRAMs empty
+stevia_zfp.lef               abstract (write_abstract_lef)
+stevia_zfp.v                 final netlist without fill and tap cells
+stevia_zfp_slow.spef         extracted parasitics, slow corner
+stevia_zfp_fast.spef         extracted parasitics, fast corner
+stevia_zfp_slow.lib          timing model, SS, func mode
+stevia_zfp_fast.lib          timing model, FF, func mode
+stevia_zfp_func.sdc          constraints, func mode
+stevia_zfp_shift.sdc         constraints, shift mode
+===========================  ===============================================
+
+The GDS is streamed with a run-time copy of the platform's layer setup that
+names every LEF by its absolute path. KLayout reads the LEF paths of the
+original relative to the DEF's folder and drops the vias with only a warning
+otherwise. Pins are on datatype 251, as the platform's layer map gives them.
+
+6. Results
+==========
+
+6.1 Stages
+----------
+
+The run was made on the placed database of the lane fixes, with the flow's
+settings of the physical implementation datasheet. Slack includes the 5%
+derates (10% on the SRAMs) and the uncertainties of 30 ps for setup and 8 ps
+for hold. The following table gives the worst slack after each stage at both
+corners, with placement parasitics up to the clock tree, global-route
+parasitics at global route and extracted parasitics after fill. The placed
+database had +45.3 ps of setup slack at the slow corner with ideal clocks.
+
+==============================  ==========  ==========  ==========  ==========  ==========
+Stage                           Setup SS    Setup FF    Hold SS     Hold FF     Setup TNS
+==============================  ==========  ==========  ==========  ==========  ==========
+Tree built, before repair       -155.9      +266.2      -95.4       -72.5       -396
+Clock tree, repaired            +10.1       +243.1      +6.8        +5.7        0
+Global route, before repair     -17.3       +249.8      -26.4       -13.8       -273
+Global route, repaired          +2.4        +248.5      +3.5        -5.0        0
+==============================  ==========  ==========  ==========  ==========  ==========
+
+Setup repair after the tree sized 77 cells and added 25 buffers. Hold repair
+added 6,814 buffers after the tree and 692 more at global route, together about
+3.4% of the cell area.
+
+6.2 Layout
+----------
+
+The following table gives the layout figures after global route.
+
+==================================  ======================
+Figure                              Value
+==================================  ======================
+Die                                 198.342 x 153.360 um
+Standard cell area                  16,544 um2
+Utilization                         57%
+Standard cells (taps excluded)      80,611
+Hold buffers                        7,506
+Cell mix                            72% RVT, 28% LVT, no SLVT
+Global route overflow               0
+Antenna violations                  0
+==================================  ======================
+
+6.3 Detailed route
+------------------
+
+The first pass of the detailed router took 56 minutes at eight threads and left
+24,649 violations, and the router then went on to its repair passes. Another
+eight-thread placement shared the machine for much of that time. The routed
+database, fill, extraction, GDS and views of this run are therefore not yet
+available. The global route leaves M2 at 44% and M3 at 37% of their capacity,
+so the violations are expected to lie at pin access on M2 and M3 in the densest
+parts of the lanes and the register file.
+
+7. Sign-off
+===========
+
+7.1 Configuration
+-----------------
+
+Sign-off reads the synthesized netlist, the final database and the GDS named in
+the configuration's files table (build/flow/1_synth.v, build/flow/6_final.odb and
+build/flow/6_final.gds), which are the outputs of this flow. Static IR drop is
+fed at the crossings of the block's M7 straps with the chip's M8 straps. The
+M8 straps are taken as one VDD and one VSS strap in every 40 um, VDD at
+y = 10, 50, 90 and 130 um and VSS at y = 30, 70, 110 and 150 um. The die has 20
+M7 straps of each net, VDD at x = 5.024 + 10k um and VSS at x = 4.160 + 10k um
+(k = 0 to 19), which gives 80 feed points on each net.
+
+7.2 Results
+-----------
+
+The early sign-off run on the global-route database passed every check that it
+runs. The following table gives its results.
+
+=============  ==========  =============================================
+Check          Verdict     Figure
+=============  ==========  =============================================
+lock           pass        2 of 2 items
+placement      pass        taps of all 80,611 cells
+exceptions     pass        3 of 3 items
+constrained    pass        19 of 19 items, 37,420 timed endpoints
+sdc            pass        21 of 21 items
+=============  ==========  =============================================
+
+The full run needs the routed database and the GDS, and has not been made.
+
+8. Open items
+=============
+
+The following items are open.
+
+* Detailed route of the run of section 6, then fill, extraction, GDS, views and
+  the full sign-off run with the project's own checks.
+* The spread of clk_core at the slow corner is 185 ps (329.5 to 514.7 ps). The
+  ungated stream and status registers on the root tree arrive latest, and those
+  on port paths may lie beyond the sign-off's port skew bar of 5% of the period
+  from the mean.
+* Hold repair puts about 7,500 buffers on scan inputs, because chains are
+  stitched across gated and ungated branches. Stitching each chain within one
+  gated branch would remove most of them.
+* The flow's slow and fast Liberty files of the same cells differ in a few arcs
+  (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.
