@@ -8,7 +8,7 @@ proc worst_path_slack {corner delay} {
     return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
-# One line a corner, also appended to the stage report
+# One line a corner, with area and TNS, to the log and the stage report
 proc report_stage {stage} {
     set report [open $::env(REPORTS)/$stage.txt w]
     foreach corner {slow fast} {
@@ -17,11 +17,12 @@ proc report_stage {stage} {
         puts $line
         puts $report $line
     }
+    with_output_to_variable area { report_design_area }
+    puts $report $area
     close $report
     report_tns -max >> $::env(REPORTS)/$stage.txt
     report_tns -min >> $::env(REPORTS)/$stage.txt
-    report_design_area >> $::env(REPORTS)/$stage.txt
     report_tns -max
     report_tns -min
-    report_design_area
+    puts $area
 }
