@@ -46,11 +46,12 @@ and runs the sign-off command and the project's own checks on the result.
 -------------
 
 Both clocks enter at the middle of the south edge, and each tree is rooted at
-its port. The clk_core tree has three levels of sinks. The root tree reaches the
-ungated registers and the coarse clock gates of the four lanes, the register
-file (store and read), the ERU, the sequencer, the SRAM interface, the
-writeback, the output FIFO and each SRAM. The fine gates that synthesis put on
-register enables hang below the coarse gates, and the registers below those.
+its port. The clk_core tree has three levels of sinks. The root tree reaches 83
+ungated registers, 6 fine gates of ungated units and the 15 coarse clock gates
+of the four lanes, the register file (store and read), the ERU, the sequencer,
+the SRAM interface, the writeback, the output FIFO and each SRAM. The other
+fine gates that synthesis put on register enables hang below the coarse gates,
+and the registers below those.
 The tree builder balances each gate's subtree against the ungated registers
 through the gate's insertion delay.
 
