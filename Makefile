@@ -36,9 +36,11 @@ ci-flow: place timing check-floorplan
 ci:
 	mkdir -p build
 	$(MAKE) ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
-	$(MAKE) ci-flow early; flow_status=$$?; \
-	wait $$function_pid; function_status=$$?; \
+	flow_status=0; $(MAKE) ci-flow early || flow_status=$$?; \
+	function_status=0; wait $$function_pid || function_status=$$?; \
 	cat build/ci-function.log; \
+	passed=$$(( (flow_status == 0) + (function_status == 0) )); \
+	echo "ci: $$passed passed, $$(( 2 - passed )) failed"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
 
 ci-function:
