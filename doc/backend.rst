@@ -20,16 +20,15 @@ The SRAM has a typical view only, which serves both corners, so every figure
 that includes an SRAM arc is an estimate.
 
 The following table gives the stages, their make targets and their run times
-at eight threads for the run of section 6. The detailed route of that run had
-not ended when this datasheet was written, so the later stages have no times
-yet.
+at eight threads for the run of section 6. The detailed route of that run was
+stopped after 88 minutes (section 6.3), so the later stages have no times yet.
 
 =================  ============  ==============================  ============
 Stage              Target        Output                          Run time
 =================  ============  ==============================  ============
 Clock tree         make cts      4_cts.odb                       12 min 20 s
 Global route       make grt      5_1_grt.odb                     10 min 6 s
-Detailed route     make route    5_route.odb                     over 70 min
+Detailed route     make route    5_route.odb                     stopped
 Routed ECO         make eco      5_eco.odb                       not run
 Fill, extraction   make final    6_final.odb, 6_final.spef       not run
 GDS                make gds      6_final.gds                     not run
@@ -256,12 +255,14 @@ Antenna violations                  0
 ------------------
 
 The first pass of the detailed router took 56 minutes at eight threads and left
-24,649 violations, and the router then went on to its repair passes. Another
-eight-thread placement shared the machine for much of that time. The routed
-database, fill, extraction, GDS and views of this run are therefore not yet
-available. The global route leaves M2 at 44% and M3 at 37% of their capacity,
-so the violations are expected to lie at pin access on M2 and M3 in the densest
-parts of the lanes and the register file.
+24,649 violations. The second pass brought them to 18,455 within its first 30%
+of the die in 22 minutes, so the router was converging, but far too slowly to
+end in time. Another eight-thread placement shared the machine for much of
+that time. The run was stopped there, because its placement had meanwhile been
+replaced by one with corrected scan stitching, so the routed database, fill,
+extraction, GDS and views of this run do not exist. The global route leaves M2
+at 44% and M3 at 37% of their capacity, so the violations are expected at pin
+access on M2 and M3 in the densest parts of the lanes and the register file.
 
 7. Sign-off
 ===========
