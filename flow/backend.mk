@@ -133,11 +133,14 @@ $(V)/stevia_zfp_%.sdc: $(B)/6_final.odb $(SDC_FILE) flow/views.tcl
 # Sign-off from a clean build
 # ----------------------------------------------------------------------------
 
+# The sign-off command and the project's checks both run, and either failing fails the target.
 signoff:
 	$(MAKE) $(SELF) clean-flow
 	rm -rf $(V)
 	$(MAKE) $(SELF) views ECO=$(ECO)
-	signoff run signoff/stevia_zfp.toml 2>&1 | tee $(LOGS)/signoff.log
-	$(PYTHON_EXE) scripts/run_checks.py $(B)/6_final.odb 2>&1 | tee $(LOGS)/run_checks.log
+	status=0; \
+	signoff run signoff/stevia_zfp.toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(PYTHON_EXE) scripts/run_checks.py $(B)/6_final.odb 2>&1 | tee $(LOGS)/run_checks.log || status=1; \
+	exit $$status
 
 .DEFAULT_GOAL  := $(BACKEND_GOAL)
