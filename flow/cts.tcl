@@ -119,8 +119,8 @@ unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp
 set_dont_use $::env(REPAIR_CELLS)
 
-# Hold is repaired at both corners with 10 ps beyond the SDC's 8 ps uncertainty, which
-# the flat timing at the top reads a few ps worse than the block alone.
+# Hold is repaired at both corners with 10 ps beyond the SDC's 8 ps uncertainty, because
+# flat timing at the chip's top reads hold inside a block a few ps worse than alone.
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 detailed_placement
