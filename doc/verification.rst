@@ -55,12 +55,13 @@ malformed     single-beat drops on a clk_ctrl edge, between edges and seven back
               back, beat count one short and one long, TLAST early and 20 beats late,
               USERS 0, 3, 17, 31 and TERMS 0, TUSER changing after the first beat,
               done and drop in the same core cycle, DROP_COUNT wrapping at 2^16
-core_reset    core reset 100 beats into a packet (rest dropped as a new packet), during R5
-              output with the FIFO full, and while a frame streams; clean subbands after
-ctrl_reset    control reset with a read response held and with a write response held,  R5, m12
+core_reset    core reset 100 beats into a packet (rest dropped as a new packet),        R5
+              during output with the FIFO full, and while a frame streams, clean
+              subbands after
+ctrl_reset    control reset with a read response held and with a write response held,   R5, m12
               a read and a write in the first control cycle after release, the
               subband in computation completes and the next waits for ENABLE
-both_resets   both resets in mid-traffic, released core first and control first, with  R5
+both_resets   both resets in mid-traffic, released core first and control first, with   R5
               a beat and an AXI4-Lite access in the first cycle after each release
 registers     reset values, unmapped offsets and byte offsets, read-only registers,     R6, m12
               write strobes, data before address, reads on, before and after the
