@@ -190,3 +190,16 @@ checks-bad: $(CHECK_DB)
 	! $(PYTHON_EXE) scripts/vt_share.py $(B)/1_synth.v --slvt-copy
 	! $(PYTHON_EXE) scripts/scan_shift.py $< --cut 3:700
 	! $(PYTHON_EXE) scripts/power_ratio.py $< --scan-en-high
+
+# ----------------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------------
+
+PICTURE_DB ?= $(B)/5_1_grt.odb
+
+.PHONY: layout-picture
+
+layout-picture: $(PICTURE_DB)
+	echo "read_db $<; write_def $(B)/picture.def" > $(B)/picture.tcl
+	$(OPENROAD) $(B)/picture.tcl > /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py $(B)/picture.def doc/images/layout.png

@@ -27,16 +27,18 @@ if not os.path.isfile(args.layout) or not os.path.isfile(properties):
     sys.exit(f"layout_picture: missing {args.layout} or {properties}")
 
 # Reader options
-options = kdb.LoadLayoutOptions()
+technology = kdb.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
 if args.layout.endswith(".def"):
+    config = options.lefdef_config
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(platform, "lef", "fakeram_256x128.lef")]
-    config = options.lefdef_config
     config.lef_files = lefs
+    config.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "*.gds")))
     config.read_lef_with_def = False
-    config.produce_cell_outlines = True
-    config.cell_outline_layer = "OUTLINE (1000/0)"
+    config.macro_resolution_mode = 2
     options.lefdef_config = config
 
 # Render
@@ -44,7 +46,16 @@ view = klay.LayoutView()
 view.load_layout(args.layout, options, True)
 view.load_layer_props(properties)
 view.max_hier()
-view.set_config("background-color", "#ffffff")
+
+# Cell rails and the lowest vias hide the placement at this scale
+hidden = {(18, 0), (19, 0), (20, 0), (21, 0), (25, 0)}
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    if (node.source_layer, node.source_datatype) in hidden:
+        node.visible = False
+    layer.next()
+view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 top = view.active_cellview().layout().top_cell()

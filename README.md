@@ -10,7 +10,10 @@ ports.
 
 ![Placement of stevia_zfp](doc/images/layout.png)
 
-The picture shows the LAYOUT_SOURCE.
+The picture is drawn by `make layout-picture` (scripts/layout_picture.py) from the
+global-route database of run 3: the four SRAMs against the north edge under the
+power straps, and the cells of the lanes, register file and control logic in the
+band below and between them.
 
 ## Targets and results
 
