@@ -26,7 +26,9 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 3    5fe1afc  02f05f4  detail route  --     --      --     --        24,649  stopped
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
-Run 2b is the placement on the frozen RTL and the fixed outline. Run 3 continues
+Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
+outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
+198.342 x 153.36 um. Run 3 continues
 it through the back-end stages. Its global-route figures are after repair with
 estimated parasitics. Its detailed route was stopped in the second pass, and the
 DRC column gives the router's count after the first.
