@@ -153,7 +153,7 @@ module zfp_eru (
   logic               accept;
 
   // ==========================================================================
-  // Helpers
+  // Carry-save and rounding functions
   // ==========================================================================
 
   function automatic logic [PW-1:0] csa_sum(input logic [PW-1:0] x,
