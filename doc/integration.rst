@@ -83,6 +83,8 @@ each rail is shared between the levels.
 =================
 
 The hand-off consists of the GDS, a LEF abstract, the gate-level netlist,
-Liberty timing views, SPEF parasitics and the constraints by mode, all built by
-make from a clean checkout. The SRAM power figure used for IR analysis is 3 mW a
+Liberty timing views for the slow and fast corners, SPEF parasitics and the
+constraints by mode. make views builds them into build/views from a clean
+checkout once the routed database exists, which is not yet the case (see the
+open items of the README). The SRAM power figure used for IR analysis is 3 mW a
 macro.
