@@ -281,7 +281,7 @@ module zfp_csr_tb;
   endtask
 
   // ==========================================================================
-  // Core-side helpers
+  // Core-side tasks
   // ==========================================================================
 
   task automatic core_events(input logic done, input logic drop, input logic pivot, input logic [7:0] tag);

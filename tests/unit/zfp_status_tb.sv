@@ -88,7 +88,7 @@ module zfp_status_tb;
   end
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
 
   // one core cycle of events, inputs change 0.1 ns after the edge
