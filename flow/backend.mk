@@ -32,7 +32,7 @@ views: $(V)/stevia_zfp.gds $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib \
 # ----------------------------------------------------------------------------
 
 $(B)/stamps/cts.sha: $(B)/3_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl,$(BACKEND_VARS))
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/scan_stitch.py flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS)
 
 $(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS))
@@ -50,9 +50,14 @@ $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The chains are stitched again once the leaves are known, ahead of hold repair.
 $(B)/4_cts.odb: $(B)/stamps/cts.sha
-	IN_DB=$(B)/3_place.odb OUT_DB=$@.tmp \
-	  $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
+	IN_DB=$(B)/3_place.odb OUT_DB=$(B)/4_1_tree.odb \
+	  $(OPENROAD) -log $(LOGS)/4_1_tree.log flow/cts.tcl
+	IN_DB=$(B)/4_1_tree.odb OUT_DB=$(B)/4_2_scan.odb STITCH_BY_LEAF=1 STITCH_REPORT=scan_chains_tree.txt \
+	  $(ODB_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/4_2_scan.log
+	IN_DB=$(B)/4_2_scan.odb OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/4_3_repair.log flow/cts_repair.tcl
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

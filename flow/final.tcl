@@ -50,6 +50,7 @@ read_spef -corner fast $::env(OUT_SPEF)
 # ----------------------------------------------------------------------------
 
 report_stage 6_final
+report_port_registers $::env(REPORTS)/6_final_port_registers.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $::env(REPORTS)/6_final_electrical.txt
 report_clock_skew -setup -scenes slow > $::env(REPORTS)/6_final_clock.txt

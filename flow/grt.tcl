@@ -11,10 +11,11 @@ set_wire_rc -clock -layer M5
 # Global route
 # ----------------------------------------------------------------------------
 
-# The placed congestion map peaks on M2 at a third of its tracks, with every other layer
-# lower. M2 and M3 keep room for pin access so that the detailed router has less to mend.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
+# Detailed route of the first pass left two thirds of its violations on M2, mostly end-of-line
+# keep-outs beside cell pins, while M5 and M7 carried under a tenth of their tracks. M2 and
+# M3 keep most of their room for pin access, so that wire moves up to M4 and above.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.15
 
 global_route \
@@ -53,5 +54,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_conges
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+report_port_registers $::env(REPORTS)/5_1_port_registers.txt
 global_connect
 write_db $::env(OUT_DB)

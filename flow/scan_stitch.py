@@ -56,35 +56,84 @@ if set(domains) != {"clk_core", "clk_ctrl"}:
 band = 4 * dbu
 
 
+def centre(group):
+    return (sum(inst.getLocation()[0] for inst in group) // len(group),
+            sum(inst.getLocation()[1] for inst in group) // len(group))
+
+
 # A chain climbs the west half of its strip and returns down the east half, in serpentine bands.
-def u_path(flops):
-    flops = sorted(flops, key=lambda inst: inst.getLocation()[0])
-    middle = len(flops) // 2
+def u_path(items, place):
+    items = sorted(items, key=lambda item: place(item)[0])
+    middle = len(items) // 2
     ordered = []
-    for half, rising in ((flops[:middle], True), (flops[middle:], False)):
-        def key(inst):
-            x, y = inst.getLocation()
+    for half, rising in ((items[:middle], True), (items[middle:], False)):
+        def key(item):
+            x, y = place(item)
             row = y // band
             return (row if rising else -row, x if row % 2 == 0 else -x)
         ordered += sorted(half, key=key)
     return ordered
 
 
-# clk_ctrl gets the last chain. The clk_core flops are cut into equal strips from west to east.
+# Once the tree is built, STITCH_BY_LEAF=1 keeps the flops of one clock leaf net together.
+# Neighbours on one leaf see almost no skew, while neighbours on different gated branches
+# needed a hold buffer on most scan inputs. Leaves are ordered by their centre, the flops
+# of a leaf by their own location.
+by_leaf = os.environ.get("STITCH_BY_LEAF") == "1"
+
+
+def groups_of(flops):
+    if not by_leaf:
+        return [[inst] for inst in flops]
+    leaves = {}
+    for inst in flops:
+        leaves.setdefault(inst.findITerm("CLK").getNet().getName(), []).append(inst)
+    return list(leaves.values())
+
+
+def chain_order(groups):
+    ordered = []
+    for group in u_path(groups, centre):
+        ordered += u_path(group, lambda inst: inst.getLocation()) if len(group) > 1 else group
+    return ordered
+
+
+# clk_ctrl gets the last chain. The clk_core flops are cut into strips of equal count from
+# west to east.
 chain_count = int(os.environ["SCAN_CHAINS"])
-core_flops = sorted(domains["clk_core"], key=lambda inst: inst.getLocation()[0])
+core_groups = sorted(groups_of(domains["clk_core"]), key=lambda group: centre(group)[0])
+core_total = len(domains["clk_core"])
 strips = chain_count - 1
-chains = []
-for index in range(strips):
-    strip = core_flops[index * len(core_flops) // strips:(index + 1) * len(core_flops) // strips]
-    chains.append(("clk_core", u_path(strip)))
-chains.append(("clk_ctrl", u_path(domains["clk_ctrl"])))
+strip_groups = [[] for _ in range(strips)]
+passed = 0
+for group in core_groups:
+    index = min(strips - 1, (passed + len(group) // 2) * strips // core_total)
+    strip_groups[index].append(group)
+    passed += len(group)
+chains = [("clk_core", chain_order(groups)) for groups in strip_groups]
+chains.append(("clk_ctrl", chain_order(groups_of(domains["clk_ctrl"]))))
+
+
+# After repair, the port buffers stay between the ports and the chains.
+def port_buffer(net, output):
+    if net is None or not by_leaf:
+        return None
+    for term in net.getITerms():
+        cell = term.getInst()
+        if not cell.getMaster().getName().startswith("BUF"):
+            continue
+        if output and term.isOutputSignal():
+            return cell
+        if not output and term.isInputSignal() and len(net.getITerms()) == 1:
+            return cell
+    return None
+
 
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
 
-report = open(os.path.join(os.environ["REPORTS"], "scan_chains.txt"), "w")
+report = open(os.path.join(os.environ["REPORTS"], os.environ.get("STITCH_REPORT", "scan_chains.txt")), "w")
 for index, (clock, flops) in enumerate(chains):
     scan_in = block.findBTerm(f"scan_in[{index}]")
     scan_out = block.findBTerm(f"scan_out[{index}]")
@@ -93,6 +142,9 @@ for index, (clock, flops) in enumerate(chains):
     if previous is None:
         previous = odb.dbNet_create(block, f"scan_in[{index}]")
         scan_in.connect(previous)
+    in_buffer = port_buffer(previous, output=False)
+    if in_buffer is not None:
+        previous = in_buffer.findITerm("Y").getNet()
     for inst in flops:
         shift_in = inst.findITerm("SI")
         if shift_in.getNet() is not None:
@@ -103,13 +155,21 @@ for index, (clock, flops) in enumerate(chains):
             previous = odb.dbNet_create(block, f"{inst.getName()}_scan_qn")
             inst.findITerm("QN").connect(previous)
 
+    out_buffer = port_buffer(scan_out.getNet(), output=True)
+    if out_buffer is not None:
+        buffer_input = out_buffer.findITerm("A")
+        buffer_input.disconnect()
+        buffer_input.connect(previous)
+        previous = None
+
     # The RTL ties scan_out low through a tie cell and output buffers. Once the
     # chain drives the port, that driver chain is removed back to the tie cell,
     # because a dead net left with the port's name becomes a second driver of the
     # port in a written netlist.
-    old = scan_out.getNet()
-    scan_out.disconnect()
-    scan_out.connect(previous)
+    old = scan_out.getNet() if previous is not None else None
+    if old is not None:
+        scan_out.disconnect()
+        scan_out.connect(previous)
     while old is not None and not old.getBTerms():
         if any(term.isInputSignal() for term in old.getITerms()):
             break
