@@ -141,19 +141,46 @@ top reads hold inside a block a few ps worse than the block alone. Setup and
 hold are repaired again on global-route parasitics, inside an incremental
 global route.
 
-The scan chains are stitched by location across gated and ungated branches, so
-the shift path from one scan flip-flop to the next is short and can see the
-whole spread of clk_core. Almost all hold buffers sit on scan inputs (SI) for
-that reason.
+The chains stitched after placement follow location alone, so consecutive
+flip-flops often hang on different gated branches, and the shift path from one
+to the next sees up to the whole spread of clk_core. In the run of section 6.1
+(run 3 of the run table) hold repair then put 6,814 buffers, nearly all on scan
+inputs (SI). The chains are therefore stitched again between the tree and its
+repair. Each chain keeps the same strip of the die, but takes the flip-flops of
+one clock leaf net together, leaves in the order of their centres and flip-flops
+of a leaf in the order of their locations. Flip-flops on one leaf see almost no
+skew, and SDFH has about 30 ps from clock to QN at the fast corner with an SI
+hold time below zero, so only the step between two leaves can need a buffer.
+The following table gives the chains of run 4 after the second stitch.
+
+=======  =========  =======  ==================
+Chain    Clock      Flops    Stitched length
+=======  =========  =======  ==================
+0        clk_core   1,265    7.52 mm
+1        clk_core   1,267    6.99 mm
+2        clk_core   1,271    7.33 mm
+3        clk_core   1,269    6.60 mm
+4        clk_core   1,263    6.74 mm
+5        clk_core   1,267    4.52 mm
+6        clk_core   1,270    5.33 mm
+7        clk_ctrl   43       0.20 mm
+=======  =========  =======  ==================
+
+The chains are 46 mm long together, against 17 mm after placement, which is 4%
+of the routed wire. Hold repair after the tree then added 2,010 buffers at 881
+endpoints, against 6,814 in run 3.
 
 4. Routing
 ==========
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. The placed congestion
 map showed M2 as the busiest layer at a third of its tracks, with M3 next and
-the layers above lightly used. Global route therefore reserves 45% of M2 and
-30% of M3 for pin access, and 15% of M4 to M7. ASAP7 has no antenna rules, and
-check_antennas reports no violation.
+the layers above lightly used. Run 3 reserved 45% of M2 and 30% of M3 for pin
+access, and its detailed route left two thirds of its violations on M2, mostly
+end-of-line keep-outs beside cell pins, while M5 and M7 carried under a tenth
+of their capacity. From run 4 on, global route reserves 60% of M2, 40% of M3
+and 15% of M4 to M7, which moved a fifth of the M2 demand to the layers above.
+ASAP7 has no antenna rules, and check_antennas reports no violation.
 
 The following table gives the global route of the run of section 6.
 

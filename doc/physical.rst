@@ -267,6 +267,11 @@ Chain    Clock      Flops    Stitched length
 The control domain holds only the AXI4-Lite slave and its registers, so chain 7
 is short. A shift takes 1,268 cycles, set by the core chains.
 
+Once the clock tree is built, the same script stitches the chains again, with
+the flip-flops of each clock leaf net kept together (section 3 of the back-end
+datasheet). The chains of the routed design are therefore those of the clock
+tree stage, and the placed chains above serve only the placement's estimates.
+
 Of the 162 clock gates, 15 are the coarse gates of the RTL and 147 were inserted
 by synthesis on register enables.
 

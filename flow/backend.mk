@@ -13,7 +13,7 @@ SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Ma
 CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl
 BACKEND_VARS   := DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
 
-# make eco adds a repair round on the routed database ahead of the final stage.
+# make eco adds a repair round on extracted parasitics ahead of the final stage.
 ECO            ?= 0
 FINAL_INPUT    := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 
@@ -35,13 +35,13 @@ $(B)/stamps/cts.sha: $(B)/3_place.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/scan_stitch.py flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS)
 
 $(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS))
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl flow/port_clock.tcl,$(BACKEND_VARS) PORT_BOUND_PS)
 
 $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
-	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS))
+	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_END_ITER)
 
 $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/eco.tcl,$(BACKEND_VARS))
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/eco.tcl flow/port_clock.tcl,$(BACKEND_VARS) PORT_BOUND_PS ROUTE_END_ITER)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/final.tcl,$(BACKEND_VARS))

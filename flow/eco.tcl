@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: setup and hold repair on the routed database
+# eco.tcl: port clocks, setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -27,6 +27,17 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+report_port_registers $::env(REPORTS)/5_eco_port_registers_before.txt
+source flow/port_clock.tcl
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
 
 unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 5 -skip_last_gasp
@@ -77,7 +88,12 @@ global_route -end_incremental
 detailed_route \
     -output_drc $::env(REPORTS)/5_eco_drc.rpt \
     -save_guide_updates \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
+    -drc_report_iter_step 1 \
     -verbose 1
 
+estimate_parasitics -global_routing
+report_stage 5_eco
+report_port_registers $::env(REPORTS)/5_eco_port_registers.txt
 global_connect
 write_db $::env(OUT_DB)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# grt.tcl: global route, antenna check and routed-estimate repair
+# grt.tcl: global route, port clocks and routed-estimate repair
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -37,6 +37,10 @@ check_antennas -report_file $::env(REPORTS)/5_1_antenna.rpt
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+
+report_port_registers $::env(REPORTS)/5_1_port_registers_before.txt
+source flow/port_clock.tcl
+
 repair_design
 
 unset_dont_use $::env(REPAIR_CELLS)

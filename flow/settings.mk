@@ -71,3 +71,15 @@ export CLOCK_LAYERS    = M4-M7
 
 export PLACE_DENSITY   = 0.62
 export SCAN_CHAINS     = 8
+
+# ----------------------------------------------------------------------------
+# Global and detailed route
+# ----------------------------------------------------------------------------
+
+# Sign-off holds port registers to 5% of the period or 30 ps of their clock's mean arrival.
+# Global route aims at 20 ps on its own parasitics, which leaves room for extraction.
+export PORT_BOUND_PS   = 20
+
+# Each detailed-route pass over this block takes about an hour at eight threads, so the
+# router stops after this many passes and writes its database with what is left.
+export ROUTE_END_ITER  = 2

@@ -27,14 +27,8 @@ proc report_stage {stage} {
     puts $area
 }
 
-# Clock arrival of the registers on port paths against the mean of all registers
-proc report_port_registers {file} {
-    set report [open $file w]
-    set means {}
-    foreach clock [all_clocks] {
-        lassign [::clock_arrival::measure $clock] name pins clock_means
-        dict set means $name $clock_means
-    }
+# Registers on port paths, each with its first port
+proc port_registers {} {
     set registers {}
     foreach port [all_inputs] {
         if {[sta::is_clock_src [sta::get_port_pin $port]] || [get_name $port] eq "scan_en"} continue
@@ -47,16 +41,44 @@ proc report_port_registers {file} {
             dict lappend registers [get_full_name $cell] [get_name $port]
         }
     }
+
     # Clock gates take the enable from a port path too, but they are no sinks of the tree.
-    set worst {}
+    set found {}
     dict for {name ports} $registers {
-        set clock_pin [get_pins -quiet $name/CLK]
-        if {$clock_pin eq "" || [string match ICG* [get_property [get_cells $name] ref_name]]} continue
-        set vertex [lindex [$clock_pin vertices] 0]
+        if {[get_pins -quiet $name/CLK] eq "" || [string match ICG* [get_property [get_cells $name] ref_name]]} continue
+        dict set found $name [lindex $ports 0]
+    }
+    return $found
+}
+
+# {register {clock {corner ps}}}: clock arrival of each port register against its clock's mean
+proc port_register_offsets {} {
+    set means {}
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure $clock] name pins clock_means
+        dict set means $name $clock_means
+    }
+    set offsets {}
+    dict for {name port} [port_registers] {
+        set vertex [lindex [[get_pins $name/CLK] vertices] 0]
         dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
             dict for {corner seconds} $corners {
-                set offset [expr {($seconds - [dict get $means $clock $corner]) * 1e12}]
-                puts $report [format "%-8s %-5s %8.1f  %-60s %s" $clock $corner $offset $name [lindex $ports 0]]
+                dict set offsets $name $clock $corner [expr {($seconds - [dict get $means $clock $corner]) * 1e12}]
+            }
+        }
+    }
+    return $offsets
+}
+
+# Clock arrival of the registers on port paths against the mean of all registers
+proc report_port_registers {file} {
+    set report [open $file w]
+    set ports [port_registers]
+    set worst {}
+    dict for {name clocks} [port_register_offsets] {
+        dict for {clock corners} $clocks {
+            dict for {corner offset} $corners {
+                puts $report [format "%-8s %-5s %8.1f  %-60s %s" $clock $corner $offset $name [dict get $ports $name]]
                 set key $clock,$corner
                 if {![dict exists $worst $key] || abs($offset) > abs([dict get $worst $key])} {
                     dict set worst $key $offset
