@@ -41,7 +41,7 @@ $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_END_ITER)
 
 $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/eco.tcl flow/port_clock.tcl,$(BACKEND_VARS) PORT_BOUND_PS ROUTE_END_ITER)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/eco.tcl,$(BACKEND_VARS) ROUTE_END_ITER)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/final.tcl,$(BACKEND_VARS))

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: port clocks, setup and hold repair on the routed database
+# eco.tcl: setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -27,17 +27,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-
-report_port_registers $::env(REPORTS)/5_eco_port_registers_before.txt
-source flow/port_clock.tcl
-
-# ----------------------------------------------------------------------------
-# Setup and hold
-# ----------------------------------------------------------------------------
 
 unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 5 -skip_last_gasp

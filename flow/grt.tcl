@@ -8,6 +8,15 @@ source flow/summary.tcl
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Delay buffers are taken out ahead of global route, so that their nets are routed afresh.
+estimate_parasitics -placement
+report_port_registers $::env(REPORTS)/5_1_port_registers_before.txt
+source flow/port_clock.tcl
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -37,10 +46,6 @@ check_antennas -report_file $::env(REPORTS)/5_1_antenna.rpt
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-
-report_port_registers $::env(REPORTS)/5_1_port_registers_before.txt
-source flow/port_clock.tcl
-
 repair_design
 
 unset_dont_use $::env(REPAIR_CELLS)
