@@ -43,8 +43,10 @@ foreach unit $::env(SYNTH_KEEP_MODULES) {
 # ----------------------------------------------------------------------------
 
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -booth -arith_tree -run :fine
-synth -top $top -flatten -booth -arith_tree -noabc -extra-map $extra_map -run fine:check
+# FSM extraction is left out, because it recodes state registers (the ERU's shift count)
+# so that the netlist's registers no longer pair with the RTL's for sign-off.
+synth -top $top -flatten -booth -arith_tree -nofsm -run :fine
+synth -top $top -flatten -booth -arith_tree -nofsm -noabc -extra-map $extra_map -run fine:check
 opt -purge
 
 # ----------------------------------------------------------------------------

@@ -48,6 +48,31 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ctl_bresp", "ctl_rresp", "ctl_rdata[16]", "ctl_rdata[19]", "ctl_rdata[20]", "ctl_rdata[21]",
+          "ctl_rdata[23]", "ctl_rdata[24]", "ctl_rdata[26]", "ctl_rdata[29]", "ctl_rdata[31]"]
+reason = "every response is OKAY, and these read-data bits are 0 in ID (0x5A460001) and unused by every other register"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ch_tuser[15]", "ctl_araddr[0]", "ctl_araddr[1]", "ctl_awaddr[0]", "ctl_awaddr[1]",
+          "ctl_wdata[3]", "ctl_wdata[4]", "ctl_wdata[5]", "ctl_wdata[6]", "ctl_wdata[7]", "ctl_wdata[8]",
+          "ctl_wdata[9]", "ctl_wdata[10]", "ctl_wdata[11]", "ctl_wdata[12]", "ctl_wdata[13]",
+          "ctl_wdata[14]", "ctl_wdata[15]", "ctl_wdata[16]", "ctl_wdata[17]", "ctl_wdata[18]",
+          "ctl_wdata[19]", "ctl_wdata[20]", "ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]",
+          "ctl_wdata[24]", "ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]",
+          "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]", "ctl_wstrb[1]", "ctl_wstrb[2]", "ctl_wstrb[3]"]
+reason = "ch_tuser[15] is reserved, registers are word-addressed, and every writable field lies in bits [2:0] of byte 0"
+
+[[retimed]]
+registers = ["u_writeback.readout_mac[1]"]
+reason    = "both values loaded into it (MAC_MAT0 = 2 and MAC_MAT1 = 3) have bit 1 set, so synthesis ties it to 1"
+
+# ---------------------------------------------------------------------------
 # Clocks and crossings
 # ---------------------------------------------------------------------------
 
