@@ -32,10 +32,10 @@ views: $(V)/stevia_zfp.gds $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib \
 # ----------------------------------------------------------------------------
 
 $(B)/stamps/cts.sha: $(B)/3_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/scan_stitch.py flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/scan_stitch.py flow/port_clock.tcl flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS PORT_BOUND_PS)
 
 $(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl flow/port_clock.tcl,$(BACKEND_VARS) PORT_BOUND_PS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS))
 
 $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_END_ITER)
@@ -50,14 +50,17 @@ $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The chains are stitched again once the leaves are known, ahead of hold repair.
+# The chains are stitched again once the leaves are known, and port registers are moved
+# toward the clock mean, both ahead of the repair.
 $(B)/4_cts.odb: $(B)/stamps/cts.sha
 	IN_DB=$(B)/3_place.odb OUT_DB=$(B)/4_1_tree.odb \
 	  $(OPENROAD) -log $(LOGS)/4_1_tree.log flow/cts.tcl
 	IN_DB=$(B)/4_1_tree.odb OUT_DB=$(B)/4_2_scan.odb STITCH_BY_LEAF=1 STITCH_REPORT=scan_chains_tree.txt \
 	  $(ODB_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/4_2_scan.log
-	IN_DB=$(B)/4_2_scan.odb OUT_DB=$@.tmp \
-	  $(OPENROAD) -log $(LOGS)/4_3_repair.log flow/cts_repair.tcl
+	IN_DB=$(B)/4_2_scan.odb OUT_DB=$(B)/4_3_ports.odb \
+	  $(OPENROAD) -log $(LOGS)/4_3_ports.log flow/port_clock.tcl
+	IN_DB=$(B)/4_3_ports.odb OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/4_4_repair.log flow/cts_repair.tcl
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

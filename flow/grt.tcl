@@ -1,20 +1,11 @@
 # ----------------------------------------------------------------------------
-# grt.tcl: global route, port clocks and routed-estimate repair
+# grt.tcl: global route, antenna check and routed-estimate repair
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/summary.tcl
 set_wire_rc -clock -layer M5
-
-# ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-
-# Delay buffers are taken out ahead of global route, so that their nets are routed afresh.
-estimate_parasitics -placement
-report_port_registers $::env(REPORTS)/5_1_port_registers_before.txt
-source flow/port_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Global route

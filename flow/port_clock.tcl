@@ -7,6 +7,16 @@
 # than the mean arrival that the port budgets count from. Single-fanout delay
 # buffers above the latest port registers are taken out one at a time, while no
 # port register below them moves earlier than the same bound.
+
+# It runs in a session of its own between the tree and its repair, because the
+# resizer's parasitics no longer match a database edited underneath it (EST-0104).
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/summary.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_port_registers $::env(REPORTS)/4_3_port_registers_before.txt
+
 set port_bound_ps $::env(PORT_BOUND_PS)
 
 # Delay buffers with a single load on the clock path of a register, lowest first
@@ -135,3 +145,7 @@ foreach net $port_clock_nets {
     }
 }
 puts "port_clock: [llength $chosen] delay buffers removed: $chosen"
+
+estimate_parasitics -placement
+report_port_registers $::env(REPORTS)/4_3_port_registers.txt
+write_db $::env(OUT_DB)

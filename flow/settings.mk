@@ -73,13 +73,17 @@ export PLACE_DENSITY   = 0.62
 export SCAN_CHAINS     = 8
 
 # ----------------------------------------------------------------------------
-# Global and detailed route
+# Clock tree
 # ----------------------------------------------------------------------------
 
 # Sign-off holds port registers to 5% of the period or 30 ps of their clock's mean arrival.
-# Global route aims at 20 ps on its own parasitics, which leaves room for extraction.
+# The clock tree stage aims at 20 ps, which leaves room for routing and extraction.
 export PORT_BOUND_PS   = 20
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
 
 # Each detailed-route pass over this block takes about an hour at eight threads, so the
 # router stops after this many passes and writes its database with what is left.
-export ROUTE_END_ITER  = 2
+export ROUTE_END_ITER  = 1
