@@ -48,5 +48,8 @@ for cell in streamed.each_cell():
 if errors:
     sys.exit(1)
 
-streamed.write(out_gds)
+# The output is written under a temporary name, so the format is named rather than taken from it.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+streamed.write(out_gds, save_options)
 print(f"stream: {out_gds} written, {streamed.cells()} cells")
