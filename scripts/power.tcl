@@ -9,7 +9,23 @@ foreach lib $::env(TYPICAL_LIBS) {
 read_db $::env(IN_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+
+# A routed database is extracted from its wires, any other gets placement estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    puts "parasitics extracted"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics estimated"
+}
 
 # ----------------------------------------------------------------------------
 # Register outputs

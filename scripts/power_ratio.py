@@ -92,6 +92,11 @@ log = run(CHECK, ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str
                "IN_DB": str(database), "SDC_FILE": str(ROOT / design()["flow"]["sdc"][0]),
                "SIGNOFF_MODE": "func", "WINDOWS": " ".join(windows), "SAIF_SCOPE": SCOPE, "SAIF_DIR": str(work)})
 
+parasitics = re.search(r"^parasitics (extracted|estimated)$", log, re.M)
+if not parasitics:
+    fail(CHECK, "the power run does not say how it got its parasitics")
+print(f"power_ratio: parasitics {parasitics.group(1)}")
+
 registers = set(re.findall(r"^register_output (\S+)$", log, re.M))
 if not registers:
     fail(CHECK, "no register outputs listed")
