@@ -12,6 +12,8 @@ STEVIA-ZFP clock tree, routing and hand-off views
 The back end continues the placed database of the physical implementation
 datasheet with five OpenROAD stages under make: clock tree and repair, global
 route and repair, detailed route, fill with extraction, and the hand-off views.
+The clock tree stage runs four steps, each in a session of its own: the trees,
+the second scan stitch, the port-register step and timing repair.
 An optional ECO stage repairs the routed database ahead of fill. Each stage
 saves a database under build/flow and runs again only when the content of its
 inputs changes. Every stage from the clock tree on loads the slow corner (SS,
@@ -128,6 +130,30 @@ Each coarse gate's clock pin is a sink of the root tree, so it is clocked about
 therefore has about 300 ps less than a register path. The worst such path, from
 the channel write enable of the stream input to the gate of u_chan0, had 404 ps
 of clock skew against it after the tree, and setup repair closed it.
+
+The tree builder balances the ungated branch of clk_core against the gated
+subtrees with chains of delay buffers. In run 4 a chain of 20 BUFx12f cells ahead
+of clkbuf_regs_0_clk_core brought the ungated registers to the latest gated
+subtrees rather than to the mean, and the stream registers on the ch_ ports
+arrived up to 77.4 ps after the mean at the slow corner (set_wire_rc on M5).
+
+2.4 Port registers
+------------------
+
+Sign-off holds every register on a port path to 5% of the period or 30 ps of
+its clock's mean arrival, at each corner. A stage between the tree and its
+repair (port_clock.tcl) therefore takes delay buffers out of the tree. It finds
+the latest port register, walks its clock path up to the port, and removes the
+lowest delay buffer with a single load on that path whose removal moves no port
+register below it earlier than 20 ps before the mean. It repeats until every
+port register lies within 20 ps or no buffer is left to take. Each load of a
+removed buffer is joined to the buffer's input net. The stage runs in an
+OpenROAD session of its own, because edits of the database under the resizer
+leave its parasitics inconsistent (EST-0104) for the repair that follows. On the
+clock-tree database of run 4 it removed six buffers, four of the chain above and
+two in the stream input's gated branch, and brought the worst clk_core port
+register from 77.4 to 18.3 ps after the mean at the slow corner (17.2 ps at the
+fast corner).
 
 3. Timing repair
 ================
