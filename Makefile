@@ -9,13 +9,13 @@ SHELL          := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= python3
 
-include flow/settings.mk
-include flow/backend.mk
-
 B              := build/flow
 export REPORTS := $(B)/reports
 export LOGS    := $(B)/logs
 export SDC_FILE := flow/constraints/stevia_zfp.sdc
+
+include flow/settings.mk
+include flow/backend.mk
 
 OPENROAD       := openroad -no_init -no_splash -exit -threads $(THREADS)
 ODB_PYTHON     := openroad -python -no_splash -exit
@@ -195,7 +195,7 @@ checks-bad: $(CHECK_DB)
 # README picture
 # ----------------------------------------------------------------------------
 
-PICTURE_DB ?= $(B)/5_1_grt.odb
+PICTURE_DB ?= $(B)/6_final.odb
 
 .PHONY: layout-picture
 

@@ -87,4 +87,4 @@ export PORT_BOUND_PS   = 20
 # Each detailed-route pass over this block takes about an hour at eight threads, so the
 # router stops after the pass of this index (the first pass is 0) and writes its database
 # with what is left.
-export ROUTE_END_ITER  = 0
+export ROUTE_END_ITER  = 1

@@ -82,6 +82,24 @@ threads. The run was stopped in its second pass, and detailed route was capped
 by the index of its last pass (ROUTE_END_ITER), so that the router writes its
 database with what is left and a later round can continue from it.
 
+The same global-route database was then routed again with ROUTE_END_ITER = 1,
+which the router reads as the index of its last pass, so it ran two passes in
+150 minutes. The second pass removed seven violations in eight:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 3330.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0    253      0     15      0     38      0      2
+    Metal Spacing       50     80      0    420      0     99      0      9
+    Recheck              2    223      0    134      0     10      0      0
+    Short                0    119      1     49      1     41      1      3
+    eolKeepOut           0   1395      0     80      0    163      0      9
+    [INFO DRT-0267] cpu time = 10:47:27, elapsed time = 01:24:06, memory = 24825.83 (MB)
+
+This database, with its 3,330 violations, went through fill, extraction and the
+GDS stream as the first routed database of the project.
+
 5. Port registers
 =================
 
@@ -119,3 +137,46 @@ found two faults of the flow that do not need a routed database:
   register map, are now listed with their reasons.
 
 equiv, gatesim, crossings, placement, macros and grid passed in that probe.
+
+7. Final database and sign-off
+==============================
+
+Fill, extraction and the GDS stream took 6 minutes. The project's own checks
+then ran on the filled database, and the sign-off command ran all its checks
+(signoff run signoff/stevia_zfp.toml --record, six cores, 45 minutes). The
+following table gives what failed and the cause of each.
+
+=============  ===============================================  ===============================
+Check          Figure                                           Cause
+=============  ===============================================  ===============================
+routing        3,330 router violations                          two passes of detailed route
+drc            84 markers on 64 of 320 windows (M4, M5 vias)    the same violations
+lvs            115 shorts                                       the same violations
+slack          setup -13.1 ps (2 endpoints), hold -10.1 ps      no routed ECO ran
+               at FF (41 endpoints)
+clocks         115 of 331 clk_core port registers over          no port-register stage yet
+               50.85 ps at SS, worst 74.5 ps
+electrical     29 pins over the slew limit at SS, worst the     SRAM clock gate 60 um from its
+               SRAM clock gates at 561 ps                       SRAM clock pin
+rtl            19 registers differ                              FSM recoding in synthesis
+=============  ===============================================  ===============================
+
+Every other check passed, among them equiv, gatesim, crossings, structure,
+placement, macros, grid, antenna, power, ir, corners, parasitics, sdc,
+constrained and exceptions. The own checks passed on the same database: scan
+shift through all 8 chains (8,915 flip-flops), no unknown control output after
+reset, SLVT share 0.31%, and an idle power ratio of 0.0420 (21.689 mW load,
+0.912 mW idle, extracted parasitics, SRAM power excluded, an estimate because the
+SRAM model is typical-only).
+
+The SRAM clock gates stand below the macros, about 60 um from the clock pins
+on the macros' north edge, and an ICGx1 drives that wire alone. Placing each
+gate beside its SRAM's clock pin is the fix that this points to, and it has not
+been made yet.
+
+8. Not run
+==========
+
+The routed ECO stage, the hand-off timing models and constraints of make views,
+and detailed route of run 5 did not run. Run 5 stands at global route with setup
+-19.1 ps on one endpoint and hold +7.3 ps at the fast corner.

@@ -24,7 +24,20 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 3    5fe1afc  02f05f4  clock tree    +10.1  0       +5.7   --        --      16,493 um2 cells
 3    5fe1afc  02f05f4  global route  +2.4   0       -5.0   0         --      16,544 um2 cells
 3    5fe1afc  02f05f4  detail route  --     --      --     --        24,649  stopped
+4    51a11df  cac014e  clock tree    +13.0  0       +5.8   --        --      2,010 hold bufs
+4    51a11df  cac014e  global route  +2.7   0       -8.0   0         --      16,153 um2 cells
+4    5128134  cac014e  detail route  --     --      --     --        3,330   two passes
+4    5128134  cac014e  sign-off      -13.1  -20.9   -10.1  --        3,330   16,153 um2 cells
+5    2908b7e  cac014e  placement     +46.0  0       --     --        --      73,942 cells
+5    2908b7e  cac014e  clock tree    +17.1  0       +7.6   --        --      1,994 hold bufs
+5    2908b7e  cac014e  global route  -19.1  -19.1   +7.3   0         --      not routed
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
+
+Run 4 stitches the chains again by clock leaf after the tree and leaves more
+of M2 to pin access. Its detailed route is the first to finish, capped at two
+passes, and its sign-off row gives the whole sign-off run on the filled database
+with the command's own extraction. Run 5 adds synthesis without FSM extraction
+and the port-register stage, and reached global route only.
 
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
@@ -44,3 +57,5 @@ The runs that decided something have a record of their own:
   after the fix.
 * 03_backend_first_pass.rst: clock tree, global route and the detailed route
   that did not converge in time.
+* 04_restitch_and_route.rst: chains by clock leaf, the port-register stage, the
+  first routed database and its sign-off run.

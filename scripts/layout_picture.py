@@ -48,12 +48,19 @@ view.load_layer_props(properties)
 view.max_hier()
 
 # Cell rails and the lowest vias hide the placement at this scale
-hidden = {(18, 0), (19, 0), (20, 0), (21, 0), (25, 0)}
+# Only routing from M4 up and the macro outlines are drawn, since fill, wells, implants and
+# the lower metals cover the whole core. Each layer gets a colour of its own.
+colours = {(40, 0): 0x3a7d44, (50, 0): 0x2f5fa7, (60, 0): 0xb8860b, (70, 0): 0x8e44ad, (235, 0): 0xffffff}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
-    if (node.source_layer, node.source_datatype) in hidden:
-        node.visible = False
+    key = (node.source_layer, node.source_datatype)
+    node.visible = key in colours
+    if key in colours:
+        node.fill_color = colours[key]
+        node.frame_color = colours[key]
+        node.dither_pattern = 1 if key == (235, 0) else 0
+        node.width = 2 if key == (235, 0) else 1
     layer.next()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")

@@ -8,46 +8,50 @@ flat ASAP7 macro (`stevia_zfp`) at 983.04 MHz, with four 256x128 SRAMs, four
 complex MAC lanes and a 64-entry register file with four read and two write
 ports.
 
-![Placement of stevia_zfp](doc/images/layout.png)
+![Routed layout of stevia_zfp](doc/images/layout.png)
 
 The picture is drawn by `make layout-picture` (scripts/layout_picture.py) from the
-global-route database of run 3: the four SRAMs against the north edge under the
-power straps, and the cells of the lanes, register file and control logic in the
-band below and between them.
+filled, routed database of run 4. It shows the wiring on M4 (green), M5 (blue),
+M6 (gold) and the M7 supply straps (purple). The four SRAMs stand against the
+north edge, two on each side, and the lanes, register file and control logic
+fill the band below and between them.
 
 ## Targets and results
 
 The block is **not signed off**. The RTL is frozen and the die outline fixed
-(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). The design is
-bit-exact against its model, meets the throughput target, and is placed at
-1,017 ps with positive slack at the slow corner. The clock tree and global
-route stages have run once; detailed routing did not converge in time, so no GDS
-exists yet and the whole sign-off run fails on every layout, timing and deck check.
-The open items are listed in `signoff/pending` and in section "Open items"
-below.
+(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). Run 4 is the
+first routed database: detailed route was capped at two passes and left 3,330
+violations, and the whole sign-off run on it fails on routing, DRC, LVS, slack,
+clock port skew, slew and the RTL comparison. Every other check passes on it.
+The open items stand in `signoff/pending` and in section "Open items" below.
 
 The following table compares the specification's targets with the measured
-figures. Each figure names the run and the commit that produced it.
+figures. Each figure names the run and the commit that produced it. Figures
+that include an SRAM arc or SRAM power rest on the typical-only SRAM model and
+are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,017 ps | WNS +45.3 ps placed, +10.1 ps after the clock tree, +2.4 ps after global route | runs 2b and 3, flow f4ab821 and 5fe1afc |
-| Control clock | 2,034 ps | met in the same runs | runs 2b and 3 |
-| Hold at FF | 8 ps uncertainty | WNS +5.7 ps after the clock tree, -5.0 ps (TNS -14.7 ps) after global route | run 3, flow 5fe1afc |
-| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | `signoff --early`: sdc, constrained, exceptions PASS | placed database of run 2b |
+| Core clock, setup at SS with OCV | 1,017 ps | WNS -13.1 ps, 2 of 18,522 endpoints (TNS -20.9 ps) | sign-off of run 4, flow 5128134 |
+| Control clock | 2,034 ps | met | sign-off of run 4 |
+| Hold at FF | 8 ps uncertainty | WNS -10.1 ps, 41 endpoints (TNS -139.2 ps) | sign-off of run 4 |
+| Port registers near the clock mean | 5% of the period (50.85 ps) | 115 of 331 clk_core port registers over, worst 74.5 ps; 21.3 ps at global route of run 5 | sign-off of run 4; run 5, flow 2908b7e |
+| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS | sign-off of run 4 |
 | Utilization at start | 54% | 54.07% | run 2b |
 | Aspect ratio | about 1.3:1 | 1.302 | run 2b |
-| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | `signoff --only bench`, commit 1bbc023 |
-| Bit-exact against the model | all outputs | 9 of 9 bench runs pass | same run |
+| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 4 |
+| Bit-exact against the model | all outputs | 9 of 9 bench runs pass on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 4 |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
-| Cells | at most 100,000 | 73,886 synthesized | run 2b |
-| Idle standard-cell power | at most 15% of load | 3.67% (estimate, clock-tree database, placement parasitics) | `scripts/power_ratio.py`, run 3 |
-| SLVT share | at most 32% | 0.00% | `scripts/vt_share.py`, run 3 |
-| Static IR drop | 3% per rail | not yet measured (no routed database) | |
-| DRC, LVS, antennas, routing | clean | not yet measured: detailed route stopped at 18,455 violations | run 3 |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | PASS; 46 of 50 caught | `signoff --only coverage,mutants`, commit 1bbc023 |
-| Scan shift through every chain | 8 chains | PASS, 8,915 flops | `scripts/scan_shift.py` on the placed database, commit 6621637 |
-| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, commit cacc551 |
+| Cells | at most 100,000 | 73,886 synthesized | size in the sign-off of run 4 |
+| Idle standard-cell power | at most 15% of load | 4.20% (21.689 mW load, 0.912 mW idle, extracted) | `scripts/power_ratio.py`, run 4 |
+| SLVT share | at most 32% | 0.31% | `scripts/vt_share.py`, run 4 |
+| Static IR drop | 3% per rail | 0.94% (6.6 mV), 3 mW per SRAM | ir in the sign-off of run 4 |
+| Routing, DRC, LVS | clean | 3,330 router violations, 84 DRC markers on 64 of 320 windows, 115 shorts | sign-off of run 4 |
+| Antennas, grid, placement, macros | clean | PASS | sign-off of run 4 |
+| Equivalence, crossings, structure | clean | PASS; the RTL comparison fails on 19 registers recoded by synthesis | sign-off of run 4 |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | PASS; 46 of 50 caught | sign-off of run 4 |
+| Scan shift through every chain | 8 chains | PASS, 8,915 flops | `scripts/scan_shift.py`, run 4 |
+| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 4 |
 
 ## RTL freeze and outline
 
@@ -63,25 +67,32 @@ outline for 54% utilization at 1.3:1 from the frozen RTL's synthesis:
 ## Open items
 
 Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
-`signoff/pending` with its figure. All of them wait for the first routed
-database: detailed routing of run 3 did not converge in the time available
-(24,649 violations after the first pass, two thirds on M2), so there is no GDS,
-no final netlist and no hand-off view yet. The next run lowers the M2 capacity
-that global route may use and stitches each scan chain within one clock branch,
-which removes most of the 6,800 hold buffers on scan inputs.
+`signoff/pending` with its figure. Each detailed-route pass over this block takes
+about an hour at eight threads, so the router is capped (ROUTE_END_ITER) and
+writes what it has. The next round continues from that database. Run 5, which
+carries the two fixes below, stands at global route.
+
+- Routing, DRC and LVS: 3,330 router violations after two passes in run 4, most
+  at pin access on M2 in the register file and lanes.
+- Port skew: the tree builder's delay-buffer chains put ungated port registers
+  up to 74.5 ps after the clk_core mean. The port-register stage of the clock
+  tree (commit 2908b7e) brings them to 21.3 ps at global route in run 5.
+- RTL comparison: FSM extraction recoded the ERU's shift count. Synthesis now
+  runs without it (commit 39f263f), which leaves one constant register, listed.
+- Slack: setup -13.1 ps and hold -10.1 ps in run 4, with no routed ECO run.
+- Slew: each SRAM clock gate sits about 60 um from its SRAM's clock pin, which
+  gives 561 ps of slew at the slow corner.
 
 Known weaknesses, each also in the documents named:
 
-- The clk_core registers arrive over 185 ps at the slow corner after the clock
-  tree (run 3), so the ungated port registers may miss the sign-off port-skew
-  bar (backend datasheet).
 - Four mutants survive (46 of 50 caught): three change only clock-gate enables
   or start timing, which no port shows, and one sits on register-file entry 30,
   which only write port W1 writes (verification document).
-- The idle power ratio (3.67%) and the SLVT share (0%) are estimates from the
-  clock-tree database with placement parasitics; the SRAM model is typical-only.
+- The idle power ratio and every SRAM figure rest on the typical-only SRAM model.
 - The channel SRAMs' nets are long (mean 70 um on u_chan0), because one read
   capture register per port sits between the macro pairs (design review A5).
+- Scan chains stitched by clock leaf are 45 mm long together, against 17 mm by
+  location alone (back-end datasheet).
 
 ## Repository
 
