@@ -22,20 +22,20 @@ The SRAM has a typical view only, which serves both corners, so every figure
 that includes an SRAM arc is an estimate.
 
 The following table gives the stages, their make targets and their run times
-at eight threads for the run of section 6. The detailed route of that run was
-stopped after 88 minutes (section 6.3), so the later stages have no times yet.
+at eight threads. The clock tree and global route took 21 minutes together in
+run 5, the other times are those of run 4.
 
-=================  ============  ==============================  ============
+=================  ============  ==============================  ===============
 Stage              Target        Output                          Run time
-=================  ============  ==============================  ============
-Clock tree         make cts      4_cts.odb                       12 min 20 s
-Global route       make grt      5_1_grt.odb                     10 min 6 s
-Detailed route     make route    5_route.odb                     stopped
+=================  ============  ==============================  ===============
+Clock tree         make cts      4_cts.odb                       21 min with grt
+Global route       make grt      5_1_grt.odb
+Detailed route     make route    5_route.odb                     150 min, 2 passes
 Routed ECO         make eco      5_eco.odb                       not run
-Fill, extraction   make final    6_final.odb, 6_final.spef       not run
-GDS                make gds      6_final.gds                     not run
-Hand-off views     make views    build/views                     not run
-=================  ============  ==============================  ============
+Fill, extraction   make final    6_final.odb, 6_final.spef       5 min
+GDS                make gds      6_final.gds                     24 s
+Hand-off views     make views    build/views                     see section 5
+=================  ============  ==============================  ===============
 
 make signoff empties the flow's build folder, builds the views from the RTL
 and runs the sign-off command and the project's own checks on the result.
@@ -265,57 +265,55 @@ otherwise. Pins are on datatype 251, as the platform's layer map gives them.
 6.1 Stages
 ----------
 
-The run was made on the placed database of the lane fixes, with the flow's
-settings of the physical implementation datasheet. Slack includes the 5%
-derates (10% on the SRAMs) and the uncertainties of 30 ps for setup and 8 ps
-for hold. The following table gives the worst slack after each stage at both
-corners, with placement parasitics up to the clock tree, global-route
-parasitics at global route and extracted parasitics after fill. The placed
-database had +45.3 ps of setup slack at the slow corner with ideal clocks.
+The figures below are those of run 4 of the run table, the first run that
+reached a routed database. Slack includes the 5% derates (10% on the SRAMs) and
+the uncertainties of 30 ps for setup and 8 ps for hold. Up to the clock tree it
+uses placement parasitics, at global route global-route parasitics, after fill
+the flow's own extraction, and in the last row sign-off's extraction. The
+following table gives the worst slack after each stage at both corners.
 
 ==============================  ==========  ==========  ==========  ==========  ==========
 Stage                           Setup SS    Setup FF    Hold SS     Hold FF     Setup TNS
 ==============================  ==========  ==========  ==========  ==========  ==========
-Tree built, before repair       -155.9      +266.2      -95.4       -72.5       -396
-Clock tree, repaired            +10.1       +243.1      +6.8        +5.7        0
-Global route, before repair     -17.3       +249.8      -26.4       -13.8       -273
-Global route, repaired          +2.4        +248.5      +3.5        -5.0        0
+Tree built, before repair       -158.4      +266.2      -94.5       -72.5       --
+Clock tree, repaired            +13.0       +251.5      +11.0       +5.8        0
+Global route, before repair     -37.4       +240.3      +0.6        -9.9        --
+Global route, repaired          +2.7        +242.5      +10.5       -8.0        0
+Fill and extraction             -13.1       +243.0      +9.9        -10.1       -20.9
+Sign-off                        -13.1       --          -1.5        -10.1       -20.9
 ==============================  ==========  ==========  ==========  ==========  ==========
 
-Setup repair after the tree sized 77 cells and added 25 buffers. Hold repair
-added 6,814 buffers after the tree and 692 more at global route, together about
-3.4% of the cell area.
+Hold repair added 2,010 buffers after the tree and 183 at global route. Setup
+fails on two endpoints (u_writeback/readout_step[1] to u_regfile/r1_data[7] is
+the worst) and hold on 41 at the fast corner, all by at most 13.1 ps. The routed
+ECO stage (make eco), which repairs both on extracted parasitics, has not run.
 
 6.2 Layout
 ----------
 
-The following table gives the layout figures after global route.
+The following table gives the layout figures of the final database of run 4.
 
 ==================================  ======================
 Figure                              Value
 ==================================  ======================
 Die                                 198.342 x 153.360 um
-Standard cell area                  16,544 um2
-Utilization                         57%
-Standard cells (taps excluded)      80,611
-Hold buffers                        7,506
-Cell mix                            72% RVT, 28% LVT, no SLVT
+Standard cell area                  16,153 um2 (56%)
+Cell area without fill and taps     10,428 um2 (sign-off)
+Signal wire                         514 mm
 Global route overflow               0
-Antenna violations                  0
+Router violations                   3,330
+Cell mix                            0.31% SLVT
 ==================================  ======================
 
 6.3 Detailed route
 ------------------
 
-The first pass of the detailed router took 56 minutes at eight threads and left
-24,649 violations. The second pass brought them to 18,455 within its first 30%
-of the die in 22 minutes, so the router was converging, but far too slowly to
-end in time. Another eight-thread placement shared the machine for much of
-that time. The run was stopped there, because its placement had meanwhile been
-replaced by one with corrected scan stitching, so the routed database, fill,
-extraction, GDS and views of this run do not exist. The global route leaves M2
-at 44% and M3 at 37% of their capacity, so the violations are expected at pin
-access on M2 and M3 in the densest parts of the lanes and the register file.
+The router's first pass over the global-route database of run 4 took 55 minutes
+at eight threads and left 23,324 violations, 2,900 fewer than in run 3. Its
+second pass took 84 minutes and brought them to 3,330, of which 1,395 are
+end-of-line keep-outs on M2 and 420 metal spacing on M3. The router is capped by
+the index of its last pass (ROUTE_END_ITER, 1 for two passes), so that it writes
+its database in a known time and a later round continues from it.
 
 7. Sign-off
 ===========
@@ -335,34 +333,37 @@ M7 straps of each net, VDD at x = 5.024 + 10k um and VSS at x = 4.160 + 10k um
 7.2 Results
 -----------
 
-The early sign-off run on the global-route database passed every check that it
-runs. The following table gives its results.
+The whole sign-off run on the final database of run 4 took 45 minutes on six
+cores. The following table gives each check that failed, with its figure.
 
-=============  ==========  =============================================
-Check          Verdict     Figure
-=============  ==========  =============================================
-lock           pass        2 of 2 items
-placement      pass        taps of all 80,611 cells
-exceptions     pass        3 of 3 items
-constrained    pass        19 of 19 items, 37,420 timed endpoints
-sdc            pass        21 of 21 items
-=============  ==========  =============================================
+=============  =================================================================
+Check          Figure
+=============  =================================================================
+routing        3,330 router violations
+drc            84 markers on 64 of the die's 320 windows (M4, M5, V4, V5)
+lvs            115 shorts
+slack          setup -13.1 ps at SS (2 endpoints), hold -10.1 ps at FF (41)
+clocks         115 of 331 clk_core port registers over 50.85 ps at SS
+electrical     29 pins over the slew limit at SS, worst 561 ps at SRAM clocks
+rtl            19 registers differ, recoded by FSM extraction in synthesis
+=============  =================================================================
 
-The full run needs the routed database and the GDS, and has not been made.
+Every other check passed: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, structure, crossings, placement, macros, grid, antenna, power, ir,
+corners, parasitics, sdc, constrained, exceptions and goals. The run gives 41.9
+mW of total power on the workload, 0.94% of static IR drop (6.6 mV) and a clock
+slew of 57.3 ps at the typical corner.
 
 8. Open items
 =============
 
 The following items are open.
 
-* Detailed route of the run of section 6, then fill, extraction, GDS, views and
-  the full sign-off run with the project's own checks.
-* The spread of clk_core at the slow corner is 185 ps (329.5 to 514.7 ps). The
-  ungated stream and status registers on the root tree arrive latest, and those
-  on port paths may lie beyond the sign-off's port skew bar of 5% of the period
-  from the mean.
-* Hold repair puts about 7,500 buffers on scan inputs, because chains are
-  stitched across gated and ungated branches. Stitching each chain within one
-  gated branch would remove most of them.
+* Detailed route to a clean database, by further rounds from the capped one.
+* Run 5 (synthesis without FSM extraction, port-register stage) from global
+  route on.
+* The routed ECO stage for the last setup and hold misses.
+* Each SRAM clock gate sits about 60 um from its SRAM's clock pin, which gives
+  561 ps of slew at the slow corner. The gate belongs beside the pin.
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.
