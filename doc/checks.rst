@@ -138,6 +138,10 @@ scan_shift    placed database, tie buffers removed      0 of 8 failed   pass
 power_ratio   placed database, tie buffers removed      0.0074          pass
 vt_share      clock tree database, 79,909 cells         0.00%           pass
 power_ratio   clock tree database                       0.0367          pass
+xcheck        RTL, with run 4                           0 unknown       pass
+vt_share      final database of run 4                   0.31%           pass
+scan_shift    final database of run 4                   0 of 8 failed   pass
+power_ratio   final database of run 4, extracted        0.0420          pass
 ============  ========================================  ==============  =======
 
 Every chain of the placed database fails, with its output 0 or unknown instead
@@ -157,8 +161,14 @@ The placed database has no clock tree, so its idle figure (0.20 mW against
 load window gives 24.67 mW of standard-cell power and the idle window 0.91 mW,
 of which 0.72 mW is the clock network that keeps running to the closed gates.
 Every register output and 283,773 of 283,807 pins were annotated. Both figures
-use placement parasitics, so they are estimates until the check is run on the
-final database.
+use placement parasitics.
+
+On the final database of run 4, whose wires power.tcl extracts, the load window
+gives 21.69 mW of standard-cell power and the idle window 0.91 mW (0.73 mW of it
+in the clock network), with 10 of 274,503 pins unannotated. The SRAMs' power is
+left out of both windows, and the SRAM model is typical-only, so the ratio
+remains an estimate. The chains of that database are those of the second
+stitch, by clock leaf, and all eight return their patterns unchanged.
 
 8. Bad inputs
 =============
