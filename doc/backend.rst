@@ -34,7 +34,7 @@ Detailed route     make route    5_route.odb                     150 min, 2 pass
 Routed ECO         make eco      5_eco.odb                       not run
 Fill, extraction   make final    6_final.odb, 6_final.spef       5 min
 GDS                make gds      6_final.gds                     24 s
-Hand-off views     make views    build/views                     see section 5
+Hand-off views     make views    build/views                     3 min
 =================  ============  ==============================  ===============
 
 make signoff empties the flow's build folder, builds the views from the RTL
