@@ -47,7 +47,6 @@ view.load_layout(args.layout, options, True)
 view.load_layer_props(properties)
 view.max_hier()
 
-# Cell rails and the lowest vias hide the placement at this scale
 # Only routing from M4 up and the macro outlines are drawn, since fill, wells, implants and
 # the lower metals cover the whole core. Each layer gets a colour of its own.
 colours = {(40, 0): 0x3a7d44, (50, 0): 0x2f5fa7, (60, 0): 0xb8860b, (70, 0): 0x8e44ad, (235, 0): 0xffffff}

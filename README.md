@@ -33,25 +33,25 @@ are estimates.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1,017 ps | WNS -13.1 ps, 2 of 18,522 endpoints (TNS -20.9 ps) | sign-off of run 4, flow 5128134 |
-| Control clock | 2,034 ps | met | sign-off of run 4 |
-| Hold at FF | 8 ps uncertainty | WNS -10.1 ps, 41 endpoints (TNS -139.2 ps) | sign-off of run 4 |
-| Port registers near the clock mean | 5% of the period (50.85 ps) | 115 of 331 clk_core port registers over, worst 74.5 ps; 21.3 ps at global route of run 5 | sign-off of run 4; run 5, flow 2908b7e |
-| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS | sign-off of run 4 |
-| Utilization at start | 54% | 54.07% | run 2b |
-| Aspect ratio | about 1.3:1 | 1.302 | run 2b |
-| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 4 |
-| Bit-exact against the model | all outputs | 9 of 9 bench runs pass on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 4 |
+| Control clock | 2,034 ps | met | sign-off of run 4, flow 5128134 |
+| Hold at FF | 8 ps uncertainty | WNS -10.1 ps, 41 endpoints (TNS -139.2 ps) | sign-off of run 4, flow 5128134 |
+| Port registers near the clock mean | 5% of the period (50.85 ps) | 115 of 331 clk_core port registers over, worst 74.5 ps; 21.3 ps at global route of run 5 | sign-off of run 4, flow 5128134; run 5, flow 2908b7e |
+| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS | sign-off of run 4, flow 5128134 |
+| Utilization at start | 54% | 54.07% | run 2b, flow f4ab821 |
+| Aspect ratio | about 1.3:1 | 1.302 | run 2b, flow f4ab821 |
+| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 4, flow 5128134 |
+| Bit-exact against the model | all outputs | 9 of 9 bench runs pass on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 4, flow 5128134 |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
-| Cells | at most 100,000 | 73,886 synthesized | size in the sign-off of run 4 |
-| Idle standard-cell power | at most 15% of load | 4.20% (21.689 mW load, 0.912 mW idle, extracted) | `scripts/power_ratio.py`, run 4 |
-| SLVT share | at most 32% | 0.31% | `scripts/vt_share.py`, run 4 |
-| Static IR drop | 3% per rail | 0.94% (6.6 mV), 3 mW per SRAM | ir in the sign-off of run 4 |
-| Routing, DRC, LVS | clean | 3,330 router violations, 84 DRC markers on 64 of 320 windows, 115 shorts | sign-off of run 4 |
-| Antennas, grid, placement, macros | clean | PASS | sign-off of run 4 |
-| Equivalence, crossings, structure | clean | PASS; the RTL comparison fails on 19 registers recoded by synthesis | sign-off of run 4 |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | PASS; 46 of 50 caught | sign-off of run 4 |
-| Scan shift through every chain | 8 chains | PASS, 8,915 flops | `scripts/scan_shift.py`, run 4 |
-| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 4 |
+| Cells | at most 100,000 | 73,886 synthesized | size in the sign-off of run 4, flow 5128134 |
+| Idle standard-cell power | at most 15% of load | 4.20% (21.689 mW load, 0.912 mW idle, extracted) | `scripts/power_ratio.py` at 8a8ec7a, run 4 |
+| SLVT share | at most 32% | 0.31% | `scripts/vt_share.py`, run 4, flow 5128134 |
+| Static IR drop | 3% per rail | 0.94% (6.6 mV), 3 mW per SRAM | ir in the sign-off of run 4, flow 5128134 |
+| Routing, DRC, LVS | clean | 3,330 router violations, 84 DRC markers on 64 of 320 windows, 115 shorts | sign-off of run 4, flow 5128134 |
+| Antennas, grid, placement, macros | clean | PASS | sign-off of run 4, flow 5128134 |
+| Equivalence, crossings, structure | clean | PASS; the RTL comparison fails on 19 registers recoded by synthesis | sign-off of run 4, flow 5128134 |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | PASS; 46 of 50 caught | sign-off of run 4, flow 5128134 |
+| Scan shift through every chain | 8 chains | PASS, 8,915 flops | `scripts/scan_shift.py`, run 4, flow 5128134 |
+| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py` at 8a8ec7a, with run 4 |
 
 ## RTL freeze and outline
 
