@@ -49,6 +49,14 @@ create_clock -name clk_ctrl -period $ctrl_period -waveform [list 0 $core_period]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The chip may deliver clk_ctrl up to 20 ps early or late against clk_core at the ports, so
+# paths between the two clocks carry that skew on top of the uncertainty in both directions.
+set port_skew 20
+foreach {launch capture} {clk_core clk_ctrl clk_ctrl clk_core} {
+    set_clock_uncertainty -setup [expr {30 + $port_skew}] -from $launch -to $capture
+    set_clock_uncertainty -hold  [expr {8 + $port_skew}]  -from $launch -to $capture
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
