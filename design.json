@@ -41,7 +41,8 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=both_resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,9 +73,9 @@ m1    Conjugating a full-scale negative Q (-32768)    Conjugation is taken insid
                                                       saturates.
 m2    The inverse phase paired C column c with        C column k is paired with X^-1(j, k), k =       bench run sweep
       X^-1(j, c-1..c+1).                              j-1..j+1.
-m3    Computing the upper triangle and mirroring      Z is computed and rounded once for j >= k, and  bench run degenerate (full scale
-      could differ from the model by 1 LSB where a    the mirror is sat(-Q). Model and RTL follow     channel)
-      saturated Q part is mirrored.                   the same rule.
+m3    Computing the upper triangle and mirroring      Z is computed and rounded once for j >= k, and  bench run review (Q parts of
+      could differ from the model by 1 LSB where a    the mirror is sat(-Q). Model and RTL follow     -32768, -32767 and 32767 below
+      saturated Q part is mirrored.                   the same rule.                                  the diagonal)
 m4    The identity of I + B cannot be added at the    I + B is formed on the register-file load path  bench runs sweep and workload
       store, since the broadcast rows are loaded      and F = I + S at the store. B has 14 fraction
       from stored B.                                  bits, so 1 + B(i, i) fits.
@@ -136,3 +136,38 @@ A5    The plan's single read-capture register per     minor     None yet: placed
       core (mean net 70 um on u_chan0 against 17 um
       on u_mat1).
 ====  ==============================================  ========  ==============================================  ==================================
+
+3. Second plan review
+=====================
+
+A second reading of the plan against the requirements gave the four cases
+below. Each was worked through the design as it stands and given a test or a
+timing check. Three had already been settled by earlier changes and hold, and
+one needed a new constraint.
+
+====  ==============================================  ========  ==============================================  ==================================
+Id    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==================================
+B1    Users 0 and 4 correlated, with the Q part of    serious   Already settled by m1 and m3: the lower         bench run review, bit-exact, with
+      Z(4,0) at -32768. Plain negation in the                   triangle is rounded and stored, and the mirror  Q parts of -32768 (clamped and
+      mirror keeps -32768 with the wrong sign, and              is the one saturating negation, -32768          exact), -32767 and 32767 in
+      a model that rounds the other triangle                    becoming 32767, in RTL and model. No earlier    diagonal and off-diagonal blocks
+      disagrees by one LSB. Random channels seldom              case reached a saturated Q below the diagonal,
+      reach it.                                                 so a directed case was added.
+B2    clk_ctrl reaches its port 25 ps after           serious   The chip must keep the two clock ports within   constraints: inter-clock
+      clk_core. A crossing path signed off at zero              20 ps. The constraints add 20 ps to the setup   uncertainty of 50 ps setup and
+      hold slack then fails by 17 ps in silicon,                and hold uncertainty of every path between the  28 ps hold in both directions,
+      and the block's Liberty view does not show                clocks, and the limit is stated in the          timed in every later run
+      these internal paths to chip timing.                      interface reference and integration notes.
+B3    K = 16, T = 3 with both intermediates of the    serious   Already settled by A3: Q = F G is formed with   bench run review, four three-term
+      series in u_mat1: the second product reads                G as operand words and rows of F from u_mat0,   subbands back to back, bit-exact,
+      operand and broadcast rows from one single-               and C = (I + B) Q is the two-term product with  11,047 cycles each
+      port macro, at least 320 collisions in 1,024              Q in place of F. The model uses the same
+      cycles.                                                   order.
+B4    A 6-user subband after a 16-user one: the       minor     Already specified: channel entries of users K   bench run review, 5, 6, 7 and 14
+      second beat of each antenna has places for                to 4G-1 are ignored, and their weights are      users with full-range padding
+      users 6 and 7. If those rows keep old values,             zero. Padding pivots give zero rows of X^-1,    entries after 16-user subbands,
+      weights of absent users carry stale, nonzero              so padding weights are zero whatever the        at T = 1, 2 and 3
+      data.                                                     entries hold.
+====  ==============================================  ========  ==============================================  ==================================
+

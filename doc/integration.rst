@@ -24,9 +24,13 @@ clk_core   south   1.017        8.136        lanes, register file, ERU, sequence
 clk_ctrl   south   2.034        16.272       AXI4-Lite slave, control registers, ctl_irq
 =========  ======  ===========  ===========  ===================================================
 
-The chip must deliver the two clocks with aligned rising edges at the block's
-ports, within the setup uncertainty of 30 ps and the hold uncertainty of 8 ps
-that the constraints carry.
+The chip must deliver the two clocks with aligned rising edges, and the skew
+between them at the block's ports must stay within 20 ps, early or late. The
+paths between the two clocks are internal register-to-register paths, so the
+block's Liberty views do not show them to chip timing. The block's constraints
+add the 20 ps to the uncertainty of these paths in both directions (50 ps for
+setup and 28 ps for hold), and the chip's clock tree must be checked against
+this limit.
 
 2. Resets
 =========

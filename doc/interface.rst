@@ -53,7 +53,8 @@ scan_out               out    8       both       scan chain outputs
 =====================  =====  ======  =========  ===================================================
 
 clk_ctrl has exactly half the frequency of clk_core, and its rising edges are
-aligned with every other rising edge of clk_core. scan_en is held low in
+aligned with every other rising edge of clk_core. At the block's ports a rising
+edge of clk_ctrl may lead or lag the matching clk_core edge by at most 20 ps. scan_en is held low in
 functional operation. scan_out is driven low in functional operation of the RTL
 and carries the chain outputs once scan is inserted.
 

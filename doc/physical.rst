@@ -195,6 +195,11 @@ clk_core   1017          8136           setup 30, hold 8    0, period / 2
 clk_ctrl   2034          16272          setup 30, hold 8    0, clk_core period
 =========  ============  =============  ==================  =================
 
+The chip may deliver the two clocks up to 20 ps apart at the ports. Paths from
+one clock to the other therefore carry 20 ps more uncertainty in both directions,
+50 ps for setup and 28 ps for hold, and the limit is given to the chip in
+section 1 of the integration notes.
+
 6.2 Ports
 ---------
 

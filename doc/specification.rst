@@ -46,6 +46,10 @@ Inverse                 Zinv = X^-1 C^H
 Weights                 W = H^H Zinv
 ======================  ===================================================================
 
+The table gives each result in exact arithmetic, and section 2.6 gives how it
+is rounded and stored. F, for example, is formed from the unrounded sum of B^2,
+not from the stored S, so the two differ where S saturates.
+
 In exact arithmetic Zinv equals C X^-1, the form of equation 6 of the paper,
 because X^-1 is Hermitian and C is a polynomial in X^-1 Z. The band of X^-1 is the
 tri-diagonal part of (L D L^H)^-1 to first order in the multipliers, where L is the
@@ -366,7 +370,7 @@ weights                entry 31                                             entr
 In the squares, row i of B (or S) is broadcast from row buffer i mod 2 while row
 i+1 is captured from the operand path when tap j = i+1 passes, four entries over
 four cycles through W0. Row 0 is loaded by the row preload phase, which reads the
-G words of row 0, one every four cycles.
+N/4 words of row 0, one every four cycles.
 
 4.5 Phase schedule
 ------------------
@@ -399,7 +403,7 @@ T  Phases
 3  Gram, inner matrix, row preload, square (S and F), row preload of S, second square (G), Q product, product with Q, inverse, weights
 =  ===================================================================================================================================
 
-The Q product runs i, w, j with G words (j, w) as operand A and rows of F from
+The Q product runs i, w, j with the words (j, w) of matrix G as operand A and rows of F from
 u_mat0 as broadcast, and writes Q row-major to slot 0 of u_mat0. With T = 1 the
 inner matrix runs column groups outermost, so that four consecutive rows form a
 tile that is written out as column-major words of C.
@@ -472,6 +476,11 @@ The interval between the last weight beats of consecutive subbands is therefore
 9,250. A single subband takes about 9,215 cycles from its first channel beat to
 its last weight beat. Other values of K and T run at the same rates with the
 bubbles of section 4.6.
+
+Four back-to-back subbands with K = 16 and T = 3 give an interval of 11,047 cycles,
+against a sum of 10,864 cycles for their phases. The limit of 9,250 cycles is set
+for the sustained workload of 16-user, two-term subbands and does not apply to
+T = 3.
 
 4.9 Clock gating
 ----------------

@@ -34,7 +34,7 @@ last event.
 2. Runs
 =======
 
-Each run is selected by ``+test=NAME``. All nine together take about 3.5 s of
+Each run is selected by ``+test=NAME``. All ten together take about 6 s of
 wall time on the RTL (about 1 minute in sign-off, with the build). The runs and
 the review findings they cover are listed in the following table.
 
@@ -67,6 +67,10 @@ registers     reset values, unmapped offsets and byte offsets, read-only registe
               write strobes, data before address, reads on, before and after the
               edge on which a write acts, held responses, IN_FULL, W1C (also with
               no strobes), IRQ_ENABLE, ENABLE cleared in computation
+review        Gram Q parts of -32768 (clamped and exact), -32767 and 32767 with their   m3, A1, A3,
+              mirrors, in diagonal and off-diagonal blocks, 5, 6, 7 and 14 users with   m10
+              full-range padding entries after 16-user subbands at T = 1, 2 and 3,
+              four 16-user three-term subbands back to back with wt_tready high
 ============  ========================================================================  ============
 
 The workload run prints ``FIGURE subband_cycles N``, the longest interval in
@@ -76,6 +80,13 @@ subband finishes. It also prints the load window (``load_start_ns`` at the last
 beat of the first subband, ``load_end_ns`` at the last beat of the last) and the
 idle window (``idle_start_ns`` 1,000 cycles after that, ``idle_end_ns`` 3,000
 cycles later).
+
+The review run prints ``FIGURE t3_subband_cycles N``, the longest interval between
+the last weight beats of its four three-term subbands, counted in the same way.
+The specification gives no interval for T = 3, so the bench prints the figure and
+holds it to no limit. The run writes its subbands from three case files, with
+review_mirror for the Gram entries, review_padding for the padding entries and
+review_series for the three-term subbands.
 
 3. Checks
 =========
@@ -121,8 +132,10 @@ point is open for the reference to state.
 Every check was seen to fail once. Two sources of bad input were used: a copy of
 the case files with single bits flipped, run against the RTL, and a behavioural
 stand-in of the interface with one fault at a time, which is kept in the build
-folder and not in the repository. The fault and the first failing line are given
-in the following table.
+folder and not in the repository. For the review run, a copy of the model with
+one fault wrote the expected weights again, the channel files were kept, and the
+run was made on the RTL. The fault and the first failing line are given in the
+following table.
 
 ==========================================  ============  ======================================================
 Fault                                       Run           First failure
@@ -160,6 +173,8 @@ CORE_RESET bit stuck low                    core_reset    STATUS in core reset r
 no subband ever starts                      workload      timed out with 2 subbands still expected
 case files missing                          registers     case workload did not load
 wt_tdata unknown after reset (Icarus)       registers     a core-domain output is unknown after reset
+model mirror of -32768 not saturated        review        tag 0x60 beat 0 TDATA ...02a8, expected ...05c8
+model takes padding users as users          review        tag 0x71 beat 1 TDATA 0000..., expected 0834...
 ==========================================  ============  ======================================================
 
 5. Mutants
@@ -191,3 +206,12 @@ four-state check of unknown outputs has no effect in Verilator, which is two-sta
 DONE_COUNT is not taken past 2^16, since that would take 65,536 subbands; its
 wrap rests on the DROP_COUNT run. Scan shift is covered by the project's scan
 simulation, not by this bench.
+
+The padding entries of the channel cannot change any weight. Padding rows of X^-1
+are zero, so B keeps identity rows for the padding users, the padding rows and
+columns of Zinv are zero, and the rest of Zinv does not depend on those entries.
+A model that stores the padding entries but keeps the padding pivots at zero
+writes the same expected file. The review run therefore shows that the block
+ignores these entries, but it would not catch a stream unit that stores them. The
+bench sees no SRAM access, so one access per macro in a cycle is checked only
+through the weights.

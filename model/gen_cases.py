@@ -70,6 +70,51 @@ def constant_channel(users, value):
     return [[value] * zm.ANTENNAS for _ in range(users)]
 
 
+# Gram mirror pairs
+
+# Entries of users j > k, for every antenna, and the Q part of Z(j, k) they give
+PAIR_ENTRIES = {
+    "saturated": ((-32768, -32768), (32767, -32768)),    # sum near -2^37, clamped to -32768
+    "minimum": ((2, -32768), (32767, 16384)),            # sum exactly -2^36, rounds to -32768
+    "near_minimum": ((0, -32768), (32767, 0)),           # -32767
+    "maximum": ((0, -32768), (-32768, 0)),               # 32767 once antenna 0 is lowered
+    "over_maximum": ((0, -32768), (-32768, 0)),          # 32768, clamped to 32767
+}
+
+MIRROR_PAIRS = {
+    "mirror_blocks": [(4, 0, "saturated")],
+    "mirror_diagonal": [(2, 1, "saturated")],
+    "mirror_both": [(4, 0, "saturated"), (2, 1, "saturated")],
+    "mirror_lanes": [(3, 0, "saturated"), (7, 5, "minimum")],
+    "mirror_edges": [(12, 8, "minimum"), (7, 6, "near_minimum"), (13, 5, "maximum"),
+                     (15, 14, "over_maximum")],
+}
+
+
+def mirror_channel(rng, users, kind):
+    h = gaussian_channel(rng, users)
+    for j, k, sum_kind in MIRROR_PAIRS[kind]:
+        entry_j, entry_k = PAIR_ENTRIES[sum_kind]
+        h[j] = [entry_j] * zm.ANTENNAS
+        h[k] = [entry_k] * zm.ANTENNAS
+        if sum_kind == "maximum":
+            h[j][0] = (0, -32704)
+    return h
+
+
+# Padding users K to 4G-1 get full-range entries on the stream. The model takes
+# only the first K rows, so its weights are those of a zero padding channel.
+def padded_channel(rng, users):
+    h = gaussian_channel(rng, users)
+    for _ in range(users, 4 * zm.groups(users)):
+        row = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+               for _ in range(zm.ANTENNAS)]
+        row[0] = (-32768, -32768)
+        row[1] = (32767, -32768)
+        h.append(row)
+    return h
+
+
 # Case list: name, then (users, terms, channel kind) for each subband
 
 def subband_list(name):
@@ -86,10 +131,22 @@ def subband_list(name):
     if name == "small":
         return [(4, 1, "gauss"), (4, 2, "gauss"), (4, 3, "gauss"), (5, 2, "gauss"),
                 (8, 1, "gauss"), (4, 2, "gauss"), (6, 1, "gauss"), (4, 1, "gauss")]
+    if name == "review_mirror":
+        return [(8, 2, "mirror_blocks"), (4, 2, "mirror_diagonal"), (16, 1, "mirror_both"),
+                (8, 1, "mirror_lanes"), (16, 3, "mirror_edges")]
+    if name == "review_padding":
+        return [(16, 2, "gauss"), (6, 2, "padded"), (16, 1, "gauss"), (16, 3, "gauss"),
+                (6, 1, "padded"), (16, 2, "gauss"), (6, 3, "padded"), (16, 1, "gauss"),
+                (5, 2, "padded"), (16, 3, "gauss"), (7, 2, "padded"),
+                (16, 2, "gauss"), (5, 1, "padded"), (16, 2, "gauss"), (7, 3, "padded"),
+                (14, 2, "padded")]
+    if name == "review_series":
+        return [(16, 3, "gauss")] * 4
     raise ValueError(name)
 
 
-CASE_NAMES = ["workload", "sweep", "degenerate", "short", "small"]
+CASE_NAMES = ["workload", "sweep", "degenerate", "short", "small",
+              "review_mirror", "review_padding", "review_series"]
 
 
 def make_channel(rng, users, kind):
@@ -107,6 +164,10 @@ def make_channel(rng, users, kind):
         return constant_channel(users, (-32768, -32768))
     if kind == "all_zero":
         return constant_channel(users, (0, 0))
+    if kind in MIRROR_PAIRS:
+        return mirror_channel(rng, users, kind)
+    if kind == "padded":
+        return padded_channel(rng, users)
     raise ValueError(kind)
 
 
@@ -155,8 +216,9 @@ def main():
     args = parser.parse_args()
     out_dir = pathlib.Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
-    for seed, name in enumerate(args.names, start=1):
-        write_case(out_dir, name, seed)
+    # The seed follows the case list, so one case written alone comes out the same.
+    for name in args.names:
+        write_case(out_dir, name, CASE_NAMES.index(name) + 1)
 
 
 if __name__ == "__main__":

@@ -28,9 +28,9 @@ module stevia_zfp_tb;
   localparam logic [2:0] IRQ_DROP  = 3'b010;
   localparam logic [2:0] IRQ_PIVOT = 3'b100;
 
-  localparam int CASE_COUNT       = 5;
+  localparam int CASE_COUNT       = 8;
   localparam int CASE_SPAN        = 4096;
-  localparam int MAX_SUBBANDS     = 64;
+  localparam int MAX_SUBBANDS     = 96;
   localparam int FAIL_PRINT_LIMIT = 40;
   localparam int PACKET_SLOTS     = 64;
   localparam int AXI_TIMEOUT      = 64;
@@ -43,6 +43,9 @@ module stevia_zfp_tb;
   localparam int CASE_DEGENERATE = 2;
   localparam int CASE_SHORT      = 3;
   localparam int CASE_SMALL      = 4;
+  localparam int CASE_MIRROR     = 5;
+  localparam int CASE_PADDING    = 6;
+  localparam int CASE_SERIES     = 7;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
@@ -246,7 +249,8 @@ module stevia_zfp_tb;
   logic [159:0] in_mem  [CASE_COUNT * CASE_SPAN];
   logic [159:0] out_mem [CASE_COUNT * CASE_SPAN];
 
-  string case_names [CASE_COUNT] = '{"workload", "sweep", "degenerate", "short", "small"};
+  string case_names [CASE_COUNT] = '{"workload", "sweep", "degenerate", "short", "small",
+                                     "review_mirror", "review_padding", "review_series"};
 
   int case_first_subband [CASE_COUNT];
   int case_subbands      [CASE_COUNT];
@@ -1159,6 +1163,49 @@ module stevia_zfp_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Run: review
+  // -------------------------------------------------------------------------
+
+  task automatic send_case(int case_index);
+    for (int s = 0; s < case_subbands[case_index]; s++)
+      send_subband(case_index, s);
+    wait_drained(case_subbands[case_index]);
+    settle();
+    expect_events();
+  endtask
+
+  task automatic run_review();
+    int     first;
+    int     count;
+    longint interval;
+    longint longest;
+
+    step("Gram mirror of saturated Q parts");
+    power_on(1, 1);
+    write_ctrl(1);
+    send_case(CASE_MIRROR);
+
+    step("nonzero padding entries after 16-user subbands");
+    send_case(CASE_PADDING);
+
+    step("16-user three-term subbands back to back");
+    first = last_beat_cycle.size();
+    send_case(CASE_SERIES);
+
+    count   = last_beat_cycle.size() - first;
+    longest = 0;
+    for (int n = first + 1; n < first + count; n++) begin
+      interval = last_beat_cycle[n] - last_beat_cycle[n - 1];
+      $display("three-term subband %0d to %0d: %0d cycles", n - first - 1, n - first, interval);
+      if (interval > longest)
+        longest = interval;
+    end
+    if (count != case_subbands[CASE_SERIES])
+      fail($sformatf("%0d of %0d three-term subbands completed", count, case_subbands[CASE_SERIES]));
+    $display("FIGURE t3_subband_cycles %0d", longest);
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run: backpressure
   // -------------------------------------------------------------------------
 
@@ -1952,6 +1999,8 @@ module stevia_zfp_tb;
       watchdog_cycles = 300000;
     else if (test_name == "degenerate")
       watchdog_cycles = 90000;
+    else if (test_name == "review")
+      watchdog_cycles = 260000;
     else
       watchdog_cycles = 70000;
 
@@ -1978,6 +2027,8 @@ module stevia_zfp_tb;
       run_both_resets();
     else if (test_name == "registers")
       run_registers();
+    else if (test_name == "review")
+      run_review();
     else
       fail($sformatf("unknown test %s", test_name));
 
