@@ -203,6 +203,11 @@ The outcome of a W1C that meets an event in the same core cycle cannot be told
 apart at the ports from one that meets it a cycle later, because the core cycle
 in which a W1C takes effect is internal, so only the end state is checked. The
 four-state check of unknown outputs has no effect in Verilator, which is two-state.
+In Icarus 13 the same check fails from the first cycle after reset while every
+bit of the sampled outputs prints as 0 or 1 (seen on the registers run), so
+$isunknown over the sampled structure is not trusted there. The bench therefore
+has no working four-state check of its own, and unknown outputs after reset rest
+on the project's four-state script (section 3 of the checks document).
 DONE_COUNT is not taken past 2^16, since that would take 65,536 subbands; its
 wrap rests on the DROP_COUNT run. Scan shift is covered by the project's scan
 simulation, not by this bench.
