@@ -155,6 +155,18 @@ two in the stream input's gated branch, and brought the worst clk_core port
 register from 77.4 to 18.3 ps after the mean at the slow corner (17.2 ps at the
 fast corner).
 
+2.5 SRAM clock gates
+--------------------
+
+Each SRAM's clock pin lies at the top of the macro's channel edge, 0.6 um below
+the core's north edge, and has 25 fF of input capacitance. The global placer
+puts the SRAM's gate near its enable logic instead, which in run 4 was 60 um
+south of the pin, and the ICGx1 then drove the pin with 561 ps of slew against
+the limit of 320 ps. Before the tree is built, each gate is therefore moved into
+the channel beside its pin and replaced by an ICGx4, since the repair never
+sizes clock gates. With placement parasitics this gives 78 ps at the pin, where
+the ICGx1 beside the pin still gave 387 ps. The enable now takes the long wire.
+
 3. Timing repair
 ================
 
@@ -165,7 +177,16 @@ for that repair alone. Hold is repaired at both corners with a margin of 10 ps
 on top of the constraints' 8 ps uncertainty, since flat timing at the chip's
 top reads hold inside a block a few ps worse than the block alone. Setup and
 hold are repaired again on global-route parasitics, inside an incremental
-global route.
+global route. The electrical repair there keeps 20% of slew and 10% of
+capacitance in hand, because run 4 lost its slew limit on high-fanout
+register-file nets once the routed wires were extracted.
+
+The write-back unit holds r2_addr[5] at 1 with a tie cell, and the register file
+is a module of its own, so synthesis cannot remove the read decode that this
+holds constant. The electrical repair skips nets that a constant holds, yet
+their slew still counts at sign-off (390 ps on one NOR2x1 with 8 loads). After
+each electrical repair, the driver of every such net over the limit is replaced
+by the next stronger cell of its family (constant_nets.tcl).
 
 The chains stitched after placement follow location alone, so consecutive
 flip-flops often hang on different gated branches, and the shift path from one

@@ -10,7 +10,7 @@ BACKEND_GOAL   := $(.DEFAULT_GOAL)
 
 # Until the Makefile includes this fragment, recursive calls name it themselves.
 SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
-CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl
+CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl flow/constant_nets.tcl
 BACKEND_VARS   := DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
 
 # make eco adds a repair round on extracted parasitics ahead of the final stage.

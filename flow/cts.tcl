@@ -5,6 +5,48 @@
 set ::clock_tree_built 0
 source flow/corners.tcl
 source flow/summary.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+
+# An SRAM's clock pin is at the macro's top corner, but the placer pulls its gate down to the
+# enable logic (60 um away in run 4, 561 ps of slew on an ICGx1). Each gate is moved beside
+# its pin on the channel side, so that the enable takes the long wire instead of the clock.
+# The pin's 25 fF alone gives an ICGx1 387 ps at the slow corner, over the 320 ps limit, and
+# the repair never sizes clock gates, so each gate becomes an ICGx4.
+set block [ord::get_db_block]
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $::env(MACRO_MASTER)} continue
+    set clock_pin [$macro findITerm clk]
+    set gate ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$macro getName] clk is not driven by a clock gate"
+    }
+
+    $gate swapMaster $sram_gate_master
+
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$macro getBBox]
+    set gap [ord::microns_to_dbu 0.5]
+    set gate_width [[$gate getMaster] getWidth]
+    if {2 * [$pin_box xCenter] > [$macro_box xMin] + [$macro_box xMax]} {
+        set x [expr {[$macro_box xMax] + $gap}]
+    } else {
+        set x [expr {[$macro_box xMin] - $gap - $gate_width}]
+    }
+    set y [expr {[$pin_box yCenter] - [ord::microns_to_dbu 1.0]}]
+    $gate setLocation $x $y
+    puts [format "cts: %s placed at (%.2f, %.2f) beside %s/clk" [$gate getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$macro getName]]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

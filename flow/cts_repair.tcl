@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/summary.tcl
+source flow/constant_nets.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -40,6 +41,7 @@ report_stage 4_cts_built
 # ----------------------------------------------------------------------------
 
 repair_design
+size_up_constant_drivers
 
 unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp

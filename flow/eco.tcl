@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: setup and hold repair on the routed database
+# eco.tcl: slew, setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/summary.tcl
+source flow/constant_nets.tcl
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -27,6 +28,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+repair_design -slew_margin 10
+size_up_constant_drivers
 
 unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 5 -skip_last_gasp

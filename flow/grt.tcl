@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/summary.tcl
+source flow/constant_nets.tcl
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
@@ -36,8 +37,11 @@ check_antennas -report_file $::env(REPORTS)/5_1_antenna.rpt
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
+# Run 4 left 29 pins over the slew limit once extracted, most on high-fanout register-file
+# nets whose routed wire outgrew the global-route estimate. The margin keeps room for that.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
+size_up_constant_drivers
 
 unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp

@@ -17,6 +17,10 @@ proc report_stage {stage} {
         puts $line
         puts $report $line
     }
+    set drv [format "%-10s max_slew %d  max_capacitance %d" $stage \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts $drv
+    puts $report $drv
     with_output_to_variable area { report_design_area }
     puts $report $area
     close $report
