@@ -473,9 +473,11 @@ total                      8,816       8,946     130
 
 The interval between the last weight beats of consecutive subbands is therefore
 8,946 cycles, against 9,225 cycles from the requirement's formula and the limit of
-9,250. A single subband takes about 9,215 cycles from its first channel beat to
-its last weight beat. Other values of K and T run at the same rates with the
-bubbles of section 4.6.
+9,250. A 16-user, two-term subband that finds the core idle and CTRL.ENABLE set
+takes exactly 9,215 cycles from the cycle in which its first channel beat is
+accepted to the cycle in which its last weight beat is taken, when its channel
+beats come without gaps and wt_tready stays high. Other values of K and T run at
+the same rates with the bubbles of section 4.6.
 
 Four back-to-back subbands with K = 16 and T = 3 give an interval of 11,047 cycles,
 against a sum of 10,864 cycles for their phases. The limit of 9,250 cycles is set

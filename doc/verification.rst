@@ -76,17 +76,20 @@ review        Gram Q parts of -32768 (clamped and exact), -32767 and 32767 with 
 The workload run prints ``FIGURE subband_cycles N``, the longest interval in
 clk_core cycles between the last weight beats of consecutive subbands. Every
 interval counts, because the second packet is already loaded when the first
-subband finishes. It also prints the load window (``load_start_ns`` at the last
-beat of the first subband, ``load_end_ns`` at the last beat of the last) and the
-idle window (``idle_start_ns`` 1,000 cycles after that, ``idle_end_ns`` 3,000
-cycles later).
+subband finishes. Each interval must be exactly 8,946 cycles, and the first
+subband, which finds the core idle, must take exactly 9,215 cycles from the
+acceptance of its first channel beat to the taking of its last weight beat. Both
+counts are given in section 4.8 of the specification. The run also prints the load
+window (``load_start_ns`` at the last beat of the first subband, ``load_end_ns``
+at the last beat of the last) and the idle window (``idle_start_ns`` 1,000 cycles
+after that, ``idle_end_ns`` 3,000 cycles later).
 
 The review run prints ``FIGURE t3_subband_cycles N``, the longest interval between
 the last weight beats of its four three-term subbands, counted in the same way.
-The specification gives no interval for T = 3, so the bench prints the figure and
-holds it to no limit. The run writes its subbands from three case files, with
-review_mirror for the Gram entries, review_padding for the padding entries and
-review_series for the three-term subbands.
+Each of the three intervals must be exactly 11,047 cycles, as section 4.8 of the
+specification gives, and no limit applies. The run writes its subbands from three
+case files, with review_mirror for the Gram entries, review_padding for the
+padding entries and review_series for the three-term subbands.
 
 3. Checks
 =========
@@ -113,7 +116,11 @@ response order                        no response without a request, no new addr
                                       a response of that kind is outstanding, every response OKAY
 registers                             values read against the bench's expected state
 ctl_irq                               equal to any bit of IRQ_STATUS and IRQ_ENABLE at quiet points
-throughput                            none in the bench; the figure is checked against 9,250 by sign-off
+sustained interval                    every workload interval 8,946 cycles, while sign-off holds the
+                                      figure to 9,250
+single-subband latency                first workload subband 9,215 cycles from its first channel beat to
+                                      its last weight beat
+three-term interval                   every review interval between three-term subbands 11,047 cycles
 watchdog                              every wait has a time-out, and each run has a cycle limit
 ====================================  =================================================================
 
@@ -132,14 +139,16 @@ point is open for the reference to state.
 Every check was seen to fail once. Two sources of bad input were used: a copy of
 the case files with single bits flipped, run against the RTL, and a behavioural
 stand-in of the interface with one fault at a time, which is kept in the build
-folder and not in the repository. For the review run, a copy of the model with
-one fault wrote the expected weights again, the channel files were kept, and the
-run was made on the RTL. The fault and the first failing line are given in the
-following table.
+folder and not in the repository. For the review run, a copy of the model with one
+fault wrote the expected weights again, the channel files were kept, and the run
+was made on the RTL. The cycle-count checks were seen to fail with a copy of the
+bench whose expected count was changed by one, run on the RTL, and with the start
+mutant of section 5 written into the sequencer by hand. The fault and the first
+failing line are given in the following table.
 
-==========================================  ============  ======================================================
+==========================================  ============  ==============================================================
 Fault                                       Run           First failure
-==========================================  ============  ======================================================
+==========================================  ============  ==============================================================
 expected tdata bit 0 flipped                sweep         TDATA ...f31d, expected ...f31c
 expected tuser bit 3 flipped                sweep         TUSER 0x2420, expected 0x2428
 expected tlast cleared                      sweep         TLAST 1, expected 0
@@ -175,26 +184,44 @@ case files missing                          registers     case workload did not 
 wt_tdata unknown after reset (Icarus)       registers     a core-domain output is unknown after reset
 model mirror of -32768 not saturated        review        tag 0x60 beat 0 TDATA ...02a8, expected ...05c8
 model takes padding users as users          review        tag 0x71 beat 1 TDATA 0000..., expected 0834...
-==========================================  ============  ======================================================
+expected sustained interval 8,945           workload      subband_cycles from subband 0 to 1 is 8946, expected 8945
+expected single-subband latency 9,216       workload      single-subband latency is 9215 cycles, expected 9216
+expected three-term interval 11,048         review        t3_subband_cycles from subband 0 to 1 is 11047, expected 11048
+Gram start held until results drain         workload      subband_cycles from subband 0 to 1 is 8956, expected 8946
+(mutant 95)
+Gram start held until results drain         review        t3_subband_cycles from subband 0 to 1 is 11057, expected 11047
+(mutant 95)
+==========================================  ============  ==============================================================
 
 5. Mutants
 ==========
 
-The sign-off mutant check was run on the RTL with these nine runs, and 46 of 50
-mutants were caught. A survivor that held LAST_TAG bit 15 at zero was answered by
-giving the odd subbands of the degenerate case complemented tags. The survivors
-that remain are listed in the following table.
+The sign-off mutant check was run on the RTL with the ten runs, as ``signoff run
+signoff/stevia_zfp.toml --only mutants -j 4`` with the default draw. It caught 47
+of 50 mutants, 29 of the 30 drawn over all modules and 18 of the 20 drawn in
+control logic. Two further mutants were set aside by the check's rule for RAM pins
+and redrawn, and one was proved equivalent. A survivor that held LAST_TAG bit 15
+at zero was answered earlier by giving the odd subbands of the degenerate case
+complemented tags. Mutant 95, which sets the sequencer's wait_quiet at the start
+of a subband, was answered by the exact cycle counts of section 2. It holds the
+Gram until the results of the previous weights phase have drained, so each
+workload interval grows to 8,956 cycles, each three-term interval to 11,057 and
+the latency of the first subband to 9,216. The sign-off check now catches it in
+the workload run. The survivors that remain are listed in the following table.
 
-=================================================  ==========================================================
-Mutant                                             Reason no run fails
-=================================================  ==========================================================
-ERU clock-gate enable stuck at 1                   saves power only, so no port shows it
-sequencer wait_quiet set at the start of a         delays the start of a subband by a few cycles, and the
-subband                                            bench holds no cycle count other than the workload figure
-ERU busy with x_pend inverted                      timing only, as above
-register-file W0 address compare stuck at 0        the drawn copy is entry 30 (x_15 of the band), which
-(entry 30)                                         only W1 writes in every phase, so no schedule uses it
-=================================================  ==========================================================
+======  ============================================  =============================================================
+Mutant  Change                                        Reason no run fails
+======  ============================================  =============================================================
+10      ERU clock-gate enable stuck at 1              It saves power only, so no port shows it.
+100     ERU busy with x_pend inverted                 The busy flag feeds only the ERU clock-gate enable, which
+                                                      also takes band_valid, and band_valid is high whenever
+                                                      x_pend is. The gate is then always open, as with mutant 10.
+                                                      STATUS.BUSY comes from the sequencer and is not affected.
+                                                      With the mutant written in by hand, all ten runs passed with
+                                                      the same cycle counts as the RTL.
+105     register-file W0 address compare stuck at 0   The drawn copy is entry 30 (x_15 of the band), which only W1
+        (entry 30)                                    writes in every phase, so no schedule uses it.
+======  ============================================  =============================================================
 
 6. Not checked
 ==============
@@ -211,6 +238,13 @@ on the project's four-state script (section 3 of the checks document).
 DONE_COUNT is not taken past 2^16, since that would take 65,536 subbands; its
 wrap rests on the DROP_COUNT run. Scan shift is covered by the project's scan
 simulation, not by this bench.
+
+Cycle counts are held exactly only where section 4.8 of the specification gives
+them, for 16-user subbands with wt_tready high. The specification gives no count
+for other K and T, and the sweep run's channel gaps are random, so those runs
+check the weights alone. STATUS is read only at quiet points, because the
+interface reference does not fix the number of control cycles between a core
+event and the value that STATUS returns.
 
 The padding entries of the channel cannot change any weight. Padding rows of X^-1
 are zero, so B keeps identity rows for the padding users, the padding rows and

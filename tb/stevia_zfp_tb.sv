@@ -38,6 +38,11 @@ module stevia_zfp_tb;
   localparam int SETTLE_CYCLES    = 24;
   localparam real STEP_NS         = 0.002;
 
+  // Cycle counts fixed by the schedule
+  localparam longint SUSTAINED_CYCLES = 8946;
+  localparam longint SERIES_CYCLES    = 11047;
+  localparam longint SINGLE_CYCLES    = 9215;
+
   localparam int CASE_WORKLOAD   = 0;
   localparam int CASE_SWEEP      = 1;
   localparam int CASE_DEGENERATE = 2;
@@ -484,6 +489,8 @@ module stevia_zfp_tb;
   longint      ch_beats_taken   = 0;
   int          first_cycle_beats = 0;
   bit          last_take_aligned = 1'b0;
+  longint      open_first_cycle  = 0;
+  longint      expect_first_cycle [$];
 
   function automatic packet_t good_packet(int id);
     packet_t packet;
@@ -528,8 +535,9 @@ module stevia_zfp_tb;
 
   task automatic channel_beat_taken();
     if (open_beats == 0) begin
-      open_tuser = core_seen.ch_tuser;
-      open_whole = current_taken == 0 && current.offset == 0;
+      open_tuser       = core_seen.ch_tuser;
+      open_whole       = current_taken == 0 && current.offset == 0;
+      open_first_cycle = core_cycle;
     end
     open_beats++;
     ch_beats_taken++;
@@ -541,8 +549,10 @@ module stevia_zfp_tb;
         if (!open_whole || current.subband < 0 || open_beats != current.beats)
           fail($sformatf("bench: packet of %0d beats with TUSER 0x%04x is well formed but was meant to be dropped",
                          open_beats, open_tuser));
-        else
+        else begin
           expect_queue.push_back(current.subband);
+          expect_first_cycle.push_back(open_first_cycle);
+        end
       end else begin
         expect_drop++;
         expect_irq_drop = 1'b1;
@@ -611,6 +621,7 @@ module stevia_zfp_tb;
   int     wt_beat        = 0;
   longint wt_beats_taken = 0;
   longint last_beat_cycle [$];
+  longint latency_cycles  [$];
   real    last_beat_ns    [$];
   int     cut_frames     = 0;
 
@@ -645,6 +656,7 @@ module stevia_zfp_tb;
     wt_beat++;
     if (wt_beat == sub_out_length[id]) begin
       void'(expect_queue.pop_front());
+      latency_cycles.push_back(core_cycle - expect_first_cycle.pop_front());
       wt_beat = 0;
       expect_done++;
       expect_irq_done = 1'b1;
@@ -665,6 +677,7 @@ module stevia_zfp_tb;
       if (expect_queue.size() != 0 && wt_beat != 0)
         cut_frames++;
       expect_queue.delete();
+      expect_first_cycle.delete();
       wt_beat          = 0;
       expect_done      = '0;
       expect_drop      = '0;
@@ -1123,9 +1136,19 @@ module stevia_zfp_tb;
       $display("subband %0d to %0d: %0d cycles", n - 1, n, interval);
       if (interval > longest)
         longest = interval;
+      if (interval != SUSTAINED_CYCLES)
+        fail($sformatf("subband_cycles from subband %0d to %0d is %0d, expected %0d",
+                       n - 1, n, interval, SUSTAINED_CYCLES));
     end
     if (count != case_subbands[CASE_WORKLOAD])
       fail($sformatf("%0d of %0d subbands completed", count, case_subbands[CASE_WORKLOAD]));
+
+    // Subband 0 finds the core idle, and its channel beats come without gaps.
+    if (count > 0) begin
+      $display("subband 0: %0d cycles from its first channel beat to its last weight beat", latency_cycles[0]);
+      if (latency_cycles[0] != SINGLE_CYCLES)
+        fail($sformatf("single-subband latency is %0d cycles, expected %0d", latency_cycles[0], SINGLE_CYCLES));
+    end
     $display("FIGURE subband_cycles %0d", longest);
     $display("subband_cycles %0d against the limit of 9250 and the requirement formula 34100/4 + 700 = 9225", longest);
     if (count > 1) begin
@@ -1199,6 +1222,9 @@ module stevia_zfp_tb;
       $display("three-term subband %0d to %0d: %0d cycles", n - first - 1, n - first, interval);
       if (interval > longest)
         longest = interval;
+      if (interval != SERIES_CYCLES)
+        fail($sformatf("t3_subband_cycles from subband %0d to %0d is %0d, expected %0d",
+                       n - first - 1, n - first, interval, SERIES_CYCLES));
     end
     if (count != case_subbands[CASE_SERIES])
       fail($sformatf("%0d of %0d three-term subbands completed", count, case_subbands[CASE_SERIES]));
