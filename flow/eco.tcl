@@ -11,8 +11,14 @@ source flow/constant_nets.tcl
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
+# Extracted parasitics reach both corners only through a SPEF read for each. Without that,
+# the slow corner kept no wire load at all (setup +124.0 ps on run 6, -21.9 ps at the final stage).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set eco_spef $::env(REPORTS)/5_eco_before.spef
+write_spef $eco_spef
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
 report_stage 5_eco_before
 
 # ----------------------------------------------------------------------------
@@ -31,6 +37,18 @@ global_route -start_incremental
 
 repair_design -slew_margin 10
 size_up_constant_drivers
+
+# Databases routed before the clock tree stage sized the SRAM clock gates still carry ICGx1
+# there, which the repair above leaves alone.
+foreach macro [get_cells -hierarchical -filter "ref_name == $::env(MACRO_MASTER)" *] {
+    set clock_net [get_nets -of_objects [get_pins [get_full_name $macro]/clk]]
+    foreach driver [get_pins -of_objects $clock_net -filter "direction == output"] {
+        set gate [get_cells -of_objects $driver]
+        if {[get_property $gate ref_name] ne "ICGx4_ASAP7_75t_R"} {
+            replace_cell [get_full_name $gate] ICGx4_ASAP7_75t_R
+        }
+    }
+}
 
 unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 5 -skip_last_gasp
@@ -72,7 +90,9 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-global_route -end_incremental
+# The routed wires of the other nets fill the global-route grid, so the rerouted nets are
+# allowed to overflow there and detailed route settles them.
+global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Detailed route
