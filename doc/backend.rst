@@ -22,19 +22,18 @@ The SRAM has a typical view only, which serves both corners, so every figure
 that includes an SRAM arc is an estimate.
 
 The following table gives the stages, their make targets and their run times
-at eight threads. The clock tree and global route took 21 minutes together in
-run 5, the other times are those of run 4.
+at eight threads in run 6.
 
 =================  ============  ==============================  ===============
 Stage              Target        Output                          Run time
 =================  ============  ==============================  ===============
-Clock tree         make cts      4_cts.odb                       21 min with grt
-Global route       make grt      5_1_grt.odb
-Detailed route     make route    5_route.odb                     150 min, 2 passes
-Routed ECO         make eco      5_eco.odb                       not run
-Fill, extraction   make final    6_final.odb, 6_final.spef       5 min
-GDS                make gds      6_final.gds                     24 s
-Hand-off views     make views    build/views                     3 min
+Clock tree         make cts      4_cts.odb                       13 min
+Global route       make grt      5_1_grt.odb                     16 min
+Detailed route     make route    5_route.odb                     156 min, 2 passes
+Routed ECO         make eco      5_eco.odb                       not finished
+Fill, extraction   make final    6_final.odb, 6_final.spef       6 min
+GDS                make gds      6_final.gds                     26 s
+Hand-off views     make views    build/views                     4 min
 =================  ============  ==============================  ===============
 
 make signoff empties the flow's build folder, builds the views from the RTL
@@ -286,55 +285,57 @@ otherwise. Pins are on datatype 251, as the platform's layer map gives them.
 6.1 Stages
 ----------
 
-The figures below are those of run 4 of the run table, the first run that
-reached a routed database. Slack includes the 5% derates (10% on the SRAMs) and
-the uncertainties of 30 ps for setup and 8 ps for hold. Up to the clock tree it
-uses placement parasitics, at global route global-route parasitics, after fill
-the flow's own extraction, and in the last row sign-off's extraction. The
-following table gives the worst slack after each stage at both corners.
+The figures below are those of run 6 of the run table, the first whole make
+signoff from a clean checkout. Slack includes the 5% derates (10% on the SRAMs)
+and the uncertainties of 30 ps for setup and 8 ps for hold, with 20 ps more on
+paths between the two clocks. Up to the clock tree it uses placement
+parasitics, at global route global-route parasitics, after fill the flow's own
+extraction, and in the last row sign-off's extraction. The following table
+gives the worst slack after each stage at both corners.
 
 ==============================  ==========  ==========  ==========  ==========  ==========
 Stage                           Setup SS    Setup FF    Hold SS     Hold FF     Setup TNS
 ==============================  ==========  ==========  ==========  ==========  ==========
-Tree built, before repair       -158.4      +266.2      -94.5       -72.5       --
-Clock tree, repaired            +13.0       +251.5      +11.0       +5.8        0
-Global route, before repair     -37.4       +240.3      +0.6        -9.9        --
-Global route, repaired          +2.7        +242.5      +10.5       -8.0        0
-Fill and extraction             -13.1       +243.0      +9.9        -10.1       -20.9
-Sign-off                        -13.1       --          -1.5        -10.1       -20.9
+Tree built, before repair       -191.1      +266.7      -66.7       -48.4       --
+Clock tree, repaired            +9.2        +257.6      +9.6        +7.4        0
+Global route, before repair     -28.4       +258.6      -5.1        -6.4        --
+Global route, repaired          -15.6       +255.8      +2.1        +4.5        -15.6
+Fill and extraction             -21.9       +238.6      +6.1        +3.7        -21.9
+Sign-off                        -21.9       --          -1.1        -6.8        -21.9
 ==============================  ==========  ==========  ==========  ==========  ==========
 
-Hold repair added 2,010 buffers after the tree and 183 at global route. Setup
-fails on two endpoints (u_writeback/readout_step[1] to u_regfile/r1_data[7] is
-the worst) and hold on 41 at the fast corner, all by at most 13.1 ps. The routed
-ECO stage (make eco), which repairs both on extracted parasitics, has not run.
+Hold repair added 2,013 buffers after the tree and 155 at global route. Setup
+fails on one endpoint, u_writeback/readout_word[1] to u_regfile/r3_data[30], and
+hold on one at the fast corner, a scan input of the register file. The routed
+ECO stage, which repairs both on extracted parasitics, was first run on this
+database and is described in the record of run 6.
 
 6.2 Layout
 ----------
 
-The following table gives the layout figures of the final database of run 4.
+The following table gives the layout figures of the final database of run 6.
 
 ==================================  ======================
 Figure                              Value
 ==================================  ======================
 Die                                 198.342 x 153.360 um
-Standard cell area                  16,153 um2 (56%)
-Cell area without fill and taps     10,428 um2 (sign-off)
+Standard cell area                  16,149 um2 (56%)
+Cell area without fill and taps     10,424 um2 (sign-off)
 Signal wire                         514 mm
 Global route overflow               0
-Router violations                   3,330
-Cell mix                            0.31% SLVT
+Router violations                   3,505 (2,938 in sign-off's count)
+Cell mix                            0.27% SLVT
 ==================================  ======================
 
 6.3 Detailed route
 ------------------
 
-The router's first pass over the global-route database of run 4 took 55 minutes
-at eight threads and left 23,324 violations, 2,900 fewer than in run 3. Its
-second pass took 84 minutes and brought them to 3,330, of which 1,395 are
-end-of-line keep-outs on M2 and 420 metal spacing on M3. The router is capped by
-the index of its last pass (ROUTE_END_ITER, 1 for two passes), so that it writes
-its database in a known time and a later round continues from it.
+The router's first pass over the global-route database of run 6 took 58 minutes
+at eight threads and left 24,171 violations. Its second pass took 97 minutes and
+brought them to 3,505, of which 1,422 are end-of-line keep-outs on M2 and 401
+metal spacing on M3. The router is capped by the index of its last pass
+(ROUTE_END_ITER, 1 for two passes), so that it writes its database in a known
+time and a later round continues from it.
 
 7. Sign-off
 ===========
@@ -354,26 +355,28 @@ M7 straps of each net, VDD at x = 5.024 + 10k um and VSS at x = 4.160 + 10k um
 7.2 Results
 -----------
 
-The whole sign-off run on the final database of run 4 took 45 minutes on six
-cores. The following table gives each check that failed, with its figure.
+The whole sign-off run of make signoff on the final database of run 6 took 32
+minutes and ended in SIGNOFF OPEN. The following table gives each check that
+failed, with its figure.
 
 =============  =================================================================
 Check          Figure
 =============  =================================================================
-routing        3,330 router violations
-drc            84 markers on 64 of the die's 320 windows (M4, M5, V4, V5)
-lvs            115 shorts
-slack          setup -13.1 ps at SS (2 endpoints), hold -10.1 ps at FF (41)
-clocks         115 of 331 clk_core port registers over 50.85 ps at SS
-electrical     29 pins over the slew limit at SS, worst 561 ps at SRAM clocks
-rtl            19 registers differ, recoded by FSM extraction in synthesis
+routing        2,938 router violations, 219 shorts
+drc            116 markers on 64 of the die's 320 windows (M4, M5, V4, V5)
+lvs            116 shorts
+slack          setup -21.9 ps at SS (1 endpoint), hold -6.8 ps at FF (1)
+clocks         clock slew 60.7 ps at TT on 2 of 8,918 clock pins
+electrical     51 pins over the slew limit at SS, worst 560 ps at SRAM clocks
+rtl            the [[retimed]] register's loads never change in the random runs
 =============  =================================================================
 
 Every other check passed: lock, design, bench, coverage, mutants, gatesim,
-size, equiv, structure, crossings, placement, macros, grid, antenna, power, ir,
-corners, parasitics, sdc, constrained, exceptions and goals. The run gives 41.9
-mW of total power on the workload, 0.94% of static IR drop (6.6 mV) and a clock
-slew of 57.3 ps at the typical corner.
+size, equiv, structure, crossings, placement, macros, grid, power, ir, corners,
+parasitics, sdc, constrained, exceptions, goals and record. The antenna check
+does not apply, since the kit has no antenna rules. The run gives 41.8 mW of
+total power on the workload, 1.02% of static IR drop (7.2 mV) and a port skew
+of 27.7 ps.
 
 8. Open items
 =============
@@ -381,10 +384,10 @@ slew of 57.3 ps at the typical corner.
 The following items are open.
 
 * Detailed route to a clean database, by further rounds from the capped one.
-* Run 5 (synthesis without FSM extraction, port-register stage) from global
+* Run 7 (SRAM clock gates beside their pins, constant-net sizing) from global
   route on.
-* The routed ECO stage for the last setup and hold misses.
-* Each SRAM clock gate sits about 60 um from its SRAM's clock pin, which gives
-  561 ps of slew at the slow corner. The gate belongs beside the pin.
+* The routed ECO stage for the last setup, hold and slew misses.
+* The write-back MAC code as a one-bit matrix select in the RTL, so that the
+  RTL comparison needs no [[retimed]] entry.
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.

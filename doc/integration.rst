@@ -89,7 +89,7 @@ each rail is shared between the levels.
 The hand-off consists of the GDS, a LEF abstract, the gate-level netlist,
 Liberty timing views for the slow and fast corners, SPEF parasitics and the
 constraints by mode. make views builds them into build/views from the routed
-database. The views of run 4 come from a database that two passes of detailed
-route left with 3,330 router violations, so they serve floorplanning and early
+database. The views of run 6 come from a database that two passes of detailed
+route left with 3,505 router violations, so they serve floorplanning and early
 timing at the chip level, not tape-out. The SRAM power figure used for IR
 analysis is 3 mW a macro.

@@ -31,6 +31,13 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 5    2908b7e  cac014e  placement     +46.0  0       --     --        --      73,942 cells
 5    2908b7e  cac014e  clock tree    +17.1  0       +7.6   --        --      1,994 hold bufs
 5    2908b7e  cac014e  global route  -19.1  -19.1   +7.3   0         --      not routed
+6    33897fc  cac014e  placement     +44.6  0       --     --        --      73,938 cells
+6    33897fc  cac014e  clock tree    +9.2   0       +7.4   --        --      2,013 hold bufs
+6    33897fc  cac014e  global route  -15.6  -15.6   +4.5   0         --      75,245 cells
+6    33897fc  cac014e  detail route  --     --      --     --        3,505   two passes
+6    33897fc  cac014e  sign-off      -21.9  -21.9   -6.8   --        2,938   10,424 um2 cells
+7    7108ddf  cac014e  clock tree    +2.3   0       +8.5   --        --      2,557 hold bufs
+7    7108ddf  cac014e  global route  -8.2   -71.3   +6.2   0         --      not routed
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -38,6 +45,14 @@ of M2 to pin access. Its detailed route is the first to finish, capped at two
 passes, and its sign-off row gives the whole sign-off run on the filled database
 with the command's own extraction. Run 5 adds synthesis without FSM extraction
 and the port-register stage, and reached global route only.
+
+Run 6 is the first whole make signoff from a clean checkout. It adds the
+20 ps clock port skew to the constraints of the paths between the two clocks,
+and its sign-off row counts the router's violations as sign-off reads them from
+the database. Run 7 continues the placement of run 6 with the SRAM clock gates
+beside their pins and the constant-net sizing, at four threads, and reached
+global route only. The routed ECO stage was tried on the routed database of run
+6 and is described in the record of run 6.
 
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
@@ -59,3 +74,5 @@ The runs that decided something have a record of their own:
   that did not converge in time.
 * 04_restitch_and_route.rst: chains by clock leaf, the port-register stage, the
   first routed database and its sign-off run.
+* 06_clean_signoff.rst: the first make signoff from a clean checkout, its
+  sign-off run, the SRAM clock gates and the first routed ECO.

@@ -11,7 +11,7 @@ ports.
 ![Routed layout of stevia_zfp](doc/images/layout.png)
 
 The picture is drawn by `make layout-picture` (scripts/layout_picture.py) from the
-filled, routed database of run 4. It shows the wiring on M4 (green), M5 (blue),
+filled, routed database of run 6. It shows the wiring on M4 (green), M5 (blue),
 M6 (gold) and the M7 supply straps (purple). The four SRAMs stand against the
 north edge, two on each side, and the lanes, register file and control logic
 fill the band below and between them.
@@ -19,11 +19,13 @@ fill the band below and between them.
 ## Targets and results
 
 The block is **not signed off**. The RTL is frozen and the die outline fixed
-(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). Run 4 is the
-first routed database: detailed route was capped at two passes and left 3,330
-violations, and the whole sign-off run on it fails on routing, DRC, LVS, slack,
-clock port skew, slew and the RTL comparison. Every other check passes on it.
-The open items stand in `signoff/pending` and in section "Open items" below.
+(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). Run 6 is the
+first whole `make signoff` from a clean checkout (flow commit 33897fc): it built
+the GDS and the hand-off views and ran the whole sign-off, which ends in
+SIGNOFF OPEN with seven checks open, each in `signoff/pending` with its figure.
+Detailed route is capped at two passes and leaves 3,505 router violations,
+which fail routing, DRC and LVS. Every other check passes on run 6 except
+slack, clock slew, slew and the RTL comparison, listed in "Open items" below.
 
 The following table compares the specification's targets with the measured
 figures. Each figure names the run and the commit that produced it. Figures
@@ -32,26 +34,27 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,017 ps | WNS -13.1 ps, 2 of 18,522 endpoints (TNS -20.9 ps) | sign-off of run 4, flow 5128134 |
-| Control clock | 2,034 ps | met | sign-off of run 4, flow 5128134 |
-| Hold at FF | 8 ps uncertainty | WNS -10.1 ps, 41 endpoints (TNS -139.2 ps) | sign-off of run 4, flow 5128134 |
-| Port registers near the clock mean | 5% of the period (50.85 ps) | 115 of 331 clk_core port registers over, worst 74.5 ps; 21.3 ps at global route of run 5 | sign-off of run 4, flow 5128134; run 5, flow 2908b7e |
-| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS | sign-off of run 4, flow 5128134 |
+| Core clock, setup at SS with OCV | 1,017 ps | WNS -21.9 ps, 1 of 18,520 endpoints | sign-off of run 6, flow 33897fc |
+| Control clock | 2,034 ps | met | sign-off of run 6, flow 33897fc |
+| Hold at FF | 8 ps uncertainty | WNS -6.8 ps, 1 endpoint (a scan input) | sign-off of run 6, flow 33897fc |
+| Port registers near the clock mean | 5% of the period (50.85 ps) | 27.7 ps | sign-off of run 6, flow 33897fc |
+| Clock slew | 60 ps | 60.7 ps at TT on 2 of 8,918 clock pins | sign-off of run 6, flow 33897fc |
+| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS; 20 ps more between the clocks | sign-off of run 6, flow 33897fc |
 | Utilization at start | 54% | 54.07% | run 2b, flow f4ab821 |
 | Aspect ratio | about 1.3:1 | 1.302 | run 2b, flow f4ab821 |
-| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 4, flow 5128134 |
-| Bit-exact against the model | all outputs | 9 of 9 bench runs pass on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 4, flow 5128134 |
+| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 6, flow 33897fc |
+| Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 6, flow 33897fc |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
-| Cells | at most 100,000 | 73,886 synthesized | size in the sign-off of run 4, flow 5128134 |
-| Idle standard-cell power | at most 15% of load | 4.20% (21.689 mW load, 0.912 mW idle, extracted) | `scripts/power_ratio.py` at 8a8ec7a, run 4 |
-| SLVT share | at most 32% | 0.31% | `scripts/vt_share.py`, run 4, flow 5128134 |
-| Static IR drop | 3% per rail | 0.94% (6.6 mV), 3 mW per SRAM | ir in the sign-off of run 4, flow 5128134 |
-| Routing, DRC, LVS | clean | 3,330 router violations, 84 DRC markers on 64 of 320 windows, 115 shorts | sign-off of run 4, flow 5128134 |
-| Antennas, grid, placement, macros | clean | PASS | sign-off of run 4, flow 5128134 |
-| Equivalence, crossings, structure | clean | PASS; the RTL comparison fails on 19 registers recoded by synthesis | sign-off of run 4, flow 5128134 |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | PASS; 46 of 50 caught | sign-off of run 4, flow 5128134 |
-| Scan shift through every chain | 8 chains | PASS, 8,915 flops | `scripts/scan_shift.py`, run 4, flow 5128134 |
-| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py` at 8a8ec7a, with run 4 |
+| Cells | at most 100,000 | 73,938 synthesized, 75,245 placed | size in the sign-off of run 6, flow 33897fc |
+| Idle standard-cell power | at most 15% of load | see the checks document | `scripts/power_ratio.py`, run 6 |
+| SLVT share | at most 32% | 0.27% | `scripts/vt_share.py`, run 6, flow 33897fc |
+| Static IR drop | 3% per rail | 1.02% (7.2 mV), 3 mW per SRAM | ir in the sign-off of run 6, flow 33897fc |
+| Routing, DRC, LVS | clean | 2,938 router violations, 116 DRC markers on 64 of 320 windows, 116 shorts | sign-off of run 6, flow 33897fc |
+| Grid, placement, macros | clean | PASS | sign-off of run 6, flow 33897fc |
+| Equivalence, crossings, structure | clean | PASS; the RTL comparison cannot confirm one constant register | sign-off of run 6, flow 33897fc |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.7%; 47 of 50 caught | sign-off of run 6; mutants at commit 6fd4a51 |
+| Scan shift through every chain | 8 chains | see the checks document | `scripts/scan_shift.py`, run 6 |
+| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 6 |
 
 ## RTL freeze and outline
 
@@ -69,25 +72,29 @@ outline for 54% utilization at 1.3:1 from the frozen RTL's synthesis:
 Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
 `signoff/pending` with its figure. Each detailed-route pass over this block takes
 about an hour at eight threads, so the router is capped (ROUTE_END_ITER) and
-writes what it has. The next round continues from that database. Run 5, which
-carries the two fixes below, stands at global route.
+writes what it has.
 
-- Routing, DRC and LVS: 3,330 router violations after two passes in run 4, most
+- Routing, DRC and LVS: 3,505 router violations after two passes in run 6, most
   at pin access on M2 in the register file and lanes.
-- Port skew: the tree builder's delay-buffer chains put ungated port registers
-  up to 74.5 ps after the clk_core mean. The port-register stage of the clock
-  tree (commit 2908b7e) brings them to 21.3 ps at global route in run 5.
-- RTL comparison: FSM extraction recoded the ERU's shift count. Synthesis now
-  runs without it (commit 39f263f), which leaves one constant register, listed.
-- Slack: setup -13.1 ps and hold -10.1 ps in run 4, with no routed ECO run.
-- Slew: each SRAM clock gate sits about 60 um from its SRAM's clock pin, which
-  gives 561 ps of slew at the slow corner.
+- Slack: setup -21.9 ps and hold -6.8 ps, each on one endpoint in run 6. The
+  routed ECO stage ran for the first time on run 6 and had not finished.
+- Slew: each SRAM clock gate of run 6 is an ICGx1 about 60 um from its SRAM's
+  clock pin (560 ps at the slow corner). Flow commit 7108ddf places it beside
+  the pin as an ICGx4 (78 ps) and reaches global route with no slew violation
+  in run 7, which is not routed.
+- Clock slew: two lane clock pins at 60.7 ps against 60 ps at TT.
+- RTL comparison: synthesis ties bit 1 of the write-back MAC codes to 1, and the
+  random runs cannot confirm the listed register. A one-bit matrix select in the
+  write-back RTL is the fix.
 
 Known weaknesses, each also in the documents named:
 
-- Four mutants survive (46 of 50 caught): three change only clock-gate enables
-  or start timing, which no port shows, and one sits on register-file entry 30,
-  which only write port W1 writes (verification document).
+- Three mutants survive (47 of 50 caught): two hold the ERU clock gate open,
+  which no port shows, and one sits on register-file entry 30, which only write
+  port W1 writes (verification document).
+- The bench's own four-state check does not work in Verilator (two-state) or in
+  Icarus 13, so unknown outputs after reset rest on the four-state script
+  (verification document).
 - The idle power ratio and every SRAM figure rest on the typical-only SRAM model.
 - The channel SRAMs' nets are long (mean 70 um on u_chan0), because one read
   capture register per port sits between the macro pairs (design review A5).
