@@ -142,6 +142,10 @@ xcheck        RTL, with run 4                           0 unknown       pass
 vt_share      final database of run 4                   0.31%           pass
 scan_shift    final database of run 4                   0 of 8 failed   pass
 power_ratio   final database of run 4, extracted        0.0420          pass
+xcheck        RTL, in make signoff of run 6             0 unknown       pass
+vt_share      final database of run 6                   0.27%           pass
+scan_shift    final database of run 6, 8,914 flops      0 of 8 failed   pass
+power_ratio   final database of run 6, extracted        0.0380          pass
 ============  ========================================  ==============  =======
 
 Every chain of the placed database fails, with its output 0 or unknown instead
@@ -169,6 +173,11 @@ in the clock network), with 10 of 274,503 pins unannotated. The SRAMs' power is
 left out of both windows, and the SRAM model is typical-only, so the ratio
 remains an estimate. The chains of that database are those of the second
 stitch, by clock leaf, and all eight return their patterns unchanged.
+
+make signoff ran the four checks on the final database of run 6, which it had
+built from a clean checkout. The load window gives 21.61 mW of standard-cell
+power and the idle window 0.82 mW (0.64 mW of it in the clock network), with 10
+of 274,564 pins unannotated. The ratio remains an estimate for the reason above.
 
 8. Bad inputs
 =============

@@ -32,6 +32,8 @@ Detailed route         156 min      3,505 violations after two passes
 Fill and extraction    6 min        setup -21.9 ps, hold +3.7 ps
 GDS and views          6 min
 Sign-off               32 min       SIGNOFF OPEN, seven checks open
+Own checks             29 min       all four pass, idle power ratio 0.0380
+Whole make signoff     289 min      exit 0
 =====================  ===========  ==========================================
 
 2. Detailed route

@@ -46,15 +46,15 @@ are estimates.
 | Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 6, flow 33897fc |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
 | Cells | at most 100,000 | 73,938 synthesized, 75,245 placed | size in the sign-off of run 6, flow 33897fc |
-| Idle standard-cell power | at most 15% of load | see the checks document | `scripts/power_ratio.py`, run 6 |
+| Idle standard-cell power | at most 15% of load | 3.80% (21.611 mW load, 0.822 mW idle, extracted) | `scripts/power_ratio.py`, run 6, flow 33897fc |
 | SLVT share | at most 32% | 0.27% | `scripts/vt_share.py`, run 6, flow 33897fc |
 | Static IR drop | 3% per rail | 1.02% (7.2 mV), 3 mW per SRAM | ir in the sign-off of run 6, flow 33897fc |
 | Routing, DRC, LVS | clean | 2,938 router violations, 116 DRC markers on 64 of 320 windows, 116 shorts | sign-off of run 6, flow 33897fc |
 | Grid, placement, macros | clean | PASS | sign-off of run 6, flow 33897fc |
 | Equivalence, crossings, structure | clean | PASS; the RTL comparison cannot confirm one constant register | sign-off of run 6, flow 33897fc |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.7%; 47 of 50 caught | sign-off of run 6; mutants at commit 6fd4a51 |
-| Scan shift through every chain | 8 chains | see the checks document | `scripts/scan_shift.py`, run 6 |
-| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 6 |
+| Scan shift through every chain | 8 chains | PASS, 8,914 flops | `scripts/scan_shift.py`, run 6, flow 33897fc |
+| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py` in the make signoff of run 6 |
 
 ## RTL freeze and outline
 
