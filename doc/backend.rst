@@ -30,7 +30,7 @@ Stage              Target        Output                          Run time
 Clock tree         make cts      4_cts.odb                       13 min
 Global route       make grt      5_1_grt.odb                     16 min
 Detailed route     make route    5_route.odb                     156 min, 2 passes
-Routed ECO         make eco      5_eco.odb                       not finished
+Routed ECO         make eco      5_eco.odb                       diverged
 Fill, extraction   make final    6_final.odb, 6_final.spef       6 min
 GDS                make gds      6_final.gds                     26 s
 Hand-off views     make views    build/views                     4 min
@@ -386,7 +386,9 @@ The following items are open.
 * Detailed route to a clean database, by further rounds from the capped one.
 * Run 7 (SRAM clock gates beside their pins, constant-net sizing) from global
   route on.
-* The routed ECO stage for the last setup, hold and slew misses.
+* The routed ECO stage for the last setup, hold and slew misses. Its detailed
+  route diverged on the database of run 6 (912,059 violations at 30% of the
+  first pass) for a cause not yet found.
 * The write-back MAC code as a one-bit matrix select in the RTL, so that the
   RTL comparison needs no [[retimed]] entry.
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs

@@ -155,13 +155,24 @@ rerouted 204 nets:
     [INFO RSZ-0032] Inserted 82 hold buffers.
     eco: 204 nets to route again
 
-Its detailed route had not finished when this record was written, so the ECO
-has no result yet.
+Its detailed route did not converge. After 32 minutes the first pass had
+covered 30% of the die and counted 912,059 violations, against 3,505 in the
+database it started from, and the run was stopped:
+
+::
+
+    Completing 30% with 912059 violations.
+    elapsed time = 00:32:03, memory = 28981.80 (MB).
+
+The count suggests that the router saw most of the existing wiring as
+violating, not only the 204 rerouted nets. The cause was not found in this
+run, so the routed ECO stage has no result, and make eco must not be used until
+it is.
 
 6. Not done
 ===========
 
-* The whole sign-off was not run on run 7 or on the ECO database.
+* The whole sign-off was not run on run 7, and the ECO gave no database.
 * The RTL fix of the write-back MAC code was not made.
 * The router still needs more passes than one working day allows. No setting of
   the router was changed in these runs.

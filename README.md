@@ -77,7 +77,9 @@ writes what it has.
 - Routing, DRC and LVS: 3,505 router violations after two passes in run 6, most
   at pin access on M2 in the register file and lanes.
 - Slack: setup -21.9 ps and hold -6.8 ps, each on one endpoint in run 6. The
-  routed ECO stage ran for the first time on run 6 and had not finished.
+  routed ECO stage ran for the first time on run 6, and its detailed route
+  diverged (912,059 violations at 30% of the first pass), so make eco gives no
+  usable database yet.
 - Slew: each SRAM clock gate of run 6 is an ICGx1 about 60 um from its SRAM's
   clock pin (560 ps at the slow corner). Flow commit 7108ddf places it beside
   the pin as an ICGx4 (78 ps) and reaches global route with no slew violation
