@@ -164,10 +164,10 @@ database it started from, and the run was stopped:
     Completing 30% with 912059 violations.
     elapsed time = 00:32:03, memory = 28981.80 (MB).
 
-The count suggests that the router saw most of the existing wiring as
-violating, not only the 204 rerouted nets. The cause was not found in this
-run, so the routed ECO stage has no result, and make eco must not be used until
-it is.
+Its log shows track assignment of 357,139 vertical and 255,118 horizontal wire
+pieces, as many as a full route, so the router took up every net again and not
+only the 204 rerouted ones. Why it did so was not found in this run, so the
+routed ECO stage has no result, and make eco must not be used until it is.
 
 6. Not done
 ===========
