@@ -177,8 +177,9 @@ on top of the constraints' 8 ps uncertainty, since flat timing at the chip's
 top reads hold inside a block a few ps worse than the block alone. Setup and
 hold are repaired again on global-route parasitics, inside an incremental
 global route. The electrical repair there keeps 20% of slew and 10% of
-capacitance in hand, because run 4 lost its slew limit on high-fanout
-register-file nets once the routed wires were extracted.
+capacitance in hand, because routed wires outgrow the global-route estimate.
+Run 6 had 12 pins over the slew limit after the tree (the SRAM gates and one
+constant net) and 51 at sign-off.
 
 The write-back unit holds r2_addr[5] at 1 with a tie cell, and the register file
 is a module of its own, so synthesis cannot remove the read decode that this

@@ -18,8 +18,13 @@ proc size_up_constant_drivers {} {
     }
     dict for {name unused} $drivers {
         set master [get_property [get_cells $name] ref_name]
-        foreach strength {x2 x3 x4} {
-            set bigger [get_lib_cells -quiet */[regsub {x[0-9p]+(_ASAP7)} $master "$strength\\1"]]
+        if {![regexp {x([0-9]*)(p[0-9]+)?_ASAP7} $master match drive]} continue
+        if {$drive eq ""} {
+            set drive 0
+        }
+        foreach strength {2 3 4 6 8} {
+            if {$strength <= $drive} continue
+            set bigger [get_lib_cells -quiet */[regsub {x[0-9p]+(_ASAP7)} $master "x$strength\\1"]]
             if {[llength $bigger]} {
                 replace_cell $name [get_name [lindex $bigger 0]]
                 puts "constant net driver $name: $master -> [get_name [lindex $bigger 0]]"

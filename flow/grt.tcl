@@ -37,8 +37,8 @@ check_antennas -report_file $::env(REPORTS)/5_1_antenna.rpt
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-# Run 4 left 29 pins over the slew limit once extracted, most on high-fanout register-file
-# nets whose routed wire outgrew the global-route estimate. The margin keeps room for that.
+# Routed wires outgrow the global-route estimate. Run 6 had 12 pins over the slew limit after
+# the tree and 51 once extracted at sign-off, so the repair keeps room for the difference.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 size_up_constant_drivers
