@@ -82,3 +82,9 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_subband_cycles"
 max = 9250
+
+# Outline fixed at RTL freeze: die 198.342 x 153.36 um, core 194.022 x 149.04 um (54% at 1.3:1)
+
+[[goal]]
+figure = "die_area_um2"
+max = 30418
