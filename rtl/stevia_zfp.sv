@@ -286,7 +286,7 @@ module stevia_zfp (
   // ==========================================================================
 
   logic         wr_en;
-  logic [1:0]   wr_mac;
+  logic         wr_mat;
   logic [7:0]   wr_addr;
   logic [127:0] wr_data;
 
@@ -302,7 +302,7 @@ module stevia_zfp (
     .a_rd_mac  (a_rd_mac),
     .a_rd_addr (a_rd_addr),
     .wr_en     (wr_en),
-    .wr_mac    (wr_mac),
+    .wr_mat    (wr_mat),
     .wr_addr   (wr_addr),
     .wr_data   (wr_data),
     .copy_en   (copy_en),
@@ -440,7 +440,7 @@ module stevia_zfp (
     .zin_index    (zin_index),
     .zin_data     (zin_data),
     .wr_en        (wr_en),
-    .wr_mac       (wr_mac),
+    .wr_mat       (wr_mat),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
     .b_rd_en      (b_rd_en),

@@ -22,7 +22,7 @@ module zfp_mem (
 
   // matrix write from the write queue
   input  logic         wr_en,
-  input  logic [1:0]   wr_mac,
+  input  logic         wr_mat,
   input  logic [7:0]   wr_addr,
   input  logic [127:0] wr_data,
 
@@ -108,7 +108,7 @@ module zfp_mem (
   logic [7:0] mat1_addr;
 
   assign mat0_rd   = (b_rd_en && b_rd_mac == MAC_MAT0) || (a_rd_en && a_rd_mac == MAC_MAT0);
-  assign mat0_wr   = wr_en && wr_mac == MAC_MAT0;
+  assign mat0_wr   = wr_en && !wr_mat;
   assign mat0_addr = mat0_wr ? wr_addr : (b_rd_en && b_rd_mac == MAC_MAT0) ? b_rd_addr : a_rd_addr;
 
   zfp_sram u_mat0 (
@@ -123,7 +123,7 @@ module zfp_mem (
   );
 
   assign mat1_rd       = (b_rd_en && b_rd_mac == MAC_MAT1) || (a_rd_en && a_rd_mac == MAC_MAT1);
-  assign mat1_queue_wr = wr_en && wr_mac == MAC_MAT1;
+  assign mat1_queue_wr = wr_en && wr_mat;
   assign mat1_wr       = mat1_queue_wr || copy_en;
   assign mat1_addr     = copy_en ? copy_addr : mat1_queue_wr ? wr_addr : (b_rd_en && b_rd_mac == MAC_MAT1) ? b_rd_addr : a_rd_addr;
 

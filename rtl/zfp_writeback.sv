@@ -44,7 +44,7 @@ module zfp_writeback (
 
   // matrix writes and the reads they must avoid
   output logic         wr_en,
-  output logic [1:0]   wr_mac,
+  output logic         wr_mat,
   output logic [7:0]   wr_addr,
   output logic [127:0] wr_data,
   input  logic         b_rd_en,
@@ -277,7 +277,7 @@ module zfp_writeback (
   logic        readout_rows;
   logic        readout_buf;
   logic [7:0]  readout_base;
-  logic [1:0]  readout_mac;
+  logic        readout_mat;
   logic [95:0] readout_hold;
   logic        readout_push;
   logic [5:0]  readout_entry [4];
@@ -325,7 +325,7 @@ module zfp_writeback (
       readout_rows <= tile_gram;
       readout_buf  <= tile_buf;
       readout_base <= tile_aux;
-      readout_mac  <= tile_gram ? MAC_MAT0 : MAC_MAT1;
+      readout_mat  <= !tile_gram;
     end
 
   always_ff @(posedge gclk)
@@ -337,7 +337,7 @@ module zfp_writeback (
   // ==========================================================================
 
   logic         second_pending;
-  logic [1:0]   second_mac;
+  logic         second_mat;
   logic [7:0]   second_addr;
   logic [127:0] second_data;
 
@@ -352,43 +352,45 @@ module zfp_writeback (
 
   always_ff @(posedge gclk)
     if (result_valid && head_kind == WB_SRAM2) begin
-      second_mac  <= head_mac;
+      second_mat  <= head_mac == MAC_MAT1;
       second_addr <= head_aux;
       second_data <= result_plain;
     end
 
   logic         push_any;
-  logic [1:0]   push_mac;
+  logic         push_mat;
   logic [7:0]   push_addr;
   logic [127:0] push_word;
 
   always_comb begin
     push_any  = direct_push || second_push || readout_push;
-    push_mac  = readout_mac;
+    push_mat  = readout_mat;
     push_addr = readout_base + {4'd0, readout_word, 2'b00};
     push_word = {r1_data, readout_hold};
     if (second_push) begin
-      push_mac  = second_mac;
+      push_mat  = second_mat;
       push_addr = second_addr;
       push_word = second_data;
     end
     if (direct_push) begin
-      push_mac  = head_kind == WB_GRAM ? MAC_MAT0 : head_mac;
+      push_mat  = head_kind != WB_GRAM && head_mac == MAC_MAT1;
       push_addr = head_addr;
       push_word = head_kind == WB_GRAM ? mirror : result_res;
     end
   end
 
   logic [1:0]   queue_count;
-  logic [1:0]   queue_mac  [2];
+  logic         queue_mat  [2];
   logic [7:0]   queue_addr [2];
   logic [127:0] queue_data [2];
   logic         pop;
   logic         head_free;
+  logic [1:0]   queue_head_mac;
   logic [1:0]   after_pop;
 
   // A write waits while a read of its macro is under way in this cycle.
-  assign head_free  = !(b_rd_en && b_rd_mac == queue_mac[0]) && !(a_rd_en && a_rd_mac == queue_mac[0]) && !(copy_en && queue_mac[0] == MAC_MAT1);
+  assign queue_head_mac = queue_mat[0] ? MAC_MAT1 : MAC_MAT0;
+  assign head_free      = !(b_rd_en && b_rd_mac == queue_head_mac) && !(a_rd_en && a_rd_mac == queue_head_mac) && !(copy_en && queue_mat[0]);
   assign pop        = queue_count != 2'd0 && head_free;
   assign after_pop  = queue_count - {1'b0, pop};
   assign queue_room = after_pop != 2'd2;
@@ -401,19 +403,19 @@ module zfp_writeback (
 
   always_ff @(posedge gclk) begin
     if (pop) begin
-      queue_mac[0]  <= queue_mac[1];
+      queue_mat[0]  <= queue_mat[1];
       queue_addr[0] <= queue_addr[1];
       queue_data[0] <= queue_data[1];
     end
     if (push_any) begin
-      queue_mac[after_pop[0]]  <= push_mac;
+      queue_mat[after_pop[0]]  <= push_mat;
       queue_addr[after_pop[0]] <= push_addr;
       queue_data[after_pop[0]] <= push_word;
     end
   end
 
   assign wr_en   = pop;
-  assign wr_mac  = queue_mac[0];
+  assign wr_mat  = queue_mat[0];
   assign wr_addr = queue_addr[0];
   assign wr_data = queue_data[0];
 

@@ -68,10 +68,6 @@ names  = ["ch_tuser[15]", "ctl_araddr[0]", "ctl_araddr[1]", "ctl_awaddr[0]", "ct
           "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]", "ctl_wstrb[1]", "ctl_wstrb[2]", "ctl_wstrb[3]"]
 reason = "ch_tuser[15] is reserved, registers are word-addressed, and every writable field lies in bits [2:0] of byte 0"
 
-[[retimed]]
-registers = ["u_writeback.readout_mac[1]"]
-reason    = "both values loaded into it (MAC_MAT0 = 2 and MAC_MAT1 = 3) have bit 1 set, so synthesis ties it to 1"
-
 # ---------------------------------------------------------------------------
 # Clocks and crossings
 # ---------------------------------------------------------------------------
