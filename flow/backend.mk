@@ -11,7 +11,7 @@ BACKEND_GOAL   := $(.DEFAULT_GOAL)
 # Until the Makefile includes this fragment, recursive calls name it themselves.
 SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
 CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl flow/constant_nets.tcl
-BACKEND_VARS   := DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
+BACKEND_VARS   := CELL_PADDING DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
 
 # make eco adds a repair round on extracted parasitics ahead of the final stage.
 ECO            ?= 0
@@ -38,7 +38,7 @@ $(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS))
 
 $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
-	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_END_ITER)
+	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_THREADS)
 
 $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/eco.tcl,$(BACKEND_VARS) ROUTE_END_ITER)
@@ -74,7 +74,7 @@ $(B)/5_1_grt.odb: $(B)/stamps/grt.sha
 
 $(B)/5_route.odb: $(B)/stamps/route.sha
 	IN_DB=$(B)/5_1_grt.odb OUT_DB=$@.tmp \
-	  $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(LOGS)/5_route.log flow/route.tcl
 	mv $@.tmp $@
 
 eco:

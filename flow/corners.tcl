@@ -11,6 +11,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 read_db $::env(IN_DB)
+set_placement_padding -global -left $::env(CELL_PADDING) -right $::env(CELL_PADDING)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -61,13 +61,17 @@ set_wire_rc -clock -layer M5
 # balanced against the free registers through its insertion delay. Each SRAM clock pin is
 # the single load of its own gate, so the macro hangs on the register tree, never on a
 # separate macro tree.
+#
+# Leaf clusters are 16 sinks within 30 um. With 20 within 40 um, two lane pins behind a BUFx12f
+# leaf of nine sinks reached 60.7 ps at TT in run 6, over the 60 ps limit, on the leaf wire alone.
+# A quarter less leaf wire and a fifth less load leave about 10 ps of margin.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
 detailed_placement

@@ -43,8 +43,9 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 size_up_constant_drivers
 
+# Run 6 lost 6 ps of setup from here to sign-off (-15.6 to -21.9 ps), so the repair aims 15 ps high.
 unset_dont_use $::env(REPAIR_CELLS)
-repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_last_gasp
+repair_timing -setup -setup_margin 15 -repair_tns 20 -skip_last_gasp
 set_dont_use $::env(REPAIR_CELLS)
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 

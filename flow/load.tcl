@@ -7,6 +7,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(IN_DB)
+set_placement_padding -global -left $::env(CELL_PADDING) -right $::env(CELL_PADDING)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 

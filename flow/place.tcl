@@ -5,7 +5,12 @@
 source flow/load.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement \
+    -timing_driven \
+    -routability_driven \
+    -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(CELL_PADDING) \
+    -pad_right $::env(CELL_PADDING)
 
 estimate_parasitics -placement
 file mkdir $::env(REPORTS)

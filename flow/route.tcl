@@ -12,7 +12,6 @@ source flow/corners.tcl
 detailed_route \
     -output_drc $::env(REPORTS)/5_route_drc.rpt \
     -save_guide_updates \
-    -droute_end_iter $::env(ROUTE_END_ITER) \
     -drc_report_iter_step 1 \
     -verbose 1
 

@@ -69,7 +69,12 @@ export CLOCK_LAYERS    = M4-M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY   = 0.62
+# Run 6 left 1,422 end-of-line keep-outs on M2 beside cell pins, most of its router markers,
+# in the register file and lanes, which were packed to the placer's target while cells fill
+# only 49% of the room beside the macros. Each cell keeps one free site on either side, which
+# takes the effective fill to about 56%, and the target sits just above that.
+export CELL_PADDING    = 1
+export PLACE_DENSITY   = 0.60
 export SCAN_CHAINS     = 8
 
 # ----------------------------------------------------------------------------
@@ -84,7 +89,7 @@ export PORT_BOUND_PS   = 20
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Each detailed-route pass over this block takes about an hour at eight threads, so the
-# router stops after the pass of this index (the first pass is 0) and writes its database
-# with what is left.
-export ROUTE_END_ITER  = 1
+# The router runs to its own end. It holds about 25 GB at this size, so only one detailed
+# route runs at a time, and it takes a fixed thread count of its own, since its result
+# depends on the count.
+export ROUTE_THREADS   = 14
