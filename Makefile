@@ -195,11 +195,23 @@ checks-bad: $(CHECK_DB)
 # README picture
 # ----------------------------------------------------------------------------
 
-PICTURE_DB ?= $(B)/6_final.odb
+PICTURE_DB  ?= $(B)/6_final.odb
+PICTURE_RUN ?=
 
-.PHONY: layout-picture
+.PHONY: layout-picture marker-picture
 
-layout-picture: $(PICTURE_DB)
-	echo "read_db $<; write_def $(B)/picture.def" > $(B)/picture.tcl
+# The databases are read as they stand, so drawing a picture never restarts the flow.
+# PICTURE_RUN names the run in the titles, for example PICTURE_RUN="run 6".
+layout-picture:
+	$(if $(PICTURE_RUN),,$(error layout-picture needs PICTURE_RUN))
+	echo "read_db $(PICTURE_DB); write_def $(B)/picture.def" > $(B)/picture.tcl
 	$(OPENROAD) $(B)/picture.tcl > /dev/null
-	$(PYTHON_EXE) scripts/layout_picture.py $(B)/picture.def doc/images/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(B)/picture.def doc/images/layout.png \
+	  --title "stevia_zfp, $(PICTURE_RUN), $(basename $(notdir $(PICTURE_DB)))"
+
+marker-picture:
+	$(if $(PICTURE_RUN),,$(error marker-picture needs PICTURE_RUN))
+	echo "read_db $(B)/5_route.odb; write_def $(B)/route_picture.def" > $(B)/route_picture.tcl
+	$(OPENROAD) $(B)/route_picture.tcl > /dev/null
+	$(PYTHON_EXE) scripts/marker_picture.py $(B)/route_picture.def $(REPORTS)/5_route_drc.rpt \
+	  doc/images/route_markers.png $(REPORTS)/5_route_markers.txt --title "stevia_zfp, $(PICTURE_RUN)"

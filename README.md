@@ -10,11 +10,11 @@ ports.
 
 ![Routed layout of stevia_zfp](doc/images/layout.png)
 
-The picture is drawn by `make layout-picture` (scripts/layout_picture.py) from the
-filled, routed database of run 6. It shows the wiring on M4 (green), M5 (blue),
-M6 (gold) and the M7 supply straps (purple). The four SRAMs stand against the
-north edge, two on each side, and the lanes, register file and control logic
-fill the band below and between them.
+The picture is drawn by `make layout-picture PICTURE_RUN="run 6"` from the final
+database of run 6. Standard cells are coloured by unit, the four SRAMs are
+outlined and named along the north edge, and the M7 supply straps are drawn in
+red over the lighter M5 and M6 straps. The detailed router's markers of the same
+run are drawn by `make marker-picture` in doc/images/route_markers.png.
 
 ## Targets and results
 
@@ -66,6 +66,15 @@ outline for 54% utilization at 1.3:1 from the frozen RTL's synthesis:
 |---|---|---|---|
 | Core | 194.022 | 149.04 | 28,917 |
 | Die | 198.342 | 153.36 | 30,418 |
+
+One RTL change followed the freeze, with its reason from the rtl check of run 6.
+The write-back's write path carried a two-bit SRAM code whose bit 1 was always
+set, since every write goes to u_mat0 or u_mat1, so synthesis tied the register
+to 1 and the random runs could not confirm it. Commit 8f97cd4 carries a one-bit
+matrix select (`wr_mat`) instead, and the sign-off bench passes on it
+(14 of 14 items). Synthesis then gives 74,526 cells against 73,942, three flops
+fewer and a different mapping of the register file's multiplexers, with 0.2%
+more area.
 
 ## Open items
 
