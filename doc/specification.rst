@@ -502,6 +502,7 @@ writeback              u_writeback.u_gate       descriptors, tile writes, read-o
 SRAM capture           u_mem.u_gate             a macro read was issued in this or the previous cycle
 each SRAM              u_mem.u_<macro>.u_gate   the macro is accessed in this cycle
 elimination unit       u_eru_gate               the unit is busy, starts, or has zin or band traffic
+output FIFO            u_stream_out.u_gate      weight beats are stored or read
 =====================  =======================  ==========================================================
 
 With no subband queued and no traffic, every gate of the core is closed.

@@ -196,32 +196,104 @@ Gram start held until results drain         review        t3_subband_cycles from
 5. Mutants
 ==========
 
-The sign-off mutant check was run on the RTL with the ten runs, as ``signoff run
-signoff/stevia_zfp.toml --only mutants -j 4`` with the default draw. It caught 47
-of 50 mutants, 29 of the 30 drawn over all modules and 18 of the 20 drawn in
-control logic. Two further mutants were set aside by the check's rule for RAM pins
-and redrawn, and one was proved equivalent. A survivor that held LAST_TAG bit 15
-at zero was answered earlier by giving the odd subbands of the degenerate case
-complemented tags. Mutant 95, which sets the sequencer's wait_quiet at the start
-of a subband, was answered by the exact cycle counts of section 2. It holds the
-Gram until the results of the previous weights phase have drained, so each
-workload interval grows to 8,956 cycles, each three-term interval to 11,057 and
-the latency of the first subband to 9,216. The sign-off check now catches it in
-the workload run. The survivors that remain are listed in the following table.
+The sign-off mutant check was run with the ten runs, as ``signoff run
+signoff/stevia_zfp.toml --only bench,mutants -j 3`` with the default draw, on
+the RTL of commit bd8a0d5 and again on that of ab9fc61, which carries the
+one-bit matrix select of the write-back unit. Both runs drew the same mutants
+with the same verdicts. Each caught 47 of 50 mutants, 29 of the 30 drawn over
+all modules and 18 of the 20 drawn in control logic. Two further mutants were
+set aside by the check's rule for RAM pins and redrawn, and one was proved
+equivalent. A survivor that held LAST_TAG bit 15 at zero was answered earlier by
+giving the odd subbands of the degenerate case complemented tags. Mutant 95,
+which sets the sequencer's wait_quiet at the start of a subband, was answered by
+the exact cycle counts of section 2. It holds the Gram until the results of the
+previous weights phase have drained, so each workload interval grows to 8,956
+cycles, each three-term interval to 11,057 and the latency of the first subband
+to 9,216. The sign-off check now catches it in the workload run. The survivors
+that remain are listed in the following table.
 
 ======  ============================================  =============================================================
 Mutant  Change                                        Reason no run fails
 ======  ============================================  =============================================================
-10      ERU clock-gate enable stuck at 1              It saves power only, so no port shows it.
+10      ERU clock-gate enable stuck at 1              The gate stays open in every cycle. The extra edges reach
+                                                      only registers that the ERU writes again before a step reads
+                                                      them (Booth digits, operand select, carry-save and product
+                                                      registers, and m, n and bad of the reciprocal), so no port
+                                                      changes.
 100     ERU busy with x_pend inverted                 The busy flag feeds only the ERU clock-gate enable, which
                                                       also takes band_valid, and band_valid is high whenever
                                                       x_pend is. The gate is then always open, as with mutant 10.
                                                       STATUS.BUSY comes from the sequencer and is not affected.
-                                                      With the mutant written in by hand, all ten runs passed with
-                                                      the same cycle counts as the RTL.
-105     register-file W0 address compare stuck at 0   The drawn copy is entry 30 (x_15 of the band), which only W1
-        (entry 30)                                    writes in every phase, so no schedule uses it.
+                                                      Written in by hand, all ten runs passed with the same cycle
+                                                      counts as the RTL.
+105     register-file W0 address compare stuck at 0   W0 writes only entry 31 and the serializer's capture
+        (entry 30)                                    addresses. Each capture starts at a multiple of four with
+                                                      address bit 5 set and writes four entries, so W0 reaches
+                                                      only entries 31 to 63. No input at the ports makes W0
+                                                      write entry 30.
 ======  ============================================  =============================================================
+
+No bench that counts for the sign-off check can catch these three. Such a bench
+drives and watches only the ports of the device, and the first two change nothing
+but the clock activity inside the ERU. The third needs a W0 write that no input
+sequence produces. The check counts only benches of stevia_zfp, so a bench of the
+register file cannot count there either. The two checks of section 5.1 catch all
+three mutants outside the sign-off count, where they stay survivors. The bars of
+26 of 30 and 14 of 20 are met with them.
+
+5.1 Checks beside the bench
+---------------------------
+
+Two checks outside the sign-off bench cover what the survivors change. They are
+listed in the following table.
+
+==================  ======================================  ===============================================================
+Check               Command                                 Rule
+==================  ======================================  ===============================================================
+register-file       tests/unit/run_periph.sh zfp_regfile    Each write port writes all 64 entries, one a cycle, and each
+ports                                                       read port then reads all 64. Both write ports write different
+                                                            entries in every cycle, in both orders. A read in the cycle
+                                                            of a write to the same entry returns the old value. All six
+                                                            ports then run at random for 4,000 cycles against a model.
+idle clock gates    tests/unit/run_gate_idle.sh             The workload run passes. Each of the 15 coarse gates passes
+                                                            at least one edge from the first accepted channel beat to the
+                                                            idle step, and none passes an edge in the run's idle window
+                                                            of 3,000 core cycles.
+==================  ======================================  ===============================================================
+
+The register-file bench (tests/unit/zfp_regfile_tb.sv) tests the requirement
+that all four read and both write ports are usable on every entry in every
+cycle. It runs on Verilator and Icarus in about 12 s, and each of its eight
+named checks fails once when run_periph.sh gives it a wrong expected value. The
+gate check (tests/unit/gate_idle_tb.sv) instantiates the top-level bench
+unchanged and counts the edges of each gate's output by hierarchical reference,
+which only a check outside the sign-off bench may do. It tests the rule of
+section 4.9 of the specification that every gate of the core is closed with no
+subband queued and no traffic. The output FIFO gate (u_stream_out.u_gate) is
+taken too, although the gate table of that section does not list it. The
+Verilator build takes about 6 minutes on a loaded machine, and the run 1 s.
+
+Both checks pass on the RTL of commit ab9fc61. Each was seen to fail on a bad
+input. The mutants were written by hand into a copy of the checkout outside the
+repository, and the script of that copy was run. The following table gives the
+bad inputs and the first failure printed.
+
+==============================  ======================================  ==================================================
+Bad input                       Command                                 First failure
+==============================  ======================================  ==================================================
+mutant 105 (entry 30 never      run_periph.sh zfp_regfile               FAIL w0_every_entry at 87000: got ...0a43547c,
+written through W0)                                                     expected ...01001e55 (W0's word for entry 30)
++fault=NAME for each of the     run_periph.sh zfp_regfile               every check failed once on a wrong expected
+eight checks                                                            value (8 checks)
+mutant 10                       run_gate_idle.sh                        GATES FAIL u_eru_gate passed 3000 edges in the
+                                                                        idle window, with BENCH PASS
+mutant 100                      run_gate_idle.sh                        GATES FAIL u_eru_gate passed 3000 edges in the
+                                                                        idle window, with BENCH PASS
+registers run in place of the   run_gate_idle.sh +test=registers        GATES FAIL idle window has 0 clk_core edges,
+workload run                                                            expected 3000
+SRAM gate enables held low      run_gate_idle.sh                        GATES FAIL u_mem.u_chan0.u_gate never opened
+after reset                                                             under load (and the other three SRAMs)
+==============================  ======================================  ==================================================
 
 6. Not checked
 ==============
@@ -254,3 +326,11 @@ writes the same expected file. The review run therefore shows that the block
 ignores these entries, but it would not catch a stream unit that stores them. The
 bench sees no SRAM access, so one access per macro in a cycle is checked only
 through the weights.
+
+Clock gating is checked only by the idle gate check of section 5.1, and only in
+the idle window of the workload run. The idle gaps of the other runs are not
+checked, nor are the fine gates that synthesis puts on register enables, which
+the RTL does not contain. The register-file bench never writes one entry through
+both write ports in the same cycle, because the specification does not say which
+port wins and the sequencer never does it. Neither check of section 5.1 is run by
+the sign-off command, so each is run from its own script.

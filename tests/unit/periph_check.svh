@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// periph_check.svh: self-check tasks for periphery unit benches
+// periph_check.svh: self-check tasks for unit benches
 // ----------------------------------------------------------------------------
 
 // A check named by +fault=NAME compares against the inverted expected value,

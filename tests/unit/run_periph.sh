@@ -1,19 +1,20 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_periph.sh: build and run the periphery unit benches
+# run_periph.sh: build and run unit benches with named checks
 # ----------------------------------------------------------------------------
 #
 # Usage: tests/unit/run_periph.sh [module ...]
 # Every bench runs once clean on Verilator and Icarus and must pass, then once
-# per check with +fault=NAME on Verilator and must fail.
+# per check with +fault=NAME on Verilator and must fail. UNIT_OUT moves the
+# work folders away from build/periph/unit.
 
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
-out=$root/build/periph/unit
+out=${UNIT_OUT:-$root/build/periph/unit}
 mkdir -p "$out"
 
-modules=${*:-"zfp_reset_sync zfp_clock_gate zfp_stream_in zfp_stream_out zfp_status zfp_csr"}
+modules=${*:-"zfp_reset_sync zfp_clock_gate zfp_stream_in zfp_stream_out zfp_status zfp_csr zfp_regfile"}
 status=0
 
 # ============================================================================
@@ -24,7 +25,8 @@ for module in $modules; do
   bench=${module}_tb
   sources=("tests/models/asap7_cells.v" "rtl/${module}.sv")
   case $module in
-    zfp_stream_out) sources=("tests/models/asap7_cells.v" "rtl/zfp_clock_gate.sv" "rtl/${module}.sv") ;;
+    zfp_stream_out|zfp_regfile)
+                    sources=("tests/models/asap7_cells.v" "rtl/zfp_clock_gate.sv" "rtl/${module}.sv") ;;
     zfp_csr)        sources=("rtl/zfp_status.sv" "rtl/${module}.sv") ;;
   esac
   work=$out/$module
@@ -61,6 +63,7 @@ for module in $modules; do
 
   # each check once with a wrong expected value
   names=$(grep -ohP '(?<![_a-z])check\("[a-z0-9_]+"' "tests/unit/${bench}.sv" | sed 's/check("//;s/"//' | sort -u)
+  names="$names $(grep -ohE '(read_all|checked_as)\("[a-z0-9_]+"' "tests/unit/${bench}.sv" | sed 's/.*("//;s/"//' | sort -u)"
   labels=$(grep -ohE 'release_and_check\("[a-z0-9_]+"' "tests/unit/${bench}.sv" | sed 's/.*("//;s/"//' | sort -u)
   for label in $labels; do
     names="$names ${label}_held ${label}_first_edge ${label}_second_edge"
