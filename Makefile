@@ -32,11 +32,12 @@ timing: $(B)/timing_findings.txt
 
 ci-flow: place timing check-floorplan
 
-# CI: the function checks run beside the flow, each in its own output folder
+# CI: the function checks run beside the flow, each in its own output folder. Once the
+# placement is written, its timing, floorplan check and early sign-off run side by side.
 ci:
 	mkdir -p build
 	$(MAKE) ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
-	flow_status=0; $(MAKE) ci-flow early || flow_status=$$?; \
+	flow_status=0; $(MAKE) -j 3 ci-flow early || flow_status=$$?; \
 	function_status=0; wait $$function_pid || function_status=$$?; \
 	cat build/ci-function.log; \
 	passed=$$(( (flow_status == 0) + (function_status == 0) )); \
@@ -167,10 +168,18 @@ clean-flow:
 
 CHECK_DB ?= $(B)/6_final.odb
 
-.PHONY: checks check-xcheck check-vt check-scan check-power checks-bad
+.PHONY: checks check-xcheck check-vt check-scan check-power check-units check-gates checks-bad
 
 checks: $(CHECK_DB)
 	$(PYTHON_EXE) scripts/run_checks.py $<
+
+# Unit benches of the register-file ports and the peripheral units, and the idle window of
+# every coarse clock gate. The sign-off bench sees only the ports, so these reach what it can't.
+check-units:
+	tests/unit/run_periph.sh
+
+check-gates:
+	tests/unit/run_gate_idle.sh
 
 check-xcheck:
 	$(PYTHON_EXE) scripts/xcheck.py

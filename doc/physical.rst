@@ -177,6 +177,28 @@ M7     vertical    0.544        0.320         10.0          block supply pins
 Static IR drop is analysed with 3 mW for each SRAM and the supply fed where the
 chip's M8 straps cross the M7 straps.
 
+The M5 pitch sets the drop, because M5 is the only layer that feeds the rails.
+The following table gives the drop of three grids on the placed database of
+run 6, from the flow's own analysis (analyze_power_grid fed over the M7 straps,
+default switching activity, 60.8 mW in all). Its absolute figures lie above the
+sign-off's, which uses the bench's activity (41.8 mW) and feeds the grid at the
+M8 crossings only, so only the ratios count.
+
+==========  ==========  ==============  ===================
+M5 pitch    M6 pitch    Worst drop      Share of 0.7 V
+==========  ==========  ==============  ===================
+5.4 um      5.4 um      9.3 mV          1.32%
+10.8 um     5.4 um      16.8 mV         2.41%
+10.8 um     10.8 um     24.8 mV         3.55%
+==========  ==========  ==============  ===================
+
+Doubling the M5 pitch nearly doubles the drop and would leave the chip less than
+a fifth of the 3% budget, since the drops of the block and the chip add. The grid
+keeps 5.4 um, which gave 1.02% at sign-off in run 6. Its price is a via stack
+from M2 to M5 on every rail under each strap. In run 6, 622 router markers lay
+in the 0.27 um band at the straps' offset, against about 150 in any other band
+of the 5.4 um pitch, so the stacks account for roughly 470 of its 3,505 markers.
+
 6. Clocks and constraints
 =========================
 
