@@ -86,10 +86,106 @@ each rail is shared between the levels.
 6. Hand-off views
 =================
 
-The hand-off consists of the GDS, a LEF abstract, the gate-level netlist,
-Liberty timing views for the slow and fast corners, SPEF parasitics and the
-constraints by mode. make views builds them into build/views from the routed
-database. The views of run 6 come from a database that two passes of detailed
-route left with 3,505 router violations, so they serve floorplanning and early
-timing at the chip level, not tape-out. The SRAM power figure used for IR
-analysis is 3 mW a macro.
+make views builds the hand-off views from the routed database into build/views,
+and its last step, make views-check, reads them back. The views of run 6 come
+from a database that two passes of detailed route left with 3,505 router
+violations, so they serve floorplanning and early timing at the chip level, not
+tape-out.
+
+The following table gives each file with the corner and parasitics it rests on.
+
+=====================  ===============================  ==========================================
+File                   Content                          Corner and parasitics
+=====================  ===============================  ==========================================
+stevia_zfp.gds         layout, SRAMs as empty cells     none
+stevia_zfp.lef         abstract                         none
+stevia_zfp.v           netlist without fill and taps    none
+stevia_zfp.spef        parasitics of every signal net   the one extraction, for both corners
+stevia_zfp_slow.lib    timing model, func mode          SS, 0.63 V, 100 C, with stevia_zfp.spef
+stevia_zfp_fast.lib    timing model, func mode          FF, 0.77 V, 0 C, with stevia_zfp.spef
+stevia_zfp_func.sdc    constraints, func mode           -max delays at SS, -min delays at FF
+stevia_zfp_shift.sdc   constraints, shift mode          -max delays at SS, -min delays at FF
+=====================  ===============================  ==========================================
+
+IR analysis of the block used 3 mW for each of its four SRAMs.
+
+6.1 Parasitics
+--------------
+
+The kit has one set of OpenRCX extraction rules, which holds a single process
+corner, so maximum and minimum RC cannot be extracted apart. Sign-off times the
+slow and the fast corner with this one extraction, and the hand-off carries it
+once, as stevia_zfp.spef. Both timing models were written with it. In run 6 the
+file matches sign-off's own extraction net for net.
+
+6.2 Abstract
+------------
+
+The abstract has the block's outline of 198.342 x 153.36 um. VDD and VSS are
+pins on twenty M7 straps each. The signal pins lie on M4 along the west edge
+(channel stream) and the east edge (weights), and on M5 along the south edge
+(control, clocks, resets and scan). M1 to M7 are obstructed over the block's
+shapes, which end 151.331 um above the south edge, and M8 and M9 are left free
+for the chip's grid. The block must be placed with its pins on the chip's M4
+and M5 tracks, as place_macro does. make views-check places the abstract so in
+a test top, joins M8 and M9 straps at a 40 um pitch to its M7 pins (140 via
+stacks in run 6) and routes one pin on each edge without a violation.
+
+6.3 Timing models
+-----------------
+
+Each model is written in an OpenROAD session of its own corner, because with
+both corners loaded the fast model takes the slow clock-to-output. The models
+are in func mode and come from the block's constraints without
+set_driving_cell, which write_timing_model would otherwise count into every
+input arc. The following table gives the arcs of run 6, which are the same at
+both corners.
+
+=========  =====  ====  ===============  ===================  ===================
+Clock      Setup  Hold  Clock-to-output  Insertion, SS (ps)   Insertion, FF (ps)
+=========  =====  ====  ===============  ===================  ===================
+clk_core   154    153   154              279 to 416           172 to 256
+clk_ctrl   31     30    30               404 to 423           236 to 248
+=========  =====  ====  ===============  ===================  ===================
+
+The resets carry a setup arc only, since their hold paths are false. No arc is
+written for scan_en, which func mode holds low, for the inputs that reach no
+logic (ch_tuser[15], ctl_araddr[1:0], ctl_awaddr[1:0], ctl_wdata[31:3] and
+ctl_wstrb[3:1]), or for the outputs held low by tie cells (ctl_bresp, ctl_rresp
+and nine bits of ctl_rdata). write_timing_model leaves set_timing_derate out,
+so the arcs carry no derate, and the chip applies its own.
+
+Every path from an input port ends at a flip-flop, and every path to an output
+port starts at one, so no port arc runs through an SRAM. The SRAMs' clock pins
+are sinks of the clk_core tree, and their load comes from the typical-only SRAM
+model, so the clk_core insertion delays in the table are estimates.
+
+6.4 Constraints
+---------------
+
+Each mode has one SDC file, in ps and fF, that stands alone. It holds plain SDC
+commands only, and it names only the block's ports, its clocks and the SRAM's
+library cell. The block's own constraints count each port delay from the mean
+clock arrival at its registers, through a register's clock pin that the chip
+does not see. The hand-off files count it from the clock port instead, with that
+register's clock arrival added to an input delay and taken from an output delay.
+A -max delay takes the late arrival at SS, and a -min delay the early arrival at
+FF, since setup binds at the one and hold at the other. The following table
+gives the arrivals of run 6.
+
+=======  =========  ====================  =====================
+Mode     Clock      Late at SS (ps)       Early at FF (ps)
+=======  =========  ====================  =====================
+func     clk_core   409.169               204.098
+func     clk_ctrl   441.941               227.864
+shift    clk_core   424.210               221.365
+shift    clk_ctrl   441.430               227.466
+=======  =========  ====================  =====================
+
+In func mode, for example, the channel inputs carry -max 819.169 ps and -min
+204.098 ps, and ch_tready carries -max 0.831 ps and -min -204.098 ps. Timed on
+the database of run 6, the hand-off files give every port the same setup slack
+at SS and the same hold slack at FF as the block's own constraints, in both
+modes. The make rule checks the text of each file, and fails it on a command
+other than SDC, a variable or tool path, a reference pin, or a signal port
+without both bounds.

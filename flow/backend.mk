@@ -94,8 +94,6 @@ $(B)/6_final.odb: $(B)/stamps/final.sha
 	IN_DB=$(FINAL_INPUT) OUT_DB=$@.tmp OUT_DEF=$(B)/6_final.def \
 	OUT_NETLIST=$(V)/stevia_zfp.v OUT_LEF=$(V)/stevia_zfp.lef OUT_SPEF=$(B)/6_final.spef \
 	  $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
-	cp $(B)/6_final.spef $(V)/stevia_zfp_slow.spef
-	cp $(B)/6_final.spef $(V)/stevia_zfp_fast.spef
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
@@ -119,23 +117,65 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/stream.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# Working files of the views stay out of the hand-off folder.
+W              := $(B)/views
+
+.PHONY: views-check views-check-bad
+
+views: $(V)/stevia_zfp.spef views-check
+
 $(V)/stevia_zfp.gds: $(B)/6_final.gds
 	@mkdir -p $(V)
 	cp $< $@
 
+# ASAP7 has one set of extraction rules, and sign-off times both corners with it, so
+# one file serves both and its name carries no corner.
+$(V)/stevia_zfp.spef: $(B)/6_final.odb
+	@mkdir -p $(V)
+	cp $(B)/6_final.spef $@
+
 # The timing models read the SDC without its driving cell, which write_timing_model would
 # otherwise count into every arc from an input.
-$(V)/model.sdc: $(SDC_FILE)
-	@mkdir -p $(V)
+$(W)/model.sdc: $(SDC_FILE)
+	@mkdir -p $(W)
 	grep -v '^set_driving_cell' $< > $@
 
-$(V)/stevia_zfp_%.lib: $(B)/6_final.odb $(V)/model.sdc flow/views.tcl
-	IN_DB=$< IN_SPEF=$(B)/6_final.spef VIEW_CORNER=$* VIEW_KIND=model VIEW_SDC=$(V)/model.sdc \
-	OUT_VIEW=$@ $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+$(V)/stevia_zfp_%.lib: $(B)/6_final.odb $(V)/stevia_zfp.spef $(W)/model.sdc flow/views.tcl
+	IN_DB=$< IN_SPEF=$(V)/stevia_zfp.spef VIEW_CORNER=$* VIEW_KIND=model VIEW_SDC=$(W)/model.sdc \
+	OUT_VIEW=$@ $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
 
-$(V)/stevia_zfp_%.sdc: $(B)/6_final.odb $(SDC_FILE) flow/views.tcl
-	IN_DB=$< IN_SPEF=$(B)/6_final.spef VIEW_CORNER=slow VIEW_KIND=sdc VIEW_SDC=$(SDC_FILE) \
-	SIGNOFF_MODE=$* OUT_VIEW=$@ $(OPENROAD) -log $(LOGS)/views_$*_sdc.log flow/views.tcl
+# Each mode is written at both corners, and its port delays are then counted from the
+# clock ports, -max at the slow corner and -min at the fast one. The text is checked
+# before it takes the view's name.
+$(V)/stevia_zfp_%.sdc: $(B)/6_final.odb $(V)/stevia_zfp.spef $(SDC_FILE) flow/views.tcl flow/views_sdc.py flow/views_check.py
+	@mkdir -p $(W)
+	for corner in slow fast; do \
+	  IN_DB=$< IN_SPEF=$(V)/stevia_zfp.spef VIEW_CORNER=$$corner VIEW_KIND=sdc VIEW_SDC=$(SDC_FILE) SIGNOFF_MODE=$* \
+	  OUT_VIEW=$(W)/$*_$$corner.sdc OUT_ARRIVALS=$(W)/$*_$$corner.arrivals \
+	    $(OPENROAD) -log $(LOGS)/views_$*_$$corner.log flow/views.tcl > /dev/null; \
+	done
+	$(PYTHON_EXE) flow/views_sdc.py $(W)/$*_slow.sdc $(W)/$*_slow.arrivals \
+	  $(W)/$*_fast.sdc $(W)/$*_fast.arrivals $* $@.tmp
+	$(PYTHON_EXE) flow/views_check.py sdc $@.tmp $(V)/stevia_zfp.lef
+	mv $@.tmp $@
+
+# The abstract is placed on track in a test top, joined to a chip grid on M8 and M9, and
+# routed to one pin on each edge. The models must time ports on both clocks.
+views-check: $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib $(V)/stevia_zfp_func.sdc
+	@mkdir -p $(W)
+	IN_LEF=$(V)/stevia_zfp.lef OUT_TOP=$(W)/views_top.v OUT_DRC=$(W)/views_top.drc \
+	  $(OPENROAD) -log $(LOGS)/views_abstract.log flow/views_abstract.tcl | grep -E '^(ok|FAIL|views_abstract)'
+	$(PYTHON_EXE) flow/views_check.py liberty $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib $(V)/stevia_zfp_func.sdc
+
+# Each check must fail on a bad input: the flow's own SDC and one corner's raw constraints,
+# an abstract with its supply pins on M8, and the two models swapped.
+views-check-bad: views-check
+	! $(PYTHON_EXE) flow/views_check.py sdc $(SDC_FILE) $(V)/stevia_zfp.lef
+	! $(PYTHON_EXE) flow/views_check.py sdc $(W)/func_slow.sdc $(V)/stevia_zfp.lef
+	sed 's/LAYER M7 ;/LAYER M8 ;/' $(V)/stevia_zfp.lef > $(W)/supply_m8.lef
+	! IN_LEF=$(W)/supply_m8.lef OUT_TOP=$(W)/supply_m8_top.v OUT_DRC=$(W)/supply_m8_top.drc \
+	  $(OPENROAD) -log $(LOGS)/views_abstract_bad.log flow/views_abstract.tcl | grep -E '^(ok|FAIL|views_abstract)'
+	! $(PYTHON_EXE) flow/views_check.py liberty $(V)/stevia_zfp_fast.lib $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_func.sdc
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build

@@ -26,6 +26,24 @@ switch $::env(VIEW_KIND) {
         write_timing_model -library_name stevia_zfp_$corner -cell_name stevia_zfp $::env(OUT_VIEW)
     }
     sdc {
-        write_sdc -no_timestamp -digits 2 $::env(OUT_VIEW)
+        write_sdc -no_timestamp -digits 3 $::env(OUT_VIEW)
+
+        # Port delays count from a register's clock pin inside the block. Its clock arrival
+        # at this corner goes beside the constraints, so that each delay can be counted
+        # from the clock port instead.
+        set written [open $::env(OUT_VIEW)]
+        set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $written]]]
+        close $written
+        set table [open $::env(OUT_ARRIVALS) w]
+        foreach reference $references {
+            regexp {\{([^\}]+)\}} $reference -> name
+            set pin [get_pins $name]
+            if {[llength $pin] != 1} {
+                error "views: reference pin $name matches [llength $pin] pins"
+            }
+            puts $table [format "%s %.3f %.3f" $name \
+                [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+        }
+        close $table
     }
 }
