@@ -33,7 +33,11 @@ export CELL_LEFS       = $(foreach vt,$(VT_LIST) $(REPAIR_VT),$(PLATFORM_DIR)/le
 export SLOW_LIB_FILES  = $(SLOW_LIBS) $(REPAIR_LIBS) $(MACRO_LIBS)
 
 # DFFHQx4 has no scan twin, and the platform's own list bars the weak and scan cells.
-export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# In run 6, a quarter of the router's M2 markers sat on AO221x1 cells, which were 1% of the
+# cells, and OA222x2, OA33x2, AO33x2 and AO32x1 drew 5 to 13 times their share. Their five
+# or six inputs leave no room for pin access on M2, so synthesis does without them.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+                         AO221x1_* OA222x2_* OA33x2_* AO33x2_* AO32x1_*
 
 # ----------------------------------------------------------------------------
 # Synthesis
