@@ -66,11 +66,16 @@ Setting                         Value
 ==============================  ====================================
 Root buffer                     BUFx12f (LVT)
 Tree buffers                    BUFx8, BUFx12f (LVT)
-Sink clusters                   20 sinks, 40 um across
+Sink clusters                   16 sinks, 30 um across
 Clock wire estimate             M5, 19.3 ohm/um
 Clock routing layers            M4 to M7
 Control delay chain             BUFx4 (LVT) beside the clk_ctrl port
 ==============================  ====================================
+
+Clusters of 16 sinks within 30 um keep the leaf wires short. With 20 sinks
+within 40 um, two lane clock pins behind a BUFx12f leaf of nine sinks reached
+60.7 ps at TT in run 6, over the limit of 60 ps, on the leaf wire alone. A
+quarter less leaf wire and a fifth less load leave about 10 ps in hand.
 
 The platform estimates clock wires at 51.4 ohm/um, which is no layer of the
 stack. The tree is routed on M4 to M7, so the estimate is taken from M5, the
@@ -176,7 +181,8 @@ for that repair alone. Hold is repaired at both corners with a margin of 10 ps
 on top of the constraints' 8 ps uncertainty, since flat timing at the chip's
 top reads hold inside a block a few ps worse than the block alone. Setup and
 hold are repaired again on global-route parasitics, inside an incremental
-global route. The electrical repair there keeps 20% of slew and 10% of
+global route, where setup takes a margin of 15 ps, since run 6 lost 6 ps from
+global route to sign-off. The electrical repair there keeps 20% of slew and 10% of
 capacitance in hand, because routed wires outgrow the global-route estimate.
 Run 6 had 12 pins over the slew limit after the tree (the SRAM gates and one
 constant net) and 51 at sign-off.
@@ -250,13 +256,14 @@ of extraction rules, so both corners read the same parasitics.
 5. Hand-off views
 =================
 
-The views are built into build/views. The timing models are written in one
-session for each corner, because with both corners loaded the fast model takes
-the slow clock-to-output. They are written from a run-time copy of the
-constraints without set_driving_cell, which write_timing_model would otherwise
-count into every input arc. The constraints by mode are written from the final
-database with the tree built, so their port delays carry the chosen reference
-pins.
+The views are built into build/views, and make views-check reads them back. The
+integration notes give each file with its corner and parasitics, and how each
+check works. The timing models are written in one session for each corner,
+because with both corners loaded the fast model takes the slow clock-to-output.
+They are written from a copy of the constraints without set_driving_cell, which
+write_timing_model would otherwise count into every input arc. The constraints
+of each mode are written at both corners, and their port delays are then counted
+from the clock ports, so that the files stand alone.
 
 The following table lists the views.
 
@@ -267,8 +274,7 @@ stevia_zfp.gds               layout, streamed by KLayout with the platform's
                              layer map, cells as instances, SRAMs empty
 stevia_zfp.lef               abstract (write_abstract_lef)
 stevia_zfp.v                 final netlist without fill and tap cells
-stevia_zfp_slow.spef         extracted parasitics, slow corner
-stevia_zfp_fast.spef         extracted parasitics, fast corner
+stevia_zfp.spef              extracted parasitics, both corners
 stevia_zfp_slow.lib          timing model, SS, func mode
 stevia_zfp_fast.lib          timing model, FF, func mode
 stevia_zfp_func.sdc          constraints, func mode

@@ -308,8 +308,14 @@ by synthesis on register enables.
 8.1 Stages
 ----------
 
-Global placement is timing driven at a target density of 0.62, with scan_en held
-low. Scan stitching, port buffers, electrical repair, setup repair and
+Global placement is timing and routability driven at a target density of 0.60,
+with scan_en held low. Every cell is padded by one site on each side, in global
+and in every detailed placement, so that pins at a cell's edge keep room for
+access on M2. The padded cells fill 60.6% of the room beside the macros and
+their halos, against 49.8% unpadded, and the placer raises the target to 0.61.
+At the former 0.62 without padding, the logic was packed to the target and left
+the west quarter of the core and the channels between the SRAMs almost empty
+(record of run 8). Scan stitching, port buffers, electrical repair, setup repair and
 legalization follow. scan_en is released for electrical repair only, so that its
 tree of about 9,100 loads is buffered, and held low again for setup repair,
 which may also swap in SLVT cells. The following table gives the run times at

@@ -139,8 +139,18 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff` on the lock, the design, the testbench, coverage and mutants,
-and in parallel synthesis, floorplan and placement at 1,017 ps with the timing
-and floorplan checks, then `signoff --early` on the placed database.
+and in parallel synthesis, floorplan and placement at 1,017 ps. Once the
+placement is written, its timing in both modes, the floorplan check and
+`signoff --early` run side by side.
+
+CI does not yet meet the specification's aim of 20 minutes. On a clean clone
+of commit 1af4ada it passed in 41 min 18 s, while a detailed route at 14
+threads shared the machine. The function checks took about 16 minutes of that
+(mutants 725 s), so the flow sets the time: synthesis takes about 5 minutes on
+one thread, and the timing- and routability-driven global placement about 21
+minutes at eight threads on an idle machine, most of it in the placer's two
+whole-design repairs, which run on one thread. Reaching 20 minutes needs a
+faster global placement of the same result; no check is dropped to get there.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of the hand-off),
