@@ -6,7 +6,26 @@ STEVIA-ZFP integration notes
 .. integration.rst: clocks, resets, modes and hand-off views
 .. ---------------------------------------------------------------------------
 
-1. Clocks
+1. Outline and pins
+===================
+
+The block is a rectangle of 198.342 x 153.36 um (30,418 um2), with the core
+inset by 2.16 um on every side. The four SRAMs stand against the north edge.
+Signal pins sit on three edges, as the following table gives, and the north
+edge has none. The physical datasheet (section 4.2) gives the order of the pins
+along each edge.
+
+======  =====  =====  ==========  ==================================================
+Edge    Layer  Pins   Pitch (um)  Ports
+======  =====  =====  ==========  ==================================================
+west    M4     147    0.414       channel stream in (ch_*)
+east    M4     147    0.414       weight stream out (wt_*)
+south   M5     128    1.485       AXI4-Lite, clocks, resets, scan_en, scan in and out
+======  =====  =====  ==========  ==================================================
+
+VDD and VSS are pins on twenty vertical M7 straps each, at a pitch of 10 um.
+
+2. Clocks
 =========
 
 The block has two clocks, both entering on the south edge. clk_ctrl is divided
@@ -32,7 +51,7 @@ add the 20 ps to the uncertainty of these paths in both directions (50 ps for
 setup and 28 ps for hold), and the chip's clock tree must be checked against
 this limit.
 
-2. Resets
+3. Resets
 =========
 
 rst_core_n and rst_ctrl_n are asynchronous active-low inputs, one for each domain.
@@ -43,7 +62,7 @@ coarse clock gate of that domain open, so that gated flip-flops see reset edges.
 What a reset of each domain alone does is given in section 6 of the interface
 reference.
 
-3. Modes
+4. Modes
 ========
 
 The block has a functional mode and a scan shift mode. In shift mode scan_en is
@@ -54,7 +73,7 @@ scan_in[7] and scan_out[7] are timed on clk_ctrl. No chain mixes the two clocks,
 and no chain contains a reset synchronizer. Every clock gate is an ICG cell whose test
 enable is tied to scan_en.
 
-4. Port timing
+5. Port timing
 ==============
 
 Input and output delays count from the mean clock arrival at the block's
@@ -74,16 +93,21 @@ every port        shift      3.0                3.0                 tester path
 Every input is characterized as driven by BUFx4_ASAP7_75t_R, and every output
 drives 5 fF.
 
-5. Power and IR drop
+6. Power and IR drop
 ====================
 
 The block's grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are
 the block's power pins. M8 and M9 belong to the chip. Static IR drop is analysed
 with 3 mW for each SRAM macro, with the chip feeding the M7 straps where its M8
 straps cross them. The chip's own drop adds to the block's, so the 3% limit on
-each rail is shared between the levels.
+each rail is shared between the levels. The block takes half of it: its own drop
+must stay within 1.5% (10.5 mV at 0.7 V), and the chip's grid down to the
+block's M7 pins has the other 1.5%. Run 6 measured 1.02% (7.2 mV) in the block,
+with 41.8 mW of total power on the sustained workload, so the block keeps about
+a third of its share in hand. The SRAM power is the 3 mW a macro above, not the
+typical-only SRAM model's own figure, so the drop is an estimate.
 
-6. Hand-off views
+7. Hand-off views
 =================
 
 make views builds the hand-off views from the routed database into build/views,
@@ -109,7 +133,7 @@ stevia_zfp_shift.sdc   constraints, shift mode          -max delays at SS, -min 
 
 IR analysis of the block used 3 mW for each of its four SRAMs.
 
-6.1 Parasitics
+7.1 Parasitics
 --------------
 
 The kit has one set of OpenRCX extraction rules, which holds a single process
@@ -118,7 +142,7 @@ slow and the fast corner with this one extraction, and the hand-off carries it
 once, as stevia_zfp.spef. Both timing models were written with it. In run 6 the
 file matches sign-off's own extraction net for net.
 
-6.2 Abstract
+7.2 Abstract
 ------------
 
 The abstract has the block's outline of 198.342 x 153.36 um. VDD and VSS are
@@ -131,7 +155,7 @@ and M5 tracks, as place_macro does. make views-check places the abstract so in
 a test top, joins M8 and M9 straps at a 40 um pitch to its M7 pins (140 via
 stacks in run 6) and routes one pin on each edge without a violation.
 
-6.3 Timing models
+7.3 Timing models
 -----------------
 
 Each model is written in an OpenROAD session of its own corner, because with
@@ -160,7 +184,7 @@ port starts at one, so no port arc runs through an SRAM. The SRAMs' clock pins
 are sinks of the clk_core tree, and their load comes from the typical-only SRAM
 model, so the clk_core insertion delays in the table are estimates.
 
-6.4 Constraints
+7.4 Constraints
 ---------------
 
 Each mode has one SDC file, in ps and fF, that stands alone. It holds plain SDC

@@ -220,7 +220,7 @@ clk_ctrl   2034          16272          setup 30, hold 8    0, clk_core period
 The chip may deliver the two clocks up to 20 ps apart at the ports. Paths from
 one clock to the other therefore carry 20 ps more uncertainty in both directions,
 50 ps for setup and 28 ps for hold, and the limit is given to the chip in
-section 1 of the integration notes.
+section 2 of the integration notes.
 
 6.2 Ports
 ---------
@@ -229,7 +229,7 @@ Port delays count from the mean clock arrival at the registers, so the same
 constraints hold before and after the clock tree is built. scan_in[6:0] and
 scan_out[6:0] belong to clk_core, and scan_in[7] and scan_out[7] to clk_ctrl,
 since chain 7 holds the control domain. scan_en carries a delay on both clocks.
-The budgets are given in section 4 of the integration notes.
+The budgets are given in section 5 of the integration notes.
 
 6.3 Variation and exceptions
 ----------------------------
