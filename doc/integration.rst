@@ -107,6 +107,18 @@ with 41.8 mW of total power on the sustained workload, so the block keeps about
 a third of its share in hand. The SRAM power is the 3 mW a macro above, not the
 typical-only SRAM model's own figure, so the drop is an estimate.
 
+The following table gives the power of the two windows of the bench's sustained
+workload on the final database of run 6, with extracted parasitics at the
+typical corner (scripts/power_ratio.py). SRAM power there comes from the
+typical-only SRAM model, so it is an estimate and is kept apart.
+
+=====================  ===================  ==========  ==========
+Window                 Standard cells (mW)  Clock (mW)  SRAMs (mW)
+=====================  ===================  ==========  ==========
+load, 9.4 to 54.9 us   21.611               4.436       4.191
+idle, 55.9 to 59.0 us  0.822                0.637       0.516
+=====================  ===================  ==========  ==========
+
 7. Hand-off views
 =================
 
