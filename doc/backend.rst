@@ -138,7 +138,7 @@ of clock skew against it after the tree, and setup repair closed it.
 The tree builder balances the ungated branch of clk_core against the gated
 subtrees with chains of delay buffers. In run 4 a chain of 20 BUFx12f cells ahead
 of clkbuf_regs_0_clk_core brought the ungated registers to the latest gated
-subtrees rather than to the mean, and the stream registers on the ch_ ports
+subtrees rather than to the mean, and the stream registers on the ``ch_*`` ports
 arrived up to 77.4 ps after the mean at the slow corner (set_wire_rc on M5).
 
 2.4 Port registers

@@ -94,13 +94,13 @@ The worst slew of run 4 and run 6 is on the SRAM clock gates. A probe on the
 clock-tree database showed that moving the ICGx1 beside the SRAM clock pin is not
 enough, because the pin alone is 25 fF:
 
-=========================================  =================  ==============
-Gate                                       Place              GCLK slew, SS
-=========================================  =================  ==============
-ICGx1 (run 6)                              60 um from the pin 459 ps
-ICGx1                                      beside the pin     387 ps
-ICGx4                                      beside the pin     78 ps (at pin)
-=========================================  =================  ==============
+=========================================  ==================  ==============
+Gate                                       Place               GCLK slew, SS
+=========================================  ==================  ==============
+ICGx1 (run 6)                              60 um from the pin  459 ps
+ICGx1                                      beside the pin      387 ps
+ICGx4                                      beside the pin      78 ps (at pin)
+=========================================  ==================  ==============
 
 The other slew misses after the tree were the eight loads of one NOR2x1 in the
 register file. Its output is held at 0 by the write-back's r2_addr[5], which a
