@@ -113,17 +113,17 @@ capacitance in hand at global route.
 Run 7 took the placed database of run 6 through the clock tree and global route
 with these changes, at four threads. The following table compares the two.
 
-=============================  ==========  ==========
-Figure                         Run 6       Run 7
-=============================  ==========  ==========
-Setup after the tree, SS       +9.2 ps     +2.3 ps
-Hold after the tree, FF        +7.4 ps     +8.5 ps
-Hold buffers after the tree    2,013       2,557
-Setup at global route, SS      -15.6 ps    -8.2 ps
-TNS at global route            -15.6 ps    -71.3 ps
-Hold at global route, FF       +4.5 ps     +6.2 ps
-Slew violations, global route  not counted 0
-=============================  ==========  ==========
+=============================  ===========  ==========
+Figure                         Run 6        Run 7
+=============================  ===========  ==========
+Setup after the tree, SS       +9.2 ps      +2.3 ps
+Hold after the tree, FF        +7.4 ps      +8.5 ps
+Hold buffers after the tree    2,013        2,557
+Setup at global route, SS      -15.6 ps     -8.2 ps
+TNS at global route            -15.6 ps     -71.3 ps
+Hold at global route, FF       +4.5 ps      +6.2 ps
+Slew violations, global route  not counted  0
+=============================  ===========  ==========
 
 Run 7 was not routed, since one detailed route at a time fits in the machine's
 memory.
