@@ -41,7 +41,7 @@ $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_THREADS)
 
 $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/eco.tcl,$(BACKEND_VARS) ROUTE_END_ITER)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/extract.tcl flow/eco.tcl,$(BACKEND_VARS) ROUTE_THREADS)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/final.tcl,$(BACKEND_VARS))
@@ -81,8 +81,10 @@ eco:
 	$(MAKE) $(SELF) views ECO=1
 
 $(B)/5_eco.odb: $(B)/stamps/eco.sha
-	IN_DB=$(B)/5_route.odb OUT_DB=$@.tmp \
-	  $(OPENROAD) -log $(LOGS)/5_eco.log flow/eco.tcl
+	IN_DB=$(B)/5_route.odb OUT_SPEF=$(B)/5_route.spef \
+	  $(OPENROAD) -log $(LOGS)/5_eco_extract.log flow/extract.tcl
+	IN_DB=$(B)/5_route.odb IN_SPEF=$(B)/5_route.spef OUT_DB=$@.tmp OUT_SPEF=$(B)/5_eco.spef \
+	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(LOGS)/5_eco.log flow/eco.tcl
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

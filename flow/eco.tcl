@@ -11,14 +11,16 @@ source flow/constant_nets.tcl
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Extracted parasitics reach both corners only through a SPEF read for each. Without that,
-# the slow corner kept no wire load at all (setup +124.0 ps on run 6, -21.9 ps at the final stage).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set eco_spef $::env(REPORTS)/5_eco_before.spef
-write_spef $eco_spef
-read_spef -corner slow $eco_spef
-read_spef -corner fast $eco_spef
+# The SPEF is extracted in a session of its own, because extraction drops the router's
+# patches from the wires. Run 6's database lost all 135,466 of them that way, and the
+# router then counted 912,059 violations at 30% of its first pass.
+read_spef -corner slow $::env(IN_SPEF)
+read_spef -corner fast $::env(IN_SPEF)
+
+# Port delays count from the mean clock arrival found when the SDC is read, so it is read
+# again over the parasitics. Read before them, the fast corner showed hold +3.7 ps on run 6
+# where sign-off found -6.8 ps.
+read_sdc $::env(SDC_FILE)
 report_stage 5_eco_before
 
 # ----------------------------------------------------------------------------
@@ -98,15 +100,40 @@ global_route -end_incremental -allow_congestion
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Every other net keeps its wire, so the router's first pass routes only the nets without
+# one and leaves the rest in place. Later passes may rip up any net beside a violation, so
+# the ECO stops after the first.
 detailed_route \
     -output_drc $::env(REPORTS)/5_eco_drc.rpt \
     -save_guide_updates \
-    -droute_end_iter $::env(ROUTE_END_ITER) \
-    -drc_report_iter_step 1 \
+    -droute_end_iter 0 \
     -verbose 1
 
-estimate_parasitics -global_routing
-report_stage 5_eco
-report_port_registers $::env(REPORTS)/5_eco_port_registers.txt
+# Nets left without a wire
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "eco: $unrouted nets left without a wire"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
 global_connect
 write_db $::env(OUT_DB)
+
+# Extraction drops the router's patches, so it follows the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+read_spef -corner slow $::env(OUT_SPEF)
+read_spef -corner fast $::env(OUT_SPEF)
+read_sdc $::env(SDC_FILE)
+report_stage 5_eco
+report_port_registers $::env(REPORTS)/5_eco_port_registers.txt

@@ -45,6 +45,11 @@ write_spef $::env(OUT_SPEF)
 read_spef -corner slow $::env(OUT_SPEF)
 read_spef -corner fast $::env(OUT_SPEF)
 
+# Port delays count from the register nearest the mean clock arrival when the SDC is read,
+# so it is read again over the extraction. Read before it, run 6 showed hold +3.7 ps at the
+# fast corner where sign-off found -6.8 ps.
+read_sdc $::env(SDC_FILE)
+
 # ----------------------------------------------------------------------------
 # Final timing and electrical checks
 # ----------------------------------------------------------------------------

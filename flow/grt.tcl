@@ -24,7 +24,10 @@ global_route \
     -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt \
     -verbose
 
+# Port delays count from the register nearest the mean clock arrival when the SDC is read,
+# so it is read again over the routed parasitics, as sign-off reads it over its extraction.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 report_stage 5_1_grt_routed
 
 # ----------------------------------------------------------------------------
