@@ -112,6 +112,29 @@ c945f95 bars AO221x1, OA222x2, OA33x2, AO33x2 and AO32x1 in synthesis and
 repair. OA211x2 is kept, since it forms most of the register file's
 multiplexers and draws only 3.7 times its share.
 
+Run 9 took flow commit c945f95 from a clean checkout to global route at six
+threads, beside the detailed route of run 8. Synthesis without the barred cells
+gave 75,039 cells against 74,526, with 0.4% more area. The following table
+compares it with run 8.
+
+==============================  ===============  ===============
+Figure                          Run 8            Run 9
+==============================  ===============  ===============
+Setup after placement, SS       +16.9 ps         +21.1 ps
+Setup after the tree, SS        -63.3 ps         -10.2 ps
+Hold buffers after the tree     3,574            2,530
+Setup at global route, SS       -12.7 ps         +7.3 ps
+Hold at global route, FF        -7.2 ps          +8.1 ps
+Global-route wire               743,877 um       721,653 um
+Global-route overflow           0                0
+==============================  ===============  ===============
+
+With the constraints read again over the routed parasitics (flow commit e458afb,
+section 4), global route of run 9 gave setup +7.8 ps and hold +6.6 ps with 160
+hold buffers, but its worst clk_core port register then lay 53.0 ps from the
+mean at the slow corner, over the 50.85 ps that sign-off allows. Run 9 was not
+routed, since only one detailed route fits in memory and run 8's held it.
+
 4. Routed ECO
 =============
 

@@ -38,6 +38,15 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 6    33897fc  cac014e  sign-off      -21.9  -21.9   -6.8   --        2,938   10,424 um2 cells
 7    7108ddf  cac014e  clock tree    +2.3   0       +8.5   --        --      2,557 hold bufs
 7    7108ddf  cac014e  global route  -8.2   -71.3   +6.2   0         --      not routed
+8    bfddb82  8f97cd4  placement     +16.9  0       --     --        --      74,526 cells
+8    bfddb82  8f97cd4  clock tree    -63.3  -592.7  +6.0   --        --      3,574 hold bufs
+8    bfddb82  8f97cd4  global route  -12.7  -13.3   -7.2   0         --      743,877 um wire
+8    bfddb82  8f97cd4  detail route  --     --      --     --        22,329  first pass
+8    bfddb82  8f97cd4  detail route  --     --      --     --        2,637   second pass
+9    c945f95  8f97cd4  placement     +21.1  0       --     --        --      75,039 cells
+9    c945f95  8f97cd4  clock tree    -10.2  -10.2   +4.9   --        --      2,530 hold bufs
+9    c945f95  8f97cd4  global route  +7.3   0       +8.1   0         --      721,653 um wire
+9    e458afb  8f97cd4  global route  +7.8   0       +6.6   0         --      SDC read again
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -53,6 +62,13 @@ the database. Run 7 continues the placement of run 6 with the SRAM clock gates
 beside their pins and the constant-net sizing, at four threads, and reached
 global route only. The routed ECO stage was tried on the routed database of run
 6 and is described in the record of run 6.
+
+Run 8 is a make signoff from a clean checkout with padded, routability-driven
+placement, smaller leaf clusters and an uncapped detailed route at 14 threads.
+Run 9 adds the barred cells of run 8's record, ran from a clean checkout to
+global route at six threads, and repeated global route with the constraints read
+again over the routed parasitics (flow commit e458afb). Both are described in
+the record of run 8.
 
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
