@@ -19,13 +19,18 @@ run are drawn by `make marker-picture` in doc/images/route_markers.png.
 ## Targets and results
 
 The block is **not signed off**. The RTL is frozen and the die outline fixed
-(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). Run 6 is the
-first whole `make signoff` from a clean checkout (flow commit 33897fc): it built
-the GDS and the hand-off views and ran the whole sign-off, which ends in
-SIGNOFF OPEN with seven checks open, each in `signoff/pending` with its figure.
-Detailed route is capped at two passes and leaves 3,505 router violations,
-which fail routing, DRC and LVS. Every other check passes on run 6 except
-slack, clock slew, slew and the RTL comparison, listed in "Open items" below.
+(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). The best
+routed database is still that of run 6, the first whole `make signoff` from a
+clean checkout (flow commit 33897fc). Its sign-off ends in SIGNOFF OPEN with
+seven checks open, each in `signoff/pending` with its figure, and the table
+below gives its figures. Run 8 (flow commit bfddb82) repeated `make signoff`
+from a clean checkout with the fixes of the run records and an uncapped router.
+Its detailed route went from 22,329 violations after the first pass to 2,637
+and 1,598 after the next two, about 40 minutes a pass at 14 threads, and was
+stopped during its fourth pass at the end of the working session, so it wrote
+no database. Run 9 (flow commits c945f95 and e458afb) bars the cells that drew
+most of the router's markers and reaches global route with setup +7.8 ps and
+hold +6.6 ps. The record of run 8 (runs/08_routability.rst) gives both.
 
 The following table compares the specification's targets with the measured
 figures. Each figure names the run and the commit that produced it. Figures
@@ -79,30 +84,37 @@ more area.
 ## Open items
 
 Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
-`signoff/pending` with its figure. Each detailed-route pass over this block takes
-about an hour at eight threads, so the router is capped (ROUTE_END_ITER) and
-writes what it has.
+`signoff/pending` with its figure from run 6, with what later runs changed.
 
-- Routing, DRC and LVS: 3,505 router violations after two passes in run 6, most
-  at pin access on M2 in the register file and lanes.
+- Routing, DRC and LVS: the router needs about ten passes over this block, of 40
+  to 70 minutes each at 14 threads, and no uncapped route has ended yet. Run 8's
+  markers sit mostly on M2 pin access, a quarter of them on AO221x1 cells (1% of
+  the cells), which run 9 bars with four more cells of the kind.
 - Slack: setup -21.9 ps and hold -6.8 ps, each on one endpoint in run 6. The
-  routed ECO stage ran for the first time on run 6, and its detailed route
-  diverged (912,059 violations at 30% of the first pass), so make eco gives no
-  usable database yet.
-- Slew: each SRAM clock gate of run 6 is an ICGx1 about 60 um from its SRAM's
-  clock pin (560 ps at the slow corner). Flow commit 7108ddf places it beside
-  the pin as an ICGx4 (78 ps) and reaches global route with no slew violation
-  in run 7, which is not routed.
-- Clock slew: two lane clock pins at 60.7 ps against 60 ps at TT.
-- RTL comparison: synthesis ties bit 1 of the write-back MAC codes to 1, and the
-  random runs cannot confirm the listed register. A one-bit matrix select in the
-  write-back RTL is the fix.
+  routed ECO stage diverged on run 6 because it extracted parasitics in the
+  session that it then routed, which drops the router's patches. Flow commit
+  e458afb extracts in a session of its own and reads the constraints again over
+  the parasitics, which moves the flow's fast-corner hold onto sign-off's. The
+  whole ECO stage has not yet run on a routed database.
+- Slew: the SRAM clock gates of run 6 are ICGx1 cells 60 um from the SRAM clock
+  pins (560 ps at the slow corner). From flow commit 7108ddf each is an ICGx4
+  beside its pin, with no slew violation at global route in runs 7, 8 and 9; no
+  routed database has them yet.
+- Clock slew: two lane clock pins of run 6 at 60.7 ps against 60 ps at TT. Leaf
+  clusters of 16 sinks within 30 um (run 8 on) shorten the leaf wires; not yet
+  seen at sign-off.
+- RTL comparison: the write-back carries a one-bit matrix select from commit
+  8f97cd4, and the [[retimed]] entry is gone; the rtl check needs a final
+  database to run again.
+- CI takes about 41 minutes against the aim of 20 (see Commands).
 
 Known weaknesses, each also in the documents named:
 
-- Three mutants survive (47 of 50 caught): two hold the ERU clock gate open,
-  which no port shows, and one sits on register-file entry 30, which only write
-  port W1 writes (verification document).
+- Three mutants survive the sign-off bench (47 of 50 caught): two hold the ERU
+  clock gate open, which no port shows, and one sits on the W0 compare of
+  register-file entry 30, which no input sequence reaches. `make check-gates`
+  and `make check-units` catch all three, outside the sign-off (verification
+  document).
 - The bench's own four-state check does not work in Verilator (two-state) or in
   Icarus 13, so unknown outputs after reset rest on the four-state script
   (verification document).
@@ -110,7 +122,9 @@ Known weaknesses, each also in the documents named:
 - The channel SRAMs' nets are long (mean 70 um on u_chan0), because one read
   capture register per port sits between the macro pairs (design review A5).
 - Scan chains stitched by clock leaf are 45 mm long together, against 17 mm by
-  location alone (back-end datasheet).
+  location alone (back-end datasheet). Stitching by location would need a hold
+  buffer on most scan inputs, and the router's markers show no trace along the
+  chains (record of run 8).
 
 ## Repository
 
@@ -153,7 +167,10 @@ whole-design repairs, which run on one thread. Reaching 20 minutes needs a
 faster global placement of the same result; no check is dropped to get there.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
-`make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of the hand-off),
-`make checks` (the project's own checks) and `make signoff` (everything from a
-clean checkout to GDS, then the whole sign-off and the own checks; it takes
-hours).
+`make eco` (a repair round on the routed database ahead of the final stage),
+`make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of the hand-off, read
+back by `make views-check`), `make checks` (the project's own checks on the
+final database), `make check-units` and `make check-gates` (unit benches and the
+idle clock-gate check), `make layout-picture` and `make marker-picture`, and
+`make signoff` (everything from a clean checkout to GDS, then the whole
+sign-off and the own checks; it takes hours).
