@@ -30,11 +30,14 @@ Stage              Target        Output                          Run time
 Clock tree         make cts      4_cts.odb                       13 min
 Global route       make grt      5_1_grt.odb                     16 min
 Detailed route     make route    5_route.odb                     156 min, 2 passes
-Routed ECO         make eco      5_eco.odb                       diverged
+Routed ECO         make eco      5_eco.odb                       not yet run
 Fill, extraction   make final    6_final.odb, 6_final.spef       6 min
 GDS                make gds      6_final.gds                     26 s
 Hand-off views     make views    build/views                     4 min
 =================  ============  ==============================  ===============
+
+The hand-off views with their read-back check took 11 minutes at two threads
+on the database of run 6, after the views were reworked.
 
 make signoff empties the flow's build folder, builds the views from the RTL
 and runs the sign-off command and the project's own checks on the result.
@@ -340,9 +343,25 @@ Cell mix                            0.27% SLVT
 The router's first pass over the global-route database of run 6 took 58 minutes
 at eight threads and left 24,171 violations. Its second pass took 97 minutes and
 brought them to 3,505, of which 1,422 are end-of-line keep-outs on M2 and 401
-metal spacing on M3. The router is capped by the index of its last pass
-(ROUTE_END_ITER, 1 for two passes), so that it writes its database in a known
-time and a later round continues from it.
+metal spacing on M3. Run 6 capped the router after two passes.
+
+From flow commit bfddb82 the router runs to its own end, and its stage alone
+runs at 14 threads (ROUTE_THREADS), since its result depends on the thread
+count. It holds up to 30 GB, so only one detailed route runs on the machine at
+a time. The following table gives the passes of run 8, which was stopped during
+its fourth pass.
+
+=====  ==============  ===========  ===========
+Pass   Violations      Run time     Peak memory
+=====  ==============  ===========  ===========
+0      22,329          45 min       27.3 GB
+1      2,637           71 min       30.0 GB
+2      1,598           37 min       30.1 GB
+=====  ==============  ===========  ===========
+
+The record of run 8 maps the markers to units and cells. A quarter of run 6's
+M2 markers lie on AO221x1 cells, which are 1% of the cells, and synthesis and
+repair do without it and four cells like it from flow commit c945f95.
 
 7. Sign-off
 ===========
@@ -390,13 +409,9 @@ of 27.7 ps.
 
 The following items are open.
 
-* Detailed route to a clean database, by further rounds from the capped one.
-* Run 7 (SRAM clock gates beside their pins, constant-net sizing) from global
-  route on.
-* The routed ECO stage for the last setup, hold and slew misses. Its detailed
-  route diverged on the database of run 6 (912,059 violations at 30% of the
-  first pass) for a cause not yet found.
-* The write-back MAC code as a one-bit matrix select in the RTL, so that the
-  RTL comparison needs no [[retimed]] entry.
+* Detailed route to its own end, and then the whole sign-off, on a database of
+  the current flow (run 9 reaches global route).
+* The routed ECO stage on such a database, for the last setup, hold and slew
+  misses. Its cause of divergence on run 6 is mended (record of run 8).
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.
