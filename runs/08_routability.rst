@@ -132,8 +132,61 @@ Global-route overflow           0                0
 With the constraints read again over the routed parasitics (flow commit e458afb,
 section 4), global route of run 9 gave setup +7.8 ps and hold +6.6 ps with 160
 hold buffers, but its worst clk_core port register then lay 53.0 ps from the
-mean at the slow corner, over the 50.85 ps that sign-off allows. Run 9 was not
-routed, since only one detailed route fits in memory and run 8's held it.
+mean at the slow corner, over the 50.85 ps that sign-off allows.
+
+Run 8's detailed route was stopped during its fourth pass, since its
+convergence (22,329, 2,637 and 1,598 violations after passes of 45, 71 and
+37 minutes) left no time for a sign-off run in the working session, and the
+router writes no database before its end. Run 9's global-route database was
+then routed for one pass only, as an experiment with the pass cap given on the
+command line, so that its first pass could be compared with run 8's and its
+timing read on a routed database. The following table compares the first
+passes.
+
+=====================  ==========  ==========  ==========
+First router pass      Run 6       Run 8       Run 9
+=====================  ==========  ==========  ==========
+Violations             24,171      22,329      20,230
+End-of-line, M2        8,100       7,458       6,753
+Metal spacing, M3      1,131       1,026       1,002
+Run time               58 min      45 min      30 min
+Threads                8           14          14
+=====================  ==========  ==========  ==========
+
+Run 8's first pass shared the machine with a CI run, and run 9's had it alone.
+The barred cells take 9% off the M2 end-of-line markers of the first pass.
+Whether they shorten the later passes, where run 6 left them concentrated,
+is not yet known.
+
+The one-pass database of run 9 went through the final stage (fill, extraction
+and the constraints read again over it) and through sign-off's slack, clocks
+and electrical checks alone. Its 20,230 router violations make every figure
+below provisional. The final stage read setup +24.1 ps and hold -4.2 ps. The
+following table compares sign-off's figures with run 6's.
+
+===============================  ========================  ==========================
+Check                            Run 6 (two passes)        Run 9 (one pass)
+===============================  ========================  ==========================
+Setup, SS                        -21.9 ps, 1 endpoint      +24.3 ps
+Hold, FF                         -6.8 ps, 1 endpoint       -3.7 ps, 1 endpoint
+Slew over the limit, SS          51 pins, SRAM gates 560   3 pins, output buffers 367
+Clock slew, TT                   60.7 ps, 2 pins           130.8 ps, 16 pins
+Port skew, SS                    27.7 ps                   61.5 ps, 2 registers
+===============================  ========================  ==========================
+
+The SRAM clock gates no longer appear among the slew misses, and setup passes.
+The hold miss is again a scan input of the register file (scan_in[2] to
+u_regfile/entry[52][25]/SI). The three slew misses are the inputs of output
+port buffers at the end of long nets.
+
+The clock misses all come from one register, u_stream_out/pivot_event. It hangs
+on the ungated branch net clknet_3_3_0_clk_core_regs, which a BUFx12f at
+(51.0, 23.0) drives to 13 loads spread from x = 13.4 to 171.5 um. The register
+sits at (171.5, 31.1), 120 um from the driver, so its clock pin sees 130.8 ps
+of slew at TT and arrives 61.5 ps after the mean at SS. The port-register step
+had already reported it 67.6 ps after the mean with no delay buffer on its path
+left to remove. The ungated branch must be clustered by location before the
+next routed run, so that no net of the tree spans the die.
 
 4. Routed ECO
 =============

@@ -47,6 +47,8 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 9    c945f95  8f97cd4  clock tree    -10.2  -10.2   +4.9   --        --      2,530 hold bufs
 9    c945f95  8f97cd4  global route  +7.3   0       +8.1   0         --      721,653 um wire
 9    e458afb  8f97cd4  global route  +7.8   0       +6.6   0         --      SDC read again
+9    e458afb  8f97cd4  detail route  --     --      --     --        20,230  one pass only
+9    e458afb  8f97cd4  sign-off      +24.3  0       -3.7   --        20,230  slack, clocks, slew
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -67,8 +69,11 @@ Run 8 is a make signoff from a clean checkout with padded, routability-driven
 placement, smaller leaf clusters and an uncapped detailed route at 14 threads.
 Run 9 adds the barred cells of run 8's record, ran from a clean checkout to
 global route at six threads, and repeated global route with the constraints read
-again over the routed parasitics (flow commit e458afb). Both are described in
-the record of run 8.
+again over the routed parasitics (flow commit e458afb). Its global-route
+database was then routed for one pass only, with the cap given on the command
+line as an experiment, and sign-off ran its slack, clocks and electrical checks
+alone on the result. Run 8's detailed route was stopped during its fourth pass
+and wrote no database. Both runs are described in the record of run 8.
 
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die

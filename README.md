@@ -106,7 +106,7 @@ Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
 - RTL comparison: the write-back carries a one-bit matrix select from commit
   8f97cd4, and the [[retimed]] entry is gone; the rtl check needs a final
   database to run again.
-- CI takes about 41 minutes against the aim of 20 (see Commands).
+- CI takes about 28 minutes against the aim of 20 (see Commands).
 
 Known weaknesses, each also in the documents named:
 
@@ -158,13 +158,15 @@ placement is written, its timing in both modes, the floorplan check and
 `signoff --early` run side by side.
 
 CI does not yet meet the specification's aim of 20 minutes. On a clean clone
-of commit 1af4ada it passed in 41 min 18 s, while a detailed route at 14
-threads shared the machine. The function checks took about 16 minutes of that
-(mutants 725 s), so the flow sets the time: synthesis takes about 5 minutes on
-one thread, and the timing- and routability-driven global placement about 21
-minutes at eight threads on an idle machine, most of it in the placer's two
-whole-design repairs, which run on one thread. Reaching 20 minutes needs a
-faster global placement of the same result; no check is dropped to get there.
+of commit e7bb993 it passed in 27 min 58 s, with a fill and extraction stage
+and a partial sign-off at eight threads beside it; an earlier clone of commit
+1af4ada took 41 min 18 s beside a detailed route at 14 threads. The function
+checks take about 10 minutes of that (mutants 454 s), so the flow sets the
+time: synthesis takes about 5 minutes on one thread, and the timing- and
+routability-driven global placement about 20 minutes at eight threads, most of
+it in the placer's two whole-design repairs, which run on one thread. Reaching
+20 minutes needs a faster global placement of the same result; no check is
+dropped to get there.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make eco` (a repair round on the routed database ahead of the final stage),
