@@ -30,7 +30,11 @@ and 1,598 after the next two, about 40 minutes a pass at 14 threads, and was
 stopped during its fourth pass at the end of the working session, so it wrote
 no database. Run 9 (flow commits c945f95 and e458afb) bars the cells that drew
 most of the router's markers and reaches global route with setup +7.8 ps and
-hold +6.6 ps. The record of run 8 (runs/08_routability.rst) gives both.
+hold +6.6 ps. Routed for one pass only, as an experiment (20,230 violations),
+it passes setup at sign-off (+24.3 ps) and misses hold by 3.7 ps on one scan
+input, and one register of the ungated clock branch, 120 um from its driver,
+misses clock slew (130.8 ps) and port skew (61.5 ps). The record of run 8
+(runs/08_routability.rst) gives both runs.
 
 The following table compares the specification's targets with the measured
 figures. Each figure names the run and the commit that produced it. Figures
@@ -47,6 +51,7 @@ are estimates.
 | Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS; 20 ps more between the clocks | sign-off of run 6, flow 33897fc |
 | Utilization at start | 54% | 54.07% | run 2b, flow f4ab821 |
 | Aspect ratio | about 1.3:1 | 1.302 | run 2b, flow f4ab821 |
+| Die area | at most 30,418 um2 | 30,418 um2 (198.342 x 153.36 um) | every run from 2b on |
 | Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 6, flow 33897fc |
 | Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 6, flow 33897fc |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
