@@ -75,10 +75,25 @@ Clock routing layers            M4 to M7
 Control delay chain             BUFx4 (LVT) beside the clk_ctrl port
 ==============================  ====================================
 
-Clusters of 16 sinks within 30 um keep the leaf wires short. With 20 sinks
-within 40 um, two lane clock pins behind a BUFx12f leaf of nine sinks reached
-60.7 ps at TT in run 6, over the limit of 60 ps, on the leaf wire alone. A
-quarter less leaf wire and a fifth less load leave about 10 ps in hand.
+Leaf clusters are 16 sinks within 30 um from run 8 on, against 20 within 40 um
+before. The tree builder does not hold every net that drives registers to the
+cluster's size, and the far pins of a wide net miss the clock slew limit of
+60 ps at TT. The following table gives the widest such nets after the tree,
+measured from the driver to the farthest register.
+
+=====  =============================================  =========  ==========
+Run    Net                                            Registers  Span
+=====  =============================================  =========  ==========
+6      clknet_3_6__leaf of a lane 3 clock gate        11         113.2 um
+6      clknet_3_7_0_clk_core_regs (ungated branch)    9          82.2 um
+9      clknet_3_3_0_clk_core_regs (ungated branch)    12         128.6 um
+9      clknet_3_6_0 of a lane 3 clock gate            11         78.7 um
+=====  =============================================  =========  ==========
+
+In run 6 two lane 3 pins reached 60.7 ps. The smaller clusters shorten the lane
+nets, but in run 9 u_stream_out/pivot_event, 120 um from the driver of the
+ungated branch's net, reached 130.8 ps and arrived 61.5 ps after the mean.
+Such nets must be split by location after the tree before the next routed run.
 
 The platform estimates clock wires at 51.4 ohm/um, which is no layer of the
 stack. The tree is routed on M4 to M7, so the estimate is taken from M5, the

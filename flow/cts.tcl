@@ -62,9 +62,9 @@ set_wire_rc -clock -layer M5
 # the single load of its own gate, so the macro hangs on the register tree, never on a
 # separate macro tree.
 #
-# Leaf clusters are 16 sinks within 30 um. With 20 within 40 um, two lane pins behind a BUFx12f
-# leaf of nine sinks reached 60.7 ps at TT in run 6, over the 60 ps limit, on the leaf wire alone.
-# A quarter less leaf wire and a fifth less load leave about 10 ps of margin.
+# Leaf clusters are 16 sinks within 30 um, against 20 within 40 um up to run 6. The tree builder
+# still hangs some registers on nets wider than the cluster, whose far pins can miss the 60 ps
+# clock slew at TT (back-end datasheet, section 2.1).
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
