@@ -185,8 +185,14 @@ on the ungated branch net clknet_3_3_0_clk_core_regs, which a BUFx12f at
 sits at (171.5, 31.1), 120 um from the driver, so its clock pin sees 130.8 ps
 of slew at TT and arrives 61.5 ps after the mean at SS. The port-register step
 had already reported it 67.6 ps after the mean with no delay buffer on its path
-left to remove. The ungated branch must be clustered by location before the
-next routed run, so that no net of the tree spans the die.
+left to remove. The branch has 89 sinks, and the tree builder put all eight of
+its lowest buffers in the west of the die (x = 30 to 51 um), next to most of
+those sinks, and hung the few eastern registers on them. The net was the same
+after the tree stage alone, so the port-register step did not make it. A
+rebuild of the tree with -balance_levels gave the same net, since that option
+is obsolete in this OpenROAD (CTS-0132). The branch must be split by location
+after the tree, with the eastern registers driven from a higher level of it so
+that they stay near the mean, before the next routed run.
 
 4. Routed ECO
 =============
