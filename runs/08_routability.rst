@@ -190,9 +190,15 @@ its lowest buffers in the west of the die (x = 30 to 51 um), next to most of
 those sinks, and hung the few eastern registers on them. The net was the same
 after the tree stage alone, so the port-register step did not make it. A
 rebuild of the tree with -balance_levels gave the same net, since that option
-is obsolete in this OpenROAD (CTS-0132). The branch must be split by location
-after the tree, with the eastern registers driven from a higher level of it so
-that they stay near the mean, before the next routed run.
+is obsolete in this OpenROAD (CTS-0132). A first split was tried on run 9's database after the port-register step, as
+a scratch script outside the flow. It moved every register more than 40 um from
+its clock net's driver, in groups of 40 um, onto a BUFx12f beside the group,
+driven from the net one level up: 38 buffers. The clock slew at pivot_event
+fell to 19.7 ps at the slow corner (227.0 ps before, placement parasitics), but
+the register then arrived 104.6 ps after the mean, against 61.9 ps, since the
+long wire stayed ahead of the new buffer. The split was not adopted. The
+eastern registers need a branch of their own from a level of the tree whose
+arrival leaves room for the wire, before the next routed run.
 
 4. Routed ECO
 =============
