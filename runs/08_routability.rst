@@ -196,9 +196,17 @@ its clock net's driver, in groups of 40 um, onto a BUFx12f beside the group,
 driven from the net one level up: 38 buffers. The clock slew at pivot_event
 fell to 19.7 ps at the slow corner (227.0 ps before, placement parasitics), but
 the register then arrived 104.6 ps after the mean, against 61.9 ps, since the
-long wire stayed ahead of the new buffer. The split was not adopted. The
-eastern registers need a branch of their own from a level of the tree whose
-arrival leaves room for the wire, before the next routed run.
+long wire stayed ahead of the new buffer. The split was not adopted.
+
+A second scratch split climbed one level of the tree for every 40 um between a
+register and its net's driver. pivot_event then hung on a BUFx12f beside it,
+driven from the root net of the ungated branch (clk_core_regs). Its clock slew
+fell to 9.6 ps, and it left the worst port registers, which were then below
+50.85 ps except u_status/drop_count[14] at 70.2 ps (slow) and 82.3 ps (fast).
+The script also failed to find eight escaped pin names of u_status, so those
+registers were not moved. Neither split is in the flow. The next routed run
+needs the second form, limited to registers far from their driver and checked
+against the port-register bound, as a step of the clock tree stage.
 
 4. Routed ECO
 =============
