@@ -83,7 +83,7 @@ eco:
 $(B)/5_eco.odb: $(B)/stamps/eco.sha
 	IN_DB=$(B)/5_route.odb OUT_SPEF=$(B)/5_route.spef \
 	  $(OPENROAD) -log $(LOGS)/5_eco_extract.log flow/extract.tcl
-	IN_DB=$(B)/5_route.odb IN_SPEF=$(B)/5_route.spef OUT_DB=$@.tmp OUT_SPEF=$(B)/5_eco.spef \
+	IN_DB=$(B)/5_route.odb IN_SPEF=$(B)/5_route.spef OUT_DB=$@.tmp \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(LOGS)/5_eco.log flow/eco.tcl
 	mv $@.tmp $@
 

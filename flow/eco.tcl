@@ -125,15 +125,6 @@ if {$unrouted} {
 # Results
 # ----------------------------------------------------------------------------
 
+# The final stage extracts the repaired database and reports its timing.
 global_connect
 write_db $::env(OUT_DB)
-
-# Extraction drops the router's patches, so it follows the database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_SPEF)
-read_spef -corner slow $::env(OUT_SPEF)
-read_spef -corner fast $::env(OUT_SPEF)
-read_sdc $::env(SDC_FILE)
-report_stage 5_eco
-report_port_registers $::env(REPORTS)/5_eco_port_registers.txt
