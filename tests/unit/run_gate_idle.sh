@@ -25,15 +25,9 @@ done
 # Sources
 # ============================================================================
 
-# The kit's SRAM model ORs a write into the old word. The copy writes plainly.
-kit_ram=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/fakeram_256x128.v
-if [ ! -f "$kit_ram" ]; then
-  echo "FAIL gate_idle: missing file $kit_ram"
-  exit 1
-fi
-sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$kit_ram" > "$work/fakeram_256x128.v"
-if ! grep -q 'mem\[addr_in\] <= wd_in;' "$work/fakeram_256x128.v"; then
-  echo "FAIL gate_idle: $kit_ram no longer has the expected write statement"
+# The project's plain-write copy of the kit's SRAM model
+if ! ram_model=$(python3 -c 'import sys; from pathlib import Path; sys.path.insert(0, "scripts"); from common import fakeram_model; print(fakeram_model("gate_idle", Path(sys.argv[1])))' "$work"); then
+  echo "FAIL gate_idle: $ram_model"
   exit 1
 fi
 
@@ -50,7 +44,7 @@ read -r period sources <<< "$design"
 if ! verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
       --x-assign unique --x-initial unique --timescale 1ns/1ps \
       --top-module gate_idle_tb -Mdir "$work/obj" -o gate_idle_tb \
-      tests/models/asap7_cells.v "$work/fakeram_256x128.v" $sources tests/unit/gate_idle_tb.sv \
+      tests/models/asap7_cells.v "$ram_model" $sources tests/unit/gate_idle_tb.sv \
       > "$work/verilator_build.log" 2>&1; then
   echo "FAIL gate_idle: Verilator build, see $work/verilator_build.log"
   exit 1
