@@ -101,12 +101,10 @@ global_route -end_incremental -allow_congestion
 # ----------------------------------------------------------------------------
 
 # Every other net keeps its wire, so the router's first pass routes only the nets without
-# one and leaves the rest in place. Later passes may rip up any net beside a violation, so
-# the ECO stops after the first.
+# one, and its later passes work only where markers remain.
 detailed_route \
     -output_drc $::env(REPORTS)/5_eco_drc.rpt \
     -save_guide_updates \
-    -droute_end_iter 0 \
     -verbose 1
 
 # Nets left without a wire
