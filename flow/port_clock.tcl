@@ -145,7 +145,18 @@ foreach net $port_clock_nets {
     }
 }
 puts "port_clock: [llength $chosen] delay buffers removed: $chosen"
-
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Wide leaf nets
+# ----------------------------------------------------------------------------
+
+# The split follows the removal, so that the port registers it moves are aimed at the
+# mean that the removal has settled.
+source flow/clock_split.tcl
+split_wide_leaf_nets
+detailed_placement
+estimate_parasitics -placement
+
 report_port_registers $::env(REPORTS)/4_3_port_registers.txt
 write_db $::env(OUT_DB)

@@ -56,14 +56,25 @@ proc port_registers {} {
 }
 
 # {register {clock {corner ps}}}: clock arrival of each port register against its clock's mean
-proc port_register_offsets {} {
+proc clock_means {} {
     set means {}
     foreach clock [all_clocks] {
         lassign [::clock_arrival::measure $clock] name pins clock_means
         dict set means $name $clock_means
     }
+    return $means
+}
+
+# Callers that edit one register at a time pass the registers and means, which barely move.
+proc port_register_offsets {{registers ""} {means ""}} {
+    if {$registers eq ""} {
+        set registers [port_registers]
+    }
+    if {$means eq ""} {
+        set means [clock_means]
+    }
     set offsets {}
-    dict for {name port} [port_registers] {
+    dict for {name port} $registers {
         set vertex [lindex [[get_pins $name/CLK] vertices] 0]
         dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
             dict for {corner seconds} $corners {
