@@ -91,9 +91,10 @@ Run    Net                                            Registers  Span
 =====  =============================================  =========  ==========
 
 In run 6 two lane 3 pins reached 60.7 ps. The smaller clusters shorten the lane
-nets, but in run 9 u_stream_out/pivot_event, 120 um from the driver of the
-ungated branch's net, reached 130.8 ps and arrived 61.5 ps after the mean.
-Such nets must be split by location after the tree before the next routed run.
+nets, but in run 9, routed to its end, u_stream_out/pivot_event, 120 um from
+the driver of the ungated branch's net, reached 131.0 ps at TT and arrived
+60.1 ps after the mean at SS. The port-register stage therefore splits such
+nets (section 2.4).
 
 The platform estimates clock wires at 51.4 ohm/um, which is no layer of the
 stack. The tree is routed on M4 to M7, so the estimate is taken from M5, the
@@ -177,6 +178,23 @@ two in the stream input's gated branch, and brought the worst clk_core port
 register from 77.4 to 18.3 ps after the mean at the slow corner (17.2 ps at the
 fast corner).
 
+After the removal the stage splits the wide leaf nets (clock_split.tcl). Every
+register more than 80 um from the buffer that drives its clock net moves, with
+the others of its 40 um bin, to a new BUFx12f at their centre. The new buffer
+is first driven from the net one tree level above the old driver, and climbs
+one level at a time, through buffers only, while its registers arrive more
+than 5 ps later than the registers left on the old net at the slow corner. A
+group that holds a port register aims at the clock's mean arrival instead. If
+a climb makes the group more than 5 ps early and the level below was closer,
+the buffer goes back one level. Placement parasitics are estimated once for
+each round of climbs. On run 9's tree the step added three buffers and moved
+four registers, among them pivot_event, whose clock slew at global route fell
+from 149.1 to 11.5 ps at the slow corner. The worst clk_core port register then
+lay 21.9 ps after the mean at global route, against 53.0 ps in run 9. Splitting
+from 40 um on took 38 buffers, whose load on the upper levels of the ungated
+branch made other port registers up to 81.5 ps late (record of run 9,
+section 5).
+
 2.5 SRAM clock gates
 --------------------
 
@@ -252,6 +270,10 @@ end-of-line keep-outs beside cell pins, while M5 and M7 carried under a tenth
 of their capacity. From run 4 on, global route reserves 60% of M2, 40% of M3
 and 15% of M4 to M7, which moved a fifth of the M2 demand to the layers above.
 ASAP7 has no antenna rules, and check_antennas reports no violation.
+
+The detailed router runs to its own end at 14 threads. Run 9 needed seven
+passes and 137 minutes, with 20,230, 2,615 and 1,482 violations after the first
+three passes and none after the seventh, and held 30.1 GB at its peak.
 
 The following table gives the global route of the run of section 6.
 
@@ -419,14 +441,30 @@ does not apply, since the kit has no antenna rules. The run gives 41.8 mW of
 total power on the workload, 1.02% of static IR drop (7.2 mV) and a port skew
 of 27.7 ps.
 
+The whole sign-off on run 9's database, routed to its end, took 41 minutes.
+Routing, DRC, LVS and the RTL comparison pass there, and three checks stay
+open. The following table gives them.
+
+=============  =================================================================
+Check          Figure
+=============  =================================================================
+slack          hold -0.9 ps at FF on 1 endpoint (scan_in[2]); setup +18.1 ps
+clocks         pivot_event: clock slew 131.0 ps at TT, 60.1 ps after the mean
+electrical     3 output buffer inputs over the slew limit at SS, worst 366.5 ps
+=============  =================================================================
+
+The run gives 43.2 mW of total power on the workload and 0.95% of static IR
+drop (6.6 mV), both estimates.
+
 8. Open items
 =============
 
 The following items are open.
 
-* Detailed route to its own end, and then the whole sign-off, on a database of
-  the current flow (run 9 reaches global route).
-* The routed ECO stage on such a database, for the last setup, hold and slew
-  misses. Its cause of divergence on run 6 is mended (record of run 8).
+* A whole make signoff from a clean checkout with the route to its end (run 9
+  routed its clean global-route database by the route stage alone).
+* The routed ECO stage to its end, for the last hold and slew misses. On run 9
+  it stopped on DRT-1231 (record of run 9, section 4).
+* The wide leaf net of the ungated clock branch at u_stream_out/pivot_event.
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.

@@ -49,6 +49,11 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 9    e458afb  8f97cd4  global route  +7.8   0       +6.6   0         --      SDC read again
 9    e458afb  8f97cd4  detail route  --     --      --     --        20,230  one pass only
 9    e458afb  8f97cd4  sign-off      +24.3  0       -3.7   --        20,230  slack, clocks, slew
+9    1049582  8f97cd4  detail route  --     --      --     --        0       seven passes, 137 min
+9    1049582  8f97cd4  final         +18.1  0       -2.3   --        0       flow extraction
+9    1049582  8f97cd4  sign-off      +18.1  0       -0.9   --        0       10,597 um2 cells
+9    dddce96  8f97cd4  routed ECO    --     --      --     --        --      stopped, DRT-1231
+10   scratch  8f97cd4  clock tree    --     --      --     --        --      port regs 69.9 ps
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -75,6 +80,13 @@ line as an experiment, and sign-off ran its slack, clocks and electrical checks
 alone on the result. Run 8's detailed route was stopped during its fourth pass
 and wrote no database. Both runs are described in the record of run 8.
 
+The same global-route database of run 9 was later routed by the route stage
+without a cap, at 14 threads, and ended with no violation after seven passes.
+The final stage and the whole sign-off ran on it, and the routed ECO stage
+stopped in its router pass. Run 10 tried splits of the wide clock leaf nets on
+run 9's clock tree with scripts outside the flow, and none was adopted. Both
+are described in the record of run 9.
+
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
 198.342 x 153.36 um. Run 3 continues
@@ -97,3 +109,7 @@ The runs that decided something have a record of their own:
   first routed database and its sign-off run.
 * 06_clean_signoff.rst: the first make signoff from a clean checkout, its
   sign-off run, the SRAM clock gates and the first routed ECO.
+* 08_routability.rst: the router's markers by unit and cell, padding, the
+  barred cells, and the routed ECO's lost patches.
+* 09_route_to_end.rst: the first route to its end, its sign-off, the routed
+  ECO's stop on a pin without access, and the clock split trials.

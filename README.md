@@ -10,31 +10,28 @@ ports.
 
 ![Routed layout of stevia_zfp](doc/images/layout.png)
 
-The picture is drawn by `make layout-picture PICTURE_RUN="run 6"` from the final
-database of run 6. Standard cells are coloured by unit, the four SRAMs are
+The picture is drawn by `make layout-picture PICTURE_RUN="run 9"` from the final
+database of run 9. Standard cells are coloured by unit, the four SRAMs are
 outlined and named along the north edge, and the M7 supply straps are drawn in
-red over the lighter M5 and M6 straps. The detailed router's markers of the same
-run are drawn by `make marker-picture` in doc/images/route_markers.png.
+red over the lighter M5 and M6 straps. `make marker-picture` draws the detailed
+router's markers in doc/images/route_markers.png, which for run 9 shows none.
 
 ## Targets and results
 
 The block is **not signed off**. The RTL is frozen and the die outline fixed
 (core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). The best
-routed database is still that of run 6, the first whole `make signoff` from a
-clean checkout (flow commit 33897fc). Its sign-off ends in SIGNOFF OPEN with
-seven checks open, each in `signoff/pending` with its figure, and the table
-below gives its figures. Run 8 (flow commit bfddb82) repeated `make signoff`
-from a clean checkout with the fixes of the run records and an uncapped router.
-Its detailed route went from 22,329 violations after the first pass to 2,637
-and 1,598 after the next two, about 40 minutes a pass at 14 threads, and was
-stopped during its fourth pass at the end of the working session, so it wrote
-no database. Run 9 (flow commits c945f95 and e458afb) bars the cells that drew
-most of the router's markers and reaches global route with setup +7.8 ps and
-hold +6.6 ps. Routed for one pass only, as an experiment (20,230 violations),
-it passes setup at sign-off (+24.3 ps) and misses hold by 3.7 ps on one scan
-input, and one register of the ungated clock branch, 120 um from its driver,
-misses clock slew (130.8 ps) and port skew (61.5 ps). The record of run 8
-(runs/08_routability.rst) gives both runs.
+routed database is now that of run 9. Its global route came from a clean
+checkout (flow commits c945f95 and e458afb), and the route stage of flow commit
+1049582 then ran the detailed router to its own end: no violation after seven
+passes, 137 minutes at 14 threads. Sign-off on that database passes routing,
+DRC, LVS, equivalence, the RTL comparison and every other check except three:
+hold misses by 0.9 ps on one scan input, one register of the ungated clock
+branch (u_stream_out/pivot_event, 120 um from its clock driver) misses clock
+slew and port skew, and three output port buffers miss the slew limit. Each
+stands in `signoff/pending` with its figure. The routed ECO stage, which
+repairs hold and slew, stopped on a router error (DRT-1231) and wrote no
+database. No make signoff from a clean checkout has yet run the route to its
+end. The record of run 9 (runs/09_route_to_end.rst) gives the run.
 
 The following table compares the specification's targets with the measured
 figures. Each figure names the run and the commit that produced it. Figures
@@ -43,28 +40,29 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,017 ps | WNS -21.9 ps, 1 of 18,520 endpoints | sign-off of run 6, flow 33897fc |
-| Control clock | 2,034 ps | met | sign-off of run 6, flow 33897fc |
-| Hold at FF | 8 ps uncertainty | WNS -6.8 ps, 1 endpoint (a scan input) | sign-off of run 6, flow 33897fc |
-| Port registers near the clock mean | 5% of the period (50.85 ps) | 27.7 ps | sign-off of run 6, flow 33897fc |
-| Clock slew | 60 ps | 60.7 ps at TT on 2 of 8,918 clock pins | sign-off of run 6, flow 33897fc |
-| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS; 20 ps more between the clocks | sign-off of run 6, flow 33897fc |
+| Core clock, setup at SS with OCV | 1,017 ps | WNS +18.1 ps | sign-off of run 9, route 1049582 |
+| Control clock | 2,034 ps | met | sign-off of run 9, route 1049582 |
+| Hold at FF | 8 ps uncertainty | WNS -0.9 ps, 1 of 18,514 endpoints (a scan input) | sign-off of run 9, route 1049582 |
+| Port registers near the clock mean | 5% of the period (50.85 ps) | 60.1 ps at SS, 2 of 332 registers (u_stream_out/pivot_event) | sign-off of run 9, route 1049582 |
+| Clock slew | 60 ps | 131.0 ps at TT on 11 of 8,915 clock pins (pivot_event) | sign-off of run 9, route 1049582 |
+| Slew, capacitance, fanout | Liberty and the SDC's limits | 3 output buffer inputs over 320 ps at SS (worst 366.5 ps) | sign-off of run 9, route 1049582 |
+| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS; 20 ps more between the clocks | sign-off of run 9, route 1049582 |
 | Utilization at start | 54% | 54.07% | run 2b, flow f4ab821 |
 | Aspect ratio | about 1.3:1 | 1.302 | run 2b, flow f4ab821 |
 | Die area | at most 30,418 um2 | 30,418 um2 (198.342 x 153.36 um) | every run from 2b on |
-| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 6, flow 33897fc |
-| Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 6, flow 33897fc |
+| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 9, route 1049582 |
+| Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 9, route 1049582 |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
-| Cells | at most 100,000 | 73,938 synthesized, 75,245 placed | size in the sign-off of run 6, flow 33897fc |
+| Cells | at most 100,000 | 75,035 synthesized | size in the sign-off of run 9, route 1049582 |
 | Idle standard-cell power | at most 15% of load | 3.80% (21.611 mW load, 0.822 mW idle, extracted) | `scripts/power_ratio.py`, run 6, flow 33897fc |
-| SLVT share | at most 32% | 0.27% | `scripts/vt_share.py`, run 6, flow 33897fc |
-| Static IR drop | 3% per rail | 1.02% (7.2 mV), 3 mW per SRAM | ir in the sign-off of run 6, flow 33897fc |
-| Routing, DRC, LVS | clean | 2,938 router violations, 116 DRC markers on 64 of 320 windows, 116 shorts | sign-off of run 6, flow 33897fc |
-| Grid, placement, macros | clean | PASS | sign-off of run 6, flow 33897fc |
-| Equivalence, crossings, structure | clean | PASS; the RTL comparison cannot confirm one constant register | sign-off of run 6, flow 33897fc |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.7%; 47 of 50 caught | sign-off of run 6; mutants at commit 6fd4a51 |
+| SLVT share | at most 32% | 0.81% | `scripts/vt_share.py`, run 9 |
+| Static IR drop | 3% per rail | 0.95% (6.6 mV), 3 mW per SRAM, an estimate | ir in the sign-off of run 9, route 1049582 |
+| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes; 0 shorts, 0 opens | sign-off of run 9, route 1049582 |
+| Grid, placement, macros | clean | PASS | sign-off of run 9, route 1049582 |
+| Equivalence, crossings, structure, RTL comparison | clean | PASS | sign-off of run 9, route 1049582 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 caught | sign-off of run 9, route 1049582 |
 | Scan shift through every chain | 8 chains | PASS, 8,914 flops | `scripts/scan_shift.py`, run 6, flow 33897fc |
-| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py` in the make signoff of run 6 |
+| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 9 |
 
 ## RTL freeze and outline
 
@@ -81,45 +79,38 @@ One RTL change followed the freeze, with its reason from the rtl check of run 6.
 The write-back's write path carried a two-bit SRAM code whose bit 1 was always
 set, since every write goes to u_mat0 or u_mat1, so synthesis tied the register
 to 1 and the random runs could not confirm it. Commit 8f97cd4 carries a one-bit
-matrix select (`wr_mat`) instead, and the sign-off bench passes on it
-(14 of 14 items). Synthesis then gives 74,526 cells against 73,942, three flops
+matrix select (`wr_mat`) instead. The sign-off bench passes on it (14 of 14
+items), and so does the RTL comparison on run 9's database. Synthesis then gives 74,526 cells against 73,942, three flops
 fewer and a different mapping of the register file's multiplexers, with 0.2%
 more area.
 
 ## Open items
 
 Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
-`signoff/pending` with its figure from run 6, with what later runs changed.
+`signoff/pending` with its figure from run 9.
 
-- Routing, DRC and LVS: the router needs about ten passes over this block, of 40
-  to 70 minutes each at 14 threads, and no uncapped route has ended yet. Run 8's
-  markers sit mostly on M2 pin access, a quarter of them on AO221x1 cells (1% of
-  the cells), which run 9 bars with four more cells of the kind.
-- Slack: setup -21.9 ps and hold -6.8 ps, each on one endpoint in run 6. The
-  routed ECO stage diverged on run 6 because it extracted parasitics in the
-  session that it then routed, which drops the router's patches. Flow commit
-  e458afb extracts in a session of its own and reads the constraints again over
-  the parasitics, which moves the flow's fast-corner hold onto sign-off's. The
-  whole ECO stage has not yet run on a routed database.
-- Slew: the SRAM clock gates of run 6 are ICGx1 cells 60 um from the SRAM clock
-  pins (560 ps at the slow corner). From flow commit 7108ddf each is an ICGx4
-  beside its pin, with no slew violation at global route in runs 7, 8 and 9; no
-  routed database has them yet.
-- Clock slew: two lane clock pins of run 6 at 60.7 ps against 60 ps at TT. Leaf
-  clusters of 16 sinks within 30 um (run 8 on) shorten the leaf wires; not yet
-  seen at sign-off.
-- RTL comparison: the write-back carries a one-bit matrix select from commit
-  8f97cd4, and the [[retimed]] entry is gone; the rtl check needs a final
-  database to run again.
+- Hold: -0.9 ps at FF on one scan input of the register file. Slew: three
+  output port buffers at the end of long nets. Both are the work of the routed
+  ECO stage, which on run 9 inserted 102 hold and 5 slew buffers and then
+  stopped in its router pass, because a scan-enable pin beside the new cells
+  lost its access point (DRT-1231). Its incremental pass also covers the whole
+  die and takes over an hour at six threads.
+- Clock slew and port skew: u_stream_out/pivot_event hangs on a leaf net of the
+  ungated branch whose buffers all stand in the west, 120 um from the register.
+  Three splits of such nets were tried on run 9's tree (record of run 9,
+  section 5) and none kept the port registers within 50.85 ps, so the flow is
+  unchanged.
+- A whole make signoff from a clean checkout with the route to its end has not
+  yet run. Its stages now take about 4.5 hours without the ECO.
 - CI takes about 28 minutes against the aim of 20 (see Commands).
 
 Known weaknesses, each also in the documents named:
 
-- Three mutants survive the sign-off bench (47 of 50 caught): two hold the ERU
-  clock gate open, which no port shows, and one sits on the W0 compare of
-  register-file entry 30, which no input sequence reaches. `make check-gates`
-  and `make check-units` catch all three, outside the sign-off (verification
-  document).
+- Two mutants survive the sign-off bench in run 9's draw (29 of 30 and 18 of
+  20 caught): both hold the ERU clock gate open, which no port shows. An
+  earlier draw also left the W0 compare of register-file entry 30, which no
+  input sequence reaches. `make check-gates` and `make check-units` catch all
+  three, outside the sign-off (verification document).
 - The bench's own four-state check does not work in Verilator (two-state) or in
   Icarus 13, so unknown outputs after reset rest on the four-state script
   (verification document).
