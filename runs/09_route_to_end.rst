@@ -158,7 +158,7 @@ and in the third attempt 35 port registers moved onto two of its trunk nets,
 loaded those nets enough to make the registers still on them later. Splitting
 only registers more than 80 um from their driver takes three buffers (one
 register of clk_ctrl and three of the ungated clk_core branch, pivot_event
-among them) and leaves the rest of the tree alone. Flow commit (this record)
+among them) and leaves the rest of the tree alone. Flow commit bc42b55
 makes that last form a step of the port-register stage. Run 10 then went on
 through the tree's repair and global route. The following table compares it
 with run 9 at global route.

@@ -53,7 +53,8 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 9    1049582  8f97cd4  final         +18.1  0       -2.3   --        0       flow extraction
 9    1049582  8f97cd4  sign-off      +18.1  0       -0.9   --        0       10,597 um2 cells
 9    dddce96  8f97cd4  routed ECO    --     --      --     --        --      stopped, DRT-1231
-10   scratch  8f97cd4  clock tree    --     --      --     --        --      port regs 69.9 ps
+10   bc42b55  8f97cd4  clock tree    +8.6   0       +4.9   --        --      2,518 hold bufs
+10   bc42b55  8f97cd4  global route  -1.7   -1.7    +8.2   0         --      721,908 um wire
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -84,8 +85,10 @@ The same global-route database of run 9 was later routed by the route stage
 without a cap, at 14 threads, and ended with no violation after seven passes.
 The final stage and the whole sign-off ran on it, and the routed ECO stage
 stopped in its router pass. Run 10 tried splits of the wide clock leaf nets on
-run 9's clock tree with scripts outside the flow, and none was adopted. Both
-are described in the record of run 9.
+run 9's clock tree. The first three were scripts outside the flow and were not
+adopted. The fourth became a step of the port-register stage (flow commit
+bc42b55), and run 10 took it through the tree's repair and global route. Both
+runs are described in the record of run 9.
 
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die

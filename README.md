@@ -97,9 +97,11 @@ Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
   die and takes over an hour at six threads.
 - Clock slew and port skew: u_stream_out/pivot_event hangs on a leaf net of the
   ungated branch whose buffers all stand in the west, 120 um from the register.
-  Three splits of such nets were tried on run 9's tree (record of run 9,
-  section 5) and none kept the port registers within 50.85 ps, so the flow is
-  unchanged.
+  From flow commit bc42b55 the port-register stage moves registers more than
+  80 um from their clock driver onto a buffer beside them. On run 9's tree
+  (run 10) that took pivot_event's clock slew from 149.1 to 11.5 ps at SS and
+  the worst port register from 53.0 to 21.9 ps at global route. Run 10 is not
+  routed.
 - A whole make signoff from a clean checkout with the route to its end has not
   yet run. Its stages now take about 4.5 hours without the ECO.
 - CI takes about 28 minutes against the aim of 20 (see Commands).
@@ -155,8 +157,9 @@ placement is written, its timing in both modes, the floorplan check and
 
 CI does not yet meet the specification's aim of 20 minutes. On a clean clone
 of commit e7bb993 it passed in 27 min 58 s, with a fill and extraction stage
-and a partial sign-off at eight threads beside it; an earlier clone of commit
-1af4ada took 41 min 18 s beside a detailed route at 14 threads. The function
+and a partial sign-off at eight threads beside it, and on one of commit
+d9c732c in 31 min 6 s beside a sign-off run and a routed ECO at eight threads
+each. The function
 checks take about 10 minutes of that (mutants 454 s), so the flow sets the
 time: synthesis takes about 5 minutes on one thread, and the timing- and
 routability-driven global placement about 20 minutes at eight threads, most of
