@@ -79,16 +79,24 @@ record        fail    figures differ from runs/signoff.csv (power, setup, wire)
 
 The other fourteen checks pass. The pending rows of routing, DRC, LVS and rtl
 were then removed (commit d9c732c), and the run was repeated with --record to
-write its figures into runs/signoff.csv. The four checks of the project, run on
-the same database, gave the following results.
+write its figures into runs/signoff.csv. It gave the same figures and the
+following verdict.
+
+::
+
+    SIGNOFF OPEN stevia_zfp (not signed off): 25 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four checks of the project, run on the same database, gave the following
+results.
 
 =================  ======================================================
 Check              Result
 =================  ======================================================
 xcheck             PASS, 15 outputs known from reset
 vt_share           PASS, SLVT 0.81% of cells
-scan_shift         see section 6
-power_ratio        see section 6
+scan_shift         PASS, 8 chains, 8,911 flops, every pattern returned
+power_ratio        PASS, 0.0432 (22.347 mW load, 0.966 mW idle), an estimate
 =================  ======================================================
 
 3. Open timing and electrical items
@@ -118,9 +126,12 @@ scan enable comes from net6643, a 50-pin net driven by the repeater wire6655
 (BUFx24). The routed database stores one preferred access point for it. A
 second run gave every new and resized cell two free sites on either side, in
 case the new cells had blocked the pin, and stopped on the same pin at the
-same point of the pass, so the new cells' sites are not the cause. Which of
-the repairs took up net6643 or its repeater is not yet known. The stage wrote
-no database in either run.
+same point of the pass, so the new cells' sites are not the cause. A probe
+that repeated the stage's repairs and listed the nets to be routed again showed
+that net6643 is not among the 213 and keeps its wire, and that none of its
+cells is new, moved or resized. The router thus loses the access point of a pin
+on a net that the ECO never touched. The stage wrote no database in either
+run.
 
 The incremental pass is also no quicker than a full pass. It works through
 every tile of the die and had reached 40% after 32.5 minutes at six threads
@@ -180,6 +191,9 @@ The worst register clock pin at global route is then an SRAM clock pin
 6. Not done
 ===========
 
-The second sign-off run with --record was stopped to give the machine to the
-ECO's second run, so runs/signoff.csv still holds the figures of run 6. The routed ECO is not run to its end. No run of make signoff from a
-clean checkout includes the route to its end yet.
+The idle power check first failed to build its simulator, because the session
+that ran it had inherited make's flags from the shell that started it. It
+passed when run again alone. The first sign-off run with --record was stopped
+to give the machine to the ECO's second run, and was then run again. The routed
+ECO has not run to its end, run 10 is not routed, and no make signoff from a
+clean checkout has yet run the route to its end.

@@ -23,12 +23,12 @@ The block is **not signed off**. The RTL is frozen and the die outline fixed
 routed database is now that of run 9. Its global route came from a clean
 checkout (flow commits c945f95 and e458afb), and the route stage of flow commit
 1049582 then ran the detailed router to its own end: no violation after seven
-passes, 137 minutes at 14 threads. Sign-off on that database passes routing,
-DRC, LVS, equivalence, the RTL comparison and every other check except three:
-hold misses by 0.9 ps on one scan input, one register of the ungated clock
-branch (u_stream_out/pivot_event, 120 um from its clock driver) misses clock
-slew and port skew, and three output port buffers miss the slew limit. Each
-stands in `signoff/pending` with its figure. The routed ECO stage, which
+passes, 137 minutes at 14 threads. Sign-off on that database ends in SIGNOFF
+OPEN with 25 checks passed, among them routing, DRC, LVS, equivalence and the
+RTL comparison, and three open. Hold misses by 0.9 ps on one scan input, one
+register of the ungated clock branch (u_stream_out/pivot_event, 120 um from its
+clock driver) misses clock slew and port skew, and three output port buffers
+miss the slew limit. Each stands in `signoff/pending` with its figure. The routed ECO stage, which
 repairs hold and slew, stopped on a router error (DRT-1231) and wrote no
 database. No make signoff from a clean checkout has yet run the route to its
 end. The record of run 9 (runs/09_route_to_end.rst) gives the run.
@@ -54,14 +54,14 @@ are estimates.
 | Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 9, route 1049582 |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
 | Cells | at most 100,000 | 75,035 synthesized | size in the sign-off of run 9, route 1049582 |
-| Idle standard-cell power | at most 15% of load | 3.80% (21.611 mW load, 0.822 mW idle, extracted) | `scripts/power_ratio.py`, run 6, flow 33897fc |
+| Idle standard-cell power | at most 15% of load | 4.32% (22.347 mW load, 0.966 mW idle, extracted) | `scripts/power_ratio.py`, run 9 |
 | SLVT share | at most 32% | 0.81% | `scripts/vt_share.py`, run 9 |
 | Static IR drop | 3% per rail | 0.95% (6.6 mV), 3 mW per SRAM, an estimate | ir in the sign-off of run 9, route 1049582 |
 | Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes; 0 shorts, 0 opens | sign-off of run 9, route 1049582 |
 | Grid, placement, macros | clean | PASS | sign-off of run 9, route 1049582 |
 | Equivalence, crossings, structure, RTL comparison | clean | PASS | sign-off of run 9, route 1049582 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 caught | sign-off of run 9, route 1049582 |
-| Scan shift through every chain | 8 chains | PASS, 8,914 flops | `scripts/scan_shift.py`, run 6, flow 33897fc |
+| Scan shift through every chain | 8 chains | PASS, 8,911 flops | `scripts/scan_shift.py`, run 9 |
 | Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 9 |
 
 ## RTL freeze and outline
@@ -92,8 +92,8 @@ Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
 - Hold: -0.9 ps at FF on one scan input of the register file. Slew: three
   output port buffers at the end of long nets. Both are the work of the routed
   ECO stage, which on run 9 inserted 102 hold and 5 slew buffers and then
-  stopped in its router pass, because a scan-enable pin beside the new cells
-  lost its access point (DRT-1231). Its incremental pass also covers the whole
+  stopped in its router pass, because a scan-enable pin on a net that the ECO
+  never touched lost its access point (DRT-1231). Its incremental pass also covers the whole
   die and takes over an hour at six threads.
 - Clock slew and port skew: u_stream_out/pivot_event hangs on a leaf net of the
   ungated branch whose buffers all stand in the west, 120 um from the register.
