@@ -130,7 +130,9 @@ same point of the pass, so the new cells' sites are not the cause. A probe
 that repeated the stage's repairs and listed the nets to be routed again showed
 that net6643 is not among the 213 and keeps its wire, and that none of its
 cells is new, moved or resized. The router thus loses the access point of a pin
-on a net that the ECO never touched. The stage wrote no database in either
+on a net that the ECO never touched. The router's pin access step, run alone
+after the same repairs, found an access point on every pin, that one included,
+so the loss happens inside the routing pass. The stage wrote no database in either
 run.
 
 The incremental pass is also no quicker than a full pass. It works through
