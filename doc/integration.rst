@@ -102,21 +102,22 @@ with 3 mW for each SRAM macro, with the chip feeding the M7 straps where its M8
 straps cross them. The chip's own drop adds to the block's, so the 3% limit on
 each rail is shared between the levels. The block takes half of it: its own drop
 must stay within 1.5% (10.5 mV at 0.7 V), and the chip's grid down to the
-block's M7 pins has the other 1.5%. Run 6 measured 1.02% (7.2 mV) in the block,
-with 41.8 mW of total power on the sustained workload, so the block keeps about
-a third of its share in hand. The SRAM power is the 3 mW a macro above, not the
+block's M7 pins has the other 1.5%. Run 9 measured 0.95% (6.6 mV) in the block,
+with 43.2 mW of total power on the sustained workload, so the block keeps over
+a third of its share in hand (run 6: 1.02%, 41.8 mW). The SRAM power is the 3 mW a macro above, not the
 typical-only SRAM model's own figure, so the drop is an estimate.
 
 The following table gives the power of the two windows of the bench's sustained
-workload on the final database of run 6, with extracted parasitics at the
+workload on the final database of run 9, with extracted parasitics at the
 typical corner (scripts/power_ratio.py). SRAM power there comes from the
-typical-only SRAM model, so it is an estimate and is kept apart.
+typical-only SRAM model, so it is an estimate and is kept apart. The idle
+standard-cell power is 4.32% of the load figure (3.80% in run 6).
 
 =====================  ===================  ==========  ==========
 Window                 Standard cells (mW)  Clock (mW)  SRAMs (mW)
 =====================  ===================  ==========  ==========
-load, 9.4 to 54.9 us   21.611               4.436       4.191
-idle, 55.9 to 59.0 us  0.822                0.637       0.516
+load, 9.4 to 54.9 us   22.347               4.795       4.191
+idle, 55.9 to 59.0 us  0.966                0.775       0.516
 =====================  ===================  ==========  ==========
 
 7. Hand-off views
