@@ -73,7 +73,7 @@ electrical    open    3 pins over 320 ps at SS, all output buffer inputs (worst
                       output6451/A, 366.5 ps)
 ir            pass    0.95% on VDD, 0.89% on VSS (6.6 mV), an estimate
 power         pass    43.15 mW on the workload at TT, an estimate
-mutants       pass    29 of 30 caught, control 18 of 20 (survivors 10 and 100)
+mutants       pass    29 of 30 caught, control 18 of 20 (survivors 10, 100, 105)
 record        fail    figures differ from runs/signoff.csv (power, setup, wire)
 ============  ======  ================================================================
 

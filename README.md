@@ -108,11 +108,11 @@ Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
 
 Known weaknesses, each also in the documents named:
 
-- Two mutants survive the sign-off bench in run 9's draw (29 of 30 and 18 of
-  20 caught): both hold the ERU clock gate open, which no port shows. An
-  earlier draw also left the W0 compare of register-file entry 30, which no
-  input sequence reaches. `make check-gates` and `make check-units` catch all
-  three, outside the sign-off (verification document).
+- Three mutants survive the sign-off bench (29 of 30 and 18 of 20 caught in
+  run 9): two hold the ERU clock gate open, which no port shows, and one sits
+  on the W0 compare of register-file entry 30, which no input sequence reaches.
+  `make check-gates` and `make check-units` catch all three, outside the
+  sign-off (verification document).
 - The bench's own four-state check does not work in Verilator (two-state) or in
   Icarus 13, so unknown outputs after reset rest on the four-state script
   (verification document).
