@@ -104,7 +104,7 @@ Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
   routed.
 - A whole make signoff from a clean checkout with the route to its end has not
   yet run. Its stages now take about 4.5 hours without the ECO.
-- CI takes about 28 minutes against the aim of 20 (see Commands).
+- CI takes about 31 minutes against the aim of 20 (see Commands).
 
 Known weaknesses, each also in the documents named:
 
@@ -157,9 +157,9 @@ placement is written, its timing in both modes, the floorplan check and
 
 CI does not yet meet the specification's aim of 20 minutes. On a clean clone
 of commit e7bb993 it passed in 27 min 58 s, with a fill and extraction stage
-and a partial sign-off at eight threads beside it, and on one of commit
+and a partial sign-off at eight threads beside it, on one of commit
 d9c732c in 31 min 6 s beside a sign-off run and a routed ECO at eight threads
-each. The function
+each, and on one of commit eff7613 in 31 min 20 s with little else running. The function
 checks take about 10 minutes of that (mutants 454 s), so the flow sets the
 time: synthesis takes about 5 minutes on one thread, and the timing- and
 routability-driven global placement about 20 minutes at eight threads, most of
