@@ -50,7 +50,6 @@ proc split_wide_leaf_nets {} {
     set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     set tolerance_ps 5.0
 
-    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set pins {}
     foreach pin [sta::all_registers -clock_pins] {

@@ -145,7 +145,6 @@ foreach net $port_clock_nets {
     }
 }
 puts "port_clock: [llength $chosen] delay buffers removed: $chosen"
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Wide leaf nets

@@ -55,7 +55,7 @@ proc port_registers {} {
     return $found
 }
 
-# {register {clock {corner ps}}}: clock arrival of each port register against its clock's mean
+# {clock {corner seconds}}: mean clock arrival of each clock's registers
 proc clock_means {} {
     set means {}
     foreach clock [all_clocks] {
@@ -65,16 +65,11 @@ proc clock_means {} {
     return $means
 }
 
-# Callers that edit one register at a time pass the registers and means, which barely move.
-proc port_register_offsets {{registers ""} {means ""}} {
-    if {$registers eq ""} {
-        set registers [port_registers]
-    }
-    if {$means eq ""} {
-        set means [clock_means]
-    }
+# {register {clock {corner ps}}}: clock arrival of each port register against its clock's mean
+proc port_register_offsets {} {
+    set means [clock_means]
     set offsets {}
-    dict for {name port} $registers {
+    dict for {name port} [port_registers] {
         set vertex [lindex [[get_pins $name/CLK] vertices] 0]
         dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
             dict for {corner seconds} $corners {
