@@ -54,15 +54,15 @@ are estimates.
 | Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 9, route 1049582 |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
 | Cells | at most 100,000 | 75,035 synthesized | size in the sign-off of run 9, route 1049582 |
-| Idle standard-cell power | at most 15% of load | 4.32% (22.347 mW load, 0.966 mW idle, extracted) | `scripts/power_ratio.py`, run 9 |
-| SLVT share | at most 32% | 0.81% | `scripts/vt_share.py`, run 9 |
+| Idle standard-cell power | at most 15% of load | 4.32% (22.347 mW load, 0.966 mW idle, extracted) | `scripts/power_ratio.py`, run 9, route 1049582 |
+| SLVT share | at most 32% | 0.81% | `scripts/vt_share.py`, run 9, route 1049582 |
 | Static IR drop | 3% per rail | 0.95% (6.6 mV), 3 mW per SRAM, an estimate | ir in the sign-off of run 9, route 1049582 |
 | Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes; 0 shorts, 0 opens | sign-off of run 9, route 1049582 |
 | Grid, placement, macros | clean | PASS | sign-off of run 9, route 1049582 |
 | Equivalence, crossings, structure, RTL comparison | clean | PASS | sign-off of run 9, route 1049582 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 caught | sign-off of run 9, route 1049582 |
-| Scan shift through every chain | 8 chains | PASS, 8,911 flops | `scripts/scan_shift.py`, run 9 |
-| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 9 |
+| Scan shift through every chain | 8 chains | PASS, 8,911 flops | `scripts/scan_shift.py`, run 9, route 1049582 |
+| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 9, route 1049582 |
 
 ## RTL freeze and outline
 
