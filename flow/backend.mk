@@ -13,8 +13,9 @@ SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Ma
 CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl flow/constant_nets.tcl
 BACKEND_VARS   := CELL_PADDING DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
 
-# make eco adds a repair round on extracted parasitics ahead of the final stage.
-ECO            ?= 0
+# The ECO stage repairs the routed database on extracted parasitics ahead of the final
+# stage; ECO=0 leaves it out.
+ECO            ?= 1
 FINAL_INPUT    := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 
 .PHONY: cts grt route eco final gds views signoff
@@ -41,10 +42,10 @@ $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_THREADS)
 
 $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/extract.tcl flow/eco.tcl,$(BACKEND_VARS) ROUTE_THREADS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.py,$(BACKEND_VARS) ROUTE_THREADS)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/final.tcl,$(BACKEND_VARS))
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/final.tcl,$(BACKEND_VARS))
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -80,11 +81,18 @@ $(B)/5_route.odb: $(B)/stamps/route.sha
 eco:
 	$(MAKE) $(SELF) views ECO=1
 
+# The repair ends at global route (5_eco_grt.odb); the router then runs in sessions of its
+# own, each started again with more nets to route if a pin lost its access point.
 $(B)/5_eco.odb: $(B)/stamps/eco.sha
 	IN_DB=$(B)/5_route.odb OUT_SPEF=$(B)/5_route.spef \
 	  $(OPENROAD) -log $(LOGS)/5_eco_extract.log flow/extract.tcl
-	IN_DB=$(B)/5_route.odb IN_SPEF=$(B)/5_route.spef OUT_DB=$@.tmp \
-	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) -log $(LOGS)/5_eco.log flow/eco.tcl
+	IN_DB=$(B)/5_route.odb IN_SPEF=$(B)/5_route.spef OUT_DB=$(B)/5_eco_grt.odb.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_eco.log flow/eco.tcl
+	mv $(B)/5_eco_grt.odb.tmp $(B)/5_eco_grt.odb
+	rm -f $(B)/eco_no_access.txt
+	OPENROAD="$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))" \
+	IN_DB=$(B)/5_eco_grt.odb OUT_DB=$@.tmp LOG=$(LOGS)/5_eco_route.log \
+	NO_ACCESS_PINS=$(B)/eco_no_access.txt ATTEMPTS=4 $(PYTHON_EXE) flow/eco_route.py
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl: slew, setup and hold repair on the routed database
+# eco.tcl: slew, setup and hold repair on the routed database, up to global route
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -97,32 +97,8 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-# Every other net keeps its wire, so the router's first pass routes only the nets without
-# one, and its later passes work only where markers remain.
-detailed_route \
-    -output_drc $::env(REPORTS)/5_eco_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
-
-# Nets left without a wire
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-if {$unrouted} {
-    error "eco: $unrouted nets left without a wire"
-}
-
-# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
-# The final stage extracts the repaired database and reports its timing.
-global_connect
+# flow/eco_route.tcl routes the repaired database in sessions of its own (flow/eco_route.py).
 write_db $::env(OUT_DB)

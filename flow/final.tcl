@@ -38,7 +38,10 @@ write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
 # Extraction
 # ----------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, so both corners read the same parasitics.
+# ASAP7 has one set of extraction rules, so both corners read the same parasitics, and
+# sign-off's extraction reads the same rules with the platform's via resistance.
+source flow/cut_rc.tcl
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
