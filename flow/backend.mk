@@ -18,7 +18,7 @@ BACKEND_VARS   := CELL_PADDING DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_
 ECO            ?= 1
 FINAL_INPUT    := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 
-.PHONY: cts grt route eco final gds views signoff
+.PHONY: cts grt route eco final gds views signoff signoff-checks
 
 cts:   $(B)/4_cts.odb
 grt:   $(B)/5_1_grt.odb
@@ -191,14 +191,21 @@ views-check-bad: views-check
 # Sign-off from a clean build
 # ----------------------------------------------------------------------------
 
-# The sign-off command and the project's checks both run, and either failing fails the target.
+# The sign-off command and the project's checks both run, side by side on the final
+# database, and either failing fails the target.
 signoff:
 	$(MAKE) $(SELF) clean-flow
 	rm -rf $(V)
 	$(MAKE) $(SELF) views ECO=$(ECO)
+	$(MAKE) $(SELF) signoff-checks ECO=$(ECO)
+
+signoff-checks:
 	status=0; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(PYTHON_EXE) scripts/run_checks.py $(B)/6_final.odb \
+	  > $(LOGS)/run_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/stevia_zfp.toml 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	$(PYTHON_EXE) scripts/run_checks.py $(B)/6_final.odb 2>&1 | tee $(LOGS)/run_checks.log || status=1; \
+	wait $$checks || status=1; \
+	cat $(LOGS)/run_checks.log; \
 	exit $$status
 
 .DEFAULT_GOAL  := $(BACKEND_GOAL)
