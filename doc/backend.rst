@@ -275,6 +275,32 @@ The detailed router runs to its own end at 14 threads. Run 9 needed seven
 passes and 137 minutes, with 20,230, 2,615 and 1,482 violations after the first
 three passes and none after the seventh, and held 30.1 GB at its peak.
 
+The routed ECO stage repairs slew, setup and hold on the routed database, and
+from flow commit fe006c2 make signoff runs it (ECO=0 leaves it out). It runs in
+three steps, each in sessions of its own:
+
+* Extraction of the routed database. Every cut layer gets the platform's via
+  resistance first, as sign-off's extraction does; the technology LEF gives
+  the cuts none, so the flow's extractions counted vias as shorts before that
+  commit. The final stage's extraction does the same.
+* Repair on that SPEF, read at both corners (ASAP7 has one rule set, and
+  sign-off times every corner with it), with the constraints read again over
+  it: slew with a margin of 10%, setup with 5 ps and SLVT cells released,
+  hold with 10 ps. Cells that were there before are locked during
+  legalization, so only new and resized cells move. Only the nets on new,
+  resized or moved cells lose their wires; an incremental global route gives
+  them guides and writes 5_eco_grt.odb.
+* Detailed route under flow/eco_route.py. The router can lose the access point
+  of a pin on a net that the repair never touched (DRT-1231, record of run 9,
+  section 4), and then goes on to the end of its pass before it fails. The
+  driver reads the router's output as it comes, stops the router at the first
+  such line, and starts it again from 5_eco_grt.odb with that pin's net
+  unrouted as well, at most four times. make check-eco-driver shows the driver
+  passing two lost pins and failing on a crash and on a pin that is lost again.
+
+The router's incremental pass works through every tile of the die, so the
+stage takes most of an hour even for a hundred new cells.
+
 The following table gives the global route of the run of section 6.
 
 =====  ============  ============  ==========  ========
