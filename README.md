@@ -155,11 +155,13 @@ and in parallel synthesis, floorplan and placement at 1,017 ps. Once the
 placement is written, its timing in both modes, the floorplan check and
 `signoff --early` run side by side.
 
+CI also runs `make check-eco-driver`, the check of the routed ECO's router
+driver against stand-in scripts (two lost pins pass; a crash and a pin lost
+again fail).
+
 CI does not yet meet the specification's aim of 20 minutes. On a clean clone
-of commit e7bb993 it passed in 27 min 58 s, with a fill and extraction stage
-and a partial sign-off at eight threads beside it, on one of commit
-d9c732c in 31 min 6 s beside a sign-off run and a routed ECO at eight threads
-each, and on one of commit eff7613 in 31 min 20 s with little else running. The function
+of commit eff7613 it passed in 31 min 20 s with little else running, and on one
+of commit da04763 in 29 min 26 s beside a detailed route at 14 threads. The function
 checks take about 10 minutes of that (mutants 454 s), so the flow sets the
 time: synthesis takes about 5 minutes on one thread, and the timing- and
 routability-driven global placement about 20 minutes at eight threads, most of
@@ -168,10 +170,12 @@ it in the placer's two whole-design repairs, which run on one thread. Reaching
 dropped to get there.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
-`make eco` (a repair round on the routed database ahead of the final stage),
+`make eco` (the repair round on the routed database ahead of the final stage,
+which make signoff runs unless ECO=0 is given),
 `make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of the hand-off, read
 back by `make views-check`), `make checks` (the project's own checks on the
 final database), `make check-units` and `make check-gates` (unit benches and the
 idle clock-gate check), `make layout-picture` and `make marker-picture`, and
-`make signoff` (everything from a clean checkout to GDS, then the whole
-sign-off and the own checks; it takes hours).
+`make signoff` (everything from a clean checkout to GDS and the views, then
+`make signoff-checks`: the whole sign-off and the own checks side by side on
+the final database; it takes hours).
