@@ -30,7 +30,7 @@ Stage              Target        Output                          Run time
 Clock tree         make cts      4_cts.odb                       13 min
 Global route       make grt      5_1_grt.odb                     16 min
 Detailed route     make route    5_route.odb                     156 min, 2 passes
-Routed ECO         make eco      5_eco.odb                       not yet run
+Routed ECO         make eco      5_eco_grt.odb, 5_eco.odb        not yet ended
 Fill, extraction   make final    6_final.odb, 6_final.spef       6 min
 GDS                make gds      6_final.gds                     26 s
 Hand-off views     make views    build/views                     4 min
@@ -273,7 +273,10 @@ ASAP7 has no antenna rules, and check_antennas reports no violation.
 
 The detailed router runs to its own end at 14 threads. Run 9 needed seven
 passes and 137 minutes, with 20,230, 2,615 and 1,482 violations after the first
-three passes and none after the seventh, and held 30.1 GB at its peak.
+three passes and none after the seventh, and held 30.1 GB at its peak. Run 11,
+from a clean checkout with the clock split, needed seven passes and 126
+minutes (20,454, 2,455 and 1,591 violations after the first three, none after
+the seventh, 29.7 GB at its peak).
 
 The routed ECO stage repairs slew, setup and hold on the routed database, and
 from flow commit fe006c2 make signoff runs it (ECO=0 leaves it out). It runs in
@@ -298,8 +301,12 @@ three steps, each in sessions of its own:
   unrouted as well, at most four times. make check-eco-driver shows the driver
   passing two lost pins and failing on a crash and on a pin that is lost again.
 
-The router's incremental pass works through every tile of the die, so the
-stage takes most of an hour even for a hundred new cells.
+The router's incremental pass works through every tile of the die, so each of
+its passes takes about 30 minutes at 14 threads even for a hundred new cells.
+On run 11 the repair inserted 146 hold buffers with its 10 ps margin, where
+sign-off found hold met by 3.8 ps without them, and the router lost a pin's
+access point in its first pass and, started again, in its third (record of run
+11, section 5). The stage had not ended when this was written.
 
 The following table gives the global route of the run of section 6.
 
@@ -487,10 +494,12 @@ drop (6.6 mV), both estimates.
 
 The following items are open.
 
-* A whole make signoff from a clean checkout with the route to its end (run 9
-  routed its clean global-route database by the route stage alone).
-* The routed ECO stage to its end, for the last hold and slew misses. On run 9
-  it stopped on DRT-1231 (record of run 9, section 4).
-* The wide leaf net of the ungated clock branch at u_stream_out/pivot_event.
+* The routed ECO stage to its end, for the last setup and slew misses. On run
+  11 its router lost the access point of a scan-enable pin in its first and
+  third passes, and its third attempt had not ended (record of run 11,
+  section 5). Hold passes at sign-off without the ECO's hold buffers.
+* A whole make signoff from a clean checkout to its verdict with the ECO.
+* Clock slew at TT on 11 lane clock pins of run 11 (worst 66.2 ps against
+  60 ps); port skew passes there (32.0 ps).
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.

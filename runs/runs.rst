@@ -55,6 +55,14 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 9    dddce96  8f97cd4  routed ECO    --     --      --     --        --      stopped, DRT-1231
 10   bc42b55  8f97cd4  clock tree    +8.6   0       +4.9   --        --      2,518 hold bufs
 10   bc42b55  8f97cd4  global route  -1.7   -1.7    +8.2   0         --      721,908 um wire
+9g   fe006c2  8f97cd4  routed ECO    --     --      --     --        --      stopped for memory
+11   9d06c46  8f97cd4  placement     +21.1  0       --     --        --      75,039 cells
+11   9d06c46  8f97cd4  clock tree    +8.6   0       +4.9   --        --      2,518 hold bufs
+11   9d06c46  8f97cd4  global route  -1.1   -1.1    +6.0   0         --      721,579 um wire
+11   9d06c46  8f97cd4  detail route  --     --      --     --        0       seven passes, 126 min
+11   a1aaca1  8f97cd4  final         -9.9   --      +3.8   --        0       without the ECO
+11   a1aaca1  8f97cd4  sign-off      -9.9   -15.6   +3.8   --        0       slack, clocks, slew only
+11   a1aaca1  8f97cd4  routed ECO    --     --      --     --        1,252   2 DRT-1231, not ended
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -90,6 +98,15 @@ adopted. The fourth became a step of the port-register stage (flow commit
 bc42b55), and run 10 took it through the tree's repair and global route. Both
 runs are described in the record of run 9.
 
+Run 9g tried the reworked ECO stage (repair to global route, then the router
+under its driver) on run 9's routed database at seven threads, and was stopped
+after 48 minutes of routing, without a result, when run 11's detailed route
+needed the memory. Run 11 is make signoff ECO=1 from a clean checkout of
+9d06c46 up to detailed route; the rest ran by make views and make
+signoff-checks of a1aaca1, with no earlier stage built again. Its final row
+and partial sign-off row are of the routed database without the ECO, in a
+scratch folder. Both are described in the record of run 11.
+
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
 198.342 x 153.36 um. Run 3 continues
@@ -116,3 +133,6 @@ The runs that decided something have a record of their own:
   barred cells, and the routed ECO's lost patches.
 * 09_route_to_end.rst: the first route to its end, its sign-off, the routed
   ECO's stop on a pin without access, and the clock split trials.
+* 11_clean_signoff_eco.rst: make signoff from a clean checkout with the clock
+  split, the routed ECO in three steps and its router driver, and a partial
+  sign-off of the routed database without the ECO.

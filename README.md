@@ -19,19 +19,22 @@ router's markers in doc/images/route_markers.png, which for run 9 shows none.
 ## Targets and results
 
 The block is **not signed off**. The RTL is frozen and the die outline fixed
-(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). The best
-routed database is now that of run 9. Its global route came from a clean
-checkout (flow commits c945f95 and e458afb), and the route stage of flow commit
-1049582 then ran the detailed router to its own end: no violation after seven
-passes, 137 minutes at 14 threads. Sign-off on that database ends in SIGNOFF
-OPEN with 25 checks passed, among them routing, DRC, LVS, equivalence and the
-RTL comparison, and three open. Hold misses by 0.9 ps on one scan input, one
-register of the ungated clock branch (u_stream_out/pivot_event, 120 um from its
-clock driver) misses clock slew and port skew, and three output port buffers
-miss the slew limit. Each stands in `signoff/pending` with its figure. The routed ECO stage, which
-repairs hold and slew, stopped on a router error (DRT-1231) and wrote no
-database. No make signoff from a clean checkout has yet run the route to its
-end. The record of run 9 (runs/09_route_to_end.rst) gives the run.
+(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). Run 11 is the
+first make signoff from a clean checkout (commit 9d06c46, with the clock split
+of bc42b55) whose detailed route ran to its end: no violation after seven
+passes, 126 minutes at 14 threads. Its routed ECO stage, reworked in flow
+commits fe006c2 to a1aaca1, had not ended when this was written: the router
+lost the access point of a scan-enable pin twice (DRT-1231), in its first and
+third passes, and its driver started it again each time with that pin's net
+unrouted as well. Sign-off's clocks, slack and electrical checks on run 11's
+routed database without the ECO (final stage of a1aaca1) give setup -9.9 ps on
+three endpoints, four output port buffers over the slew limit, and 11 lane
+clock pins over 60 ps of clock slew at TT (worst 66.2 ps); hold and port skew
+pass there (+3.8 ps at FF, 32.0 ps at SS). The last whole sign-off is that of run 9 (SIGNOFF
+OPEN, 25 checks passed, among them routing, DRC, LVS, equivalence and the RTL
+comparison). Each open item stands in `signoff/pending` with its figure. The
+records of run 9 (runs/09_route_to_end.rst) and run 11
+(runs/11_clean_signoff_eco.rst) give the runs.
 
 The following table compares the specification's targets with the measured
 figures. Each figure names the run and the commit that produced it. Figures
@@ -40,12 +43,12 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,017 ps | WNS +18.1 ps | sign-off of run 9, route 1049582 |
+| Core clock, setup at SS with OCV | 1,017 ps | WNS -9.9 ps, 3 of 18,514 endpoints (write-back to register file) | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
 | Control clock | 2,034 ps | met | sign-off of run 9, route 1049582 |
-| Hold at FF | 8 ps uncertainty | WNS -0.9 ps, 1 of 18,514 endpoints (a scan input) | sign-off of run 9, route 1049582 |
-| Port registers near the clock mean | 5% of the period (50.85 ps) | 60.1 ps at SS, 2 of 332 registers (u_stream_out/pivot_event) | sign-off of run 9, route 1049582 |
-| Clock slew | 60 ps | 131.0 ps at TT on 11 of 8,915 clock pins (pivot_event) | sign-off of run 9, route 1049582 |
-| Slew, capacitance, fanout | Liberty and the SDC's limits | 3 output buffer inputs over 320 ps at SS (worst 366.5 ps) | sign-off of run 9, route 1049582 |
+| Hold at FF | 8 ps uncertainty | WNS +3.8 ps | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
+| Port registers near the clock mean | 5% of the period (50.85 ps) | 32.0 ps at SS, 0 of 332 registers over | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
+| Clock slew | 60 ps | 66.2 ps at TT on 11 of 8,915 clock pins (worst g_lane[3].u_lane/store9[2]) | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
+| Slew, capacitance, fanout | Liberty and the SDC's limits | 4 output buffer inputs over 320 ps at SS (worst 359.0 ps) | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
 | Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS; 20 ps more between the clocks | sign-off of run 9, route 1049582 |
 | Utilization at start | 54% | 54.07% | run 2b, flow f4ab821 |
 | Aspect ratio | about 1.3:1 | 1.302 | run 2b, flow f4ab821 |
@@ -87,24 +90,29 @@ more area.
 ## Open items
 
 Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
-`signoff/pending` with its figure from run 9.
+`signoff/pending` with its figure and run.
 
-- Hold: -0.9 ps at FF on one scan input of the register file. Slew: three
-  output port buffers at the end of long nets. Both are the work of the routed
-  ECO stage, which on run 9 inserted 102 hold and 5 slew buffers and then
-  stopped in its router pass, because a scan-enable pin on a net that the ECO
-  never touched lost its access point (DRT-1231). Its incremental pass also covers the whole
-  die and takes over an hour at six threads.
-- Clock slew and port skew: u_stream_out/pivot_event hangs on a leaf net of the
-  ungated branch whose buffers all stand in the west, 120 um from the register.
-  From flow commit bc42b55 the port-register stage moves registers more than
-  80 um from their clock driver onto a buffer beside them. On run 9's tree
-  (run 10) that took pivot_event's clock slew from 149.1 to 11.5 ps at SS and
-  the worst port register from 53.0 to 21.9 ps at global route. Run 10 is not
-  routed.
-- A whole make signoff from a clean checkout with the route to its end has not
-  yet run. Its stages now take about 4.5 hours without the ECO.
-- CI takes about 31 minutes against the aim of 20 (see Commands).
+- Setup and slew: on run 11's routed database, setup misses by 9.9 ps on three
+  endpoints of one write-back to register-file path, and four output port
+  buffers at the end of long nets miss the slew limit. Both are the work of
+  the routed ECO stage. On run 11 it resized 2 cells and inserted 7 slew and
+  146 hold buffers (hold margin 10 ps), and 310 nets lost their wires. Its
+  router then lost the access point of a scan-enable pin of an untouched
+  register in its first pass (u_regfile/entry[42][17]) and, started again, in
+  its third (g_lane[0].u_lane/out_res[5]); each pass takes about 30 minutes at
+  14 threads, since the incremental pass still crosses the whole die, and the
+  first two passes left 1,233 and 759 violations. The third attempt had not
+  ended when this was written. Hold passes at sign-off without the ECO (+3.8
+  ps), so the 146 hold buffers only add margin; an ECO with a smaller hold
+  margin would route a tenth of the nets.
+- Clock slew: on run 11's routed database, 11 of 8,915 clock pins exceed
+  60 ps at TT, worst 66.2 ps at g_lane[3].u_lane/store9[2]. The split of wide
+  leaf nets (flow commit bc42b55) mended u_stream_out/pivot_event (131.0 ps in
+  run 9) and port skew, which now passes at 32.0 ps against 50.85 ps. The lane
+  pins' cause is not yet read from the tree.
+- No make signoff from a clean checkout has yet run to its verdict with the
+  ECO. Its stages take about 4 hours up to the ECO, which takes one to two more.
+- CI takes about 30 minutes against the aim of 20 (see Commands).
 
 Known weaknesses, each also in the documents named:
 
