@@ -102,10 +102,11 @@ Run 9g tried the reworked ECO stage (repair to global route, then the router
 under its driver) on run 9's routed database at seven threads, and was stopped
 after 48 minutes of routing, without a result, when run 11's detailed route
 needed the memory. Run 11 is make signoff ECO=1 from a clean checkout of
-9d06c46 up to detailed route; the rest ran by make views and make
-signoff-checks of a1aaca1, with no earlier stage built again. Its final row
-and partial sign-off row are of the routed database without the ECO, in a
-scratch folder. Both are described in the record of run 11.
+9d06c46 up to detailed route; make views of a1aaca1 then took over from the
+ECO stage, with no earlier stage built again, and had not ended. Its final row
+and partial sign-off row are of the routed database without the ECO, run by
+script in a scratch folder (final stage of a1aaca1, then sign-off's slack,
+electrical and clocks checks alone). Both are described in the record of run 11.
 
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die

@@ -103,8 +103,8 @@ Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
   14 threads, since the incremental pass still crosses the whole die, and the
   first two passes left 1,233 and 759 violations. The third attempt had not
   ended when this was written. Hold passes at sign-off without the ECO (+3.8
-  ps), so the 146 hold buffers only add margin; an ECO with a smaller hold
-  margin would route a tenth of the nets.
+  ps), so the 146 hold buffers only add margin; with a hold margin that only
+  meets sign-off, the repair's own counts leave 9 new or resized cells.
 - Clock slew: on run 11's routed database, 11 of 8,915 clock pins exceed
   60 ps at TT, worst 66.2 ps at g_lane[3].u_lane/store9[2]. The split of wide
   leaf nets (flow commit bc42b55) mended u_stream_out/pivot_event (131.0 ps in
