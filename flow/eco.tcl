@@ -55,7 +55,11 @@ foreach macro [get_cells -hierarchical -filter "ref_name == $::env(MACRO_MASTER)
 unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 set_dont_use $::env(REPAIR_CELLS)
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# The tree and global-route stages repair hold with 10 ps to spare. Here the margin only
+# covers what sign-off needs: run 11 read hold +3.8 ps at FF both here and at sign-off, and
+# its ECO at a 10 ps margin added 146 hold buffers, each one more cell for the router to fit
+# among routed wires.
+repair_timing -hold -hold_margin 2 -allow_setup_violations
 
 # Cells that were there before are locked, so that legalization moves only new and resized ones.
 set locked {}
@@ -73,10 +77,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+proc add_signal_nets {touched_name inst} {
+    upvar $touched_name touched
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -84,6 +86,46 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+set touched {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    lappend changed $inst
+    add_signal_nets touched $inst
+}
+
+# Cells beside a new, resized or moved one lose their nets' wires too. In run 11 the router
+# twice lost the access point of a scan-enable pin on an untouched register that kept its wire
+# (DRT-1231), and routed it once the wire was gone. Neighbours are the cells within 1 um
+# across and one row up or down of a changed cell.
+set reach_x [ord::microns_to_dbu 1.0]
+set reach_y [ord::microns_to_dbu 0.1]
+set changed_boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set neighbours 0
+set changed_nets [dict size $touched]
+if {[llength $changed_boxes]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        foreach reach $changed_boxes {
+            lassign $reach rx0 ry0 rx1 ry1
+            if {$x1 > $rx0 && $x0 < $rx1 && $y1 > $ry0 && $y0 < $ry1} {
+                add_signal_nets touched $inst
+                incr neighbours
+                break
+            }
+        }
+    }
+}
+puts "eco: [llength $changed] changed cells on $changed_nets nets; $neighbours cells within reach, the changed ones included"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
