@@ -289,10 +289,14 @@ three steps, each in sessions of its own:
 * Repair on that SPEF, read at both corners (ASAP7 has one rule set, and
   sign-off times every corner with it), with the constraints read again over
   it: slew with a margin of 10%, setup with 5 ps and SLVT cells released,
-  hold with 10 ps. Cells that were there before are locked during
-  legalization, so only new and resized cells move. Only the nets on new,
-  resized or moved cells lose their wires; an incremental global route gives
-  them guides and writes 5_eco_grt.odb.
+  hold with 2 ps (from flow commit 8e80438; 10 ps before). The tree and
+  global-route stages keep 10 ps of hold margin; here the margin only meets
+  sign-off, so that the router has few new cells to fit among routed wires.
+  Cells that were there before are locked during legalization, so only new
+  and resized cells move. The nets on new, resized or moved cells lose their
+  wires, and from 8e80438 so do the nets of every cell within 1 um across and
+  one row up or down of such a cell; an incremental global route gives them
+  guides and writes 5_eco_grt.odb.
 * Detailed route under flow/eco_route.py. The router can lose the access point
   of a pin on a net that the repair never touched (DRT-1231, record of run 9,
   section 4), and then goes on to the end of its pass before it fails. The

@@ -33,7 +33,7 @@ views: $(V)/stevia_zfp.gds $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib \
 # ----------------------------------------------------------------------------
 
 $(B)/stamps/cts.sha: $(B)/3_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/clock_split.tcl flow/scan_stitch.py flow/port_clock.tcl flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS PORT_BOUND_PS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/clock_split.tcl flow/leaf_buffers.tcl flow/scan_stitch.py flow/port_clock.tcl flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS PORT_BOUND_PS)
 
 $(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS))

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# port_clock.tcl: port registers moved toward the clock mean
+# port_clock.tcl: leaf buffers beside their sinks, port registers toward the clock mean
 # ----------------------------------------------------------------------------
 
 # The tree builder balances the ungated branches against the gated subtrees with
@@ -14,6 +14,15 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/summary.tcl
 set_wire_rc -clock -layer M5
+
+# Leaf buffers move to their sinks first, ahead of the session's first estimate, since the
+# resizer does not see cells that the database moves underneath it (flow/leaf_buffers.tcl).
+# Clusters are at most 30 um across, so a buffer more than 20 um from its sinks' centre
+# stands outside its own cluster.
+source flow/leaf_buffers.tcl
+move_leaf_buffers 20
+detailed_placement
+
 estimate_parasitics -placement
 report_port_registers $::env(REPORTS)/4_3_port_registers_before.txt
 
