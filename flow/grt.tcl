@@ -42,8 +42,12 @@ check_antennas -report_file $::env(REPORTS)/5_1_antenna.rpt
 
 # Routed wires outgrow the global-route estimate. Run 6 had 12 pins over the slew limit after
 # the tree and 51 once extracted at sign-off, so the repair keeps room for the difference.
+# Run 11's four pins over the limit at sign-off (worst output6450/A, 359 ps against 320 ps)
+# were each the far end of a two-pin net of 122 to 135 um from a BUFx2 to an output port
+# buffer, which passed here on estimates; wires over 100 um are buffered whatever their
+# estimate (36 two-pin nets on run 12's tree).
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
 size_up_constant_drivers
 
 # Run 6 lost 6 ps of setup from here to sign-off (-15.6 to -21.9 ps), so the repair aims 15 ps high.
