@@ -7,9 +7,12 @@
 # tree, clkbuf_3_7_0 of g_lane[3] stood at (142.0, 116.1) with its 16 registers centred at
 # (171.2, 145.8), and the far ones saw 80 ps of clock slew at TT on placement estimates (the
 # limit is 60 ps; run 11's routed g_lane[3].u_lane/store9[2] read 66.2 ps). A leaf buffer
-# whose registers' centre lies more than LEAF_MOVE_UM from it moves to that centre: the wire
-# it leaves behind joins its input net, which a buffer of the level above drives with far
-# less load, and the total wire from that buffer to the registers stays about the same.
+# whose sinks' centre lies more than limit_um from it moves to that centre: the wire it
+# leaves behind joins its input net, which a buffer of the level above drives with far less
+# load, and the total wire from that buffer to the sinks stays about the same. On run 12's
+# tree 46 of 1,015 leaf buffers moved at 20 um, and pins over 60 ps at TT on placement
+# estimates fell from 46 to 1 once the wide-net split had run (61.4 ps); port registers
+# stayed within 20.3 ps of their clock's mean.
 # Legalization follows in the caller.
 
 proc is_dummy_load {inst} {
@@ -34,7 +37,8 @@ proc move_leaf_buffers {limit_um} {
         set net [$output getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         # A leaf drives registers, SRAMs and clock gates, never another buffer of the tree.
-        # The tree builder's dummy loads (inverters whose output drives nothing) move with it.
+        # The tree builder's dummy loads (inverters or buffers whose output drives nothing) move
+        # with it.
         set sum_x 0
         set sum_y 0
         set count 0
@@ -44,7 +48,7 @@ proc move_leaf_buffers {limit_um} {
             if {$iterm eq $output} continue
             set sink [$iterm getInst]
             set name [[$sink getMaster] getName]
-            if {[string match INV* $name] && [is_dummy_load $sink]} {
+            if {([string match INV* $name] || [string match BUF* $name]) && [is_dummy_load $sink]} {
                 lappend dummies $sink
                 continue
             }
