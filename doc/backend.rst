@@ -96,6 +96,37 @@ the driver of the ungated branch's net, reached 131.0 ps at TT and arrived
 60.1 ps after the mean at SS. The port-register stage therefore splits such
 nets (section 2.4).
 
+Run 11, routed to its end with the split, still had 11 lane pins over 60 ps at
+TT (worst g_lane[3].u_lane/store9[2], 66.2 ps). Its tree, which run 12 first rebuilt with the same
+figures (2,518 hold buffers, setup +8.6 ps and hold +4.9 ps after the repair),
+shows why: the tree builder leaves the buffers of a branch's last level side by side
+near the branch's own buffer, while the registers of each lie in a cluster up
+to 60 um away. The eight last-level buffers of one lane 3 gate stood in a
+patch of 8 by 25 um at x = 136 to 144 um, y = 113 to 138 um; the registers of clkbuf_3_7_0 were
+centred at (171.2, 145.8), 59 um from it. From flow commit 96b3bfb the
+port-register stage first moves every leaf buffer whose sinks' centre lies more
+than 20 um from it to that centre, with the tree builder's dummy loads on its
+net (leaf_buffers.tcl). The wire it leaves behind joins its input net, which
+the buffer a level up drives with far less load. The following table gives the
+clock pins over the limit at TT, read with placement parasitics and the M5
+clock wire estimate on run 12's tree after the port-register stage, and the
+worst port register's distance from its clock's mean at either corner (flow
+commit in the first column).
+
+==========================  ============  ============  ==========  ===========
+Tree                        Leaf buffers  Pins > 60 ps  Worst (ps)  Port regs.
+                            moved                                   (ps, worst)
+==========================  ============  ============  ==========  ===========
+Without the move (8e80438)  0             46            80.3        29.8
+With the move (96b3bfb)     46 of 1,015   1             61.4        20.3
+==========================  ============  ============  ==========  ===========
+
+These placement estimates read higher than the routed extraction: without the
+move, store9[2] read 73.5 ps here, where run 11 read 66.2 ps at sign-off. The worst pin left,
+g_lane[3].u_lane/last7, hangs on a net of 9 registers spread over 58 by 63 um.
+Splitting from 40 um instead of 80 (section 2.4) took 13 buffers and left port
+registers up to 45.1 ps from the mean, so the split stays at 80 um.
+
 The platform estimates clock wires at 51.4 ohm/um, which is no layer of the
 stack. The tree is routed on M4 to M7, so the estimate is taken from M5, the
 first vertical layer of that range.
@@ -221,7 +252,14 @@ global route, where setup takes a margin of 15 ps, since run 6 lost 6 ps from
 global route to sign-off. The electrical repair there keeps 20% of slew and 10% of
 capacitance in hand, because routed wires outgrow the global-route estimate.
 Run 6 had 12 pins over the slew limit after the tree (the SRAM gates and one
-constant net) and 51 at sign-off.
+constant net) and 51 at sign-off. Run 11's four slew misses at sign-off (worst
+output6450/A, 359 ps against 320 ps) were each the far end of a two-pin net of
+122 to 135 um from a BUFx2 near the register to an output port buffer, which
+passed on global-route estimates. From flow commit 57d9d0e the repair there
+buffers every wire over 100 um whatever its estimate. Tried on run 12's first
+tree (flow commit 8e80438), it found 308 long wires and inserted 333 buffers in
+315 nets; global route ended with setup +1.3 ps at SS and hold +7.4 ps at FF,
+against -1.1 ps and +6.0 ps in run 11, and no overflow.
 
 The write-back unit holds r2_addr[5] at 1 with a tie cell, and the register file
 is a module of its own, so synthesis cannot remove the read decode that this
