@@ -221,7 +221,15 @@ checks-bad: $(CHECK_DB)
 PICTURE_DB  ?= $(B)/6_final.odb
 PICTURE_RUN ?=
 
-.PHONY: layout-picture marker-picture
+.PHONY: layout-picture marker-picture clock-slew-tt
+
+# Clock-pin slew at TT, worst pins with their leaf nets (a reading aid, not a check).
+# SLEW_DB is the database, SLEW_SPEF its parasitics if extracted; without it, placement
+# estimates, or global-route ones with GRT=1.
+SLEW_DB     ?= $(B)/6_final.odb
+clock-slew-tt:
+	IN_DB=$(SLEW_DB) $(if $(SLEW_SPEF),IN_SPEF=$(SLEW_SPEF)) $(OPENROAD) scripts/clock_slew_tt.tcl \
+	  | grep -v '^\[WARNING' | tee $(REPORTS)/clock_slew_tt.txt
 
 # The databases are read as they stand, so drawing a picture never restarts the flow.
 # PICTURE_RUN names the run in the titles, for example PICTURE_RUN="run 6".

@@ -63,6 +63,10 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 11   a1aaca1  8f97cd4  final         -9.9   --      +3.8   --        0       without the ECO
 11   a1aaca1  8f97cd4  sign-off      -9.9   -15.6   +3.8   --        0       slack, clocks, slew only
 11   a1aaca1  8f97cd4  routed ECO    --     --      --     --        1,252   2 DRT-1231, not ended
+12   3e4722f  8f97cd4  placement     +21.1  0       --     --        --      ideal clocks
+12t  3e4722f  8f97cd4  clock tree    +8.6   0       +4.9   --        --      tree read only
+12   96b3bfb  8f97cd4  clock tree    -7.2   -7.2    +7.3   --        --      2,556 hold bufs
+12   96b3bfb  8f97cd4  global route  +12.4  0       +6.7   0         --      721,924 um wire
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -137,3 +141,7 @@ The runs that decided something have a record of their own:
 * 11_clean_signoff_eco.rst: make signoff from a clean checkout with the clock
   split, the routed ECO in three steps and its router driver, and a partial
   sign-off of the routed database without the ECO.
+* 12_leaf_buffers.rst: why the tree builder's last-level buffers missed the
+  clock slew limit, the leaf-buffer move, long-wire buffering at global route,
+  and the run from the tree on with the small ECO (row 12t is the tree of
+  3e4722f, read and not routed).
