@@ -314,7 +314,12 @@ passes and 137 minutes, with 20,230, 2,615 and 1,482 violations after the first
 three passes and none after the seventh, and held 30.1 GB at its peak. Run 11,
 from a clean checkout with the clock split, needed seven passes and 126
 minutes (20,454, 2,455 and 1,591 violations after the first three, none after
-the seventh, 29.7 GB at its peak).
+the seventh, 29.7 GB at its peak). Run 12, with the leaf-buffer move and the
+long-wire buffers, needed seven passes and 137.8 minutes (20,707, 2,473 and
+1,460 violations after the first three, none after the seventh, 30.5 GB).
+On its routed extraction setup read +7.9 ps at SS and hold +3.0 ps at FF with
+no slew or capacitance miss, so the ECO's repair found nothing to do (record of
+run 12, section 5).
 
 The routed ECO stage repairs slew, setup and hold on the routed database, and
 from flow commit fe006c2 make signoff runs it (ECO=0 leaves it out). It runs in

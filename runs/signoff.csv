@@ -5,16 +5,16 @@ stevia_zfp,bench_load_end_ns,54881.9
 stevia_zfp,bench_load_start_ns,9391.49
 stevia_zfp,bench_subband_cycles,8946
 stevia_zfp,bench_t3_subband_cycles,11047
-stevia_zfp,cell_area_um2,10596.8
+stevia_zfp,cell_area_um2,10655.4
 stevia_zfp,core_area_um2,28917
 stevia_zfp,die_area_um2,30417.7
 stevia_zfp,excepted_endpoints,16
 stevia_zfp,exceptions,5
-stevia_zfp,hold_slack_ns,-0.000869
+stevia_zfp,hold_slack_ns,0.003028
 stevia_zfp,max_delays_ns,27.459
 stevia_zfp,period_ns,1.017
-stevia_zfp,power_mw,43.1549
-stevia_zfp,setup_slack_ns,0.018127
+stevia_zfp,power_mw,43.2613
+stevia_zfp,setup_slack_ns,0.007854
 stevia_zfp,synth_cells,75035
 stevia_zfp,timed_endpoints,37404
-stevia_zfp,wire_length_um,585223
+stevia_zfp,wire_length_um,585510
