@@ -47,21 +47,33 @@ puts "eco_route: $dropped more nets lose their wires"
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Every other net keeps its wire, so the router's first pass routes only the nets without
-# one, and its later passes work only where markers remain.
-detailed_route \
-    -output_drc $::env(REPORTS)/5_eco_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
-
-# Nets left without a wire
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
     }
+    return $count
 }
+
+# Every other net keeps its wire, so the router's first pass routes only the nets without
+# one, and its later passes work only where markers remain. When the repair changed nothing
+# (run 12: no setup, hold or slew miss on the routed extraction), every net keeps its wire,
+# and a router pass over the whole die (about 30 minutes) would have nothing to route.
+set to_route [unrouted_nets $block]
+if {$to_route} {
+    puts "eco_route: $to_route nets without a wire"
+    detailed_route \
+        -output_drc $::env(REPORTS)/5_eco_drc.rpt \
+        -save_guide_updates \
+        -verbose 1
+} else {
+    puts "eco_route: every net keeps its wire, so the router is not run"
+}
+
+set unrouted [unrouted_nets $block]
 if {$unrouted} {
     error "eco_route: $unrouted nets left without a wire"
 }
