@@ -347,6 +347,9 @@ three steps, each in sessions of its own:
   such line, and starts it again from 5_eco_grt.odb with that pin's net
   unrouted as well, at most four times. make check-eco-driver shows the driver
   passing two lost pins and failing on a crash and on a pin that is lost again.
+  From flow commit 8998fa7 the router is not
+  started when every net keeps its wire, as on run 12, whose repair changed
+  nothing; on run 12's 5_eco_grt.odb that session took 3 minutes.
 
 The router's incremental pass works through every tile of the die, so each of
 its passes takes about 30 minutes at 14 threads even for a hundred new cells.

@@ -169,3 +169,59 @@ pin exceeds 60 ps: the worst are
 u_stream_in/beat_index[2] at 59.9 ps and beat_index[5] at 59.8 ps, on a leaf
 net of 13 registers 65 um from its driver, and g_lane[3].u_lane/last7 at
 53.7 ps.
+
+7. Sign-off
+===========
+
+Sign-off ran on the final database of section 6 by hand, as
+signoff run signoff/stevia_zfp.toml --record, beside scripts/run_checks.py on
+the same database (what make signoff-checks runs, with --record added). The
+first start of the pair was stopped after a few seconds, since the copy had no
+sign-off lock beside it (lock N/A); it was started again with the lock in
+place. The verdict and the lines that are not plain passes:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 576 s
+            fail pending/*: nothing fails under the pending row stevia_zfp:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 589 s
+            fail pending/*: nothing fails under the pending row stevia_zfp:slack: remove the row
+    FAIL  clocks       16 of 17 items passed, 1264 s
+            fail pending/*: nothing fails under the pending row stevia_zfp:clocks: remove the row
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL stevia_zfp (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every item of substance passed; each failed group failed only on its own
+pending row, which had nothing left to fail. The main figures from
+report.json:
+
+=====================================  ==========================================================
+Item                                   Figure
+=====================================  ==========================================================
+setup/func/SS                          +7.854 ps, u_sequencer/capture_left[1] to u_regfile/entry[12][2]
+hold/func/FF                           +3.028 ps, u_mem/a_word[4] to u_mem/b_word[36] (SI)
+hold/func/SS, TT                       +11.817 ps, +8.6 ps
+port_skew/func/SS/clk_core             37.858 ps (at most 50.85), u_core_reset.u_second
+slew/func/TT (clocks)                  59.865 ps (at most 60), u_stream_in/beat_index[2]; 0 of 8,915
+slew/func/SS (electrical)              0 pins over; worst u_regfile/_22754_/D 306.7 ps (at most 320)
+capacitance/func/SS                    0 pins over; worst 17.01 fF (at most 23.04)
+ir drop/VDD, VSS                       0.905%, 0.888% (at most 3%), an estimate (SRAM power)
+power, workload at TT                  43.26 mW, an estimate (SRAM power)
+routing                                0 violations, 0 shorts, 0 of 77,714 nets open
+drc                                    258 rules on 64 of 320 windows; no marker outside 15 stock rules
+=====================================  ==========================================================
+
+The project's own checks on the same database:
+
+::
+
+    xcheck       PASS  xcheck_unknown_samples 0          PASS 15 outputs known in every core cycle from reset to 400 idle cycles after it
+    vt_share     PASS  slvt_pct 0.74                     PASS SLVT share 0.74% within 32%
+    scan_shift   PASS  scan_chains_failed 0              PASS 8 chains, 8911 flops, every pattern returned unchanged
+
+The slack, clocks and electrical rows were then removed from signoff/pending
+and runs/signoff.csv committed with this run's figures (commit d8e0621).
+scripts/release_manifest.py, run on this run's views in the scratch copy,
+listed all eight hand-off files with their sizes and SHA-256; no release notes
+were written from it, since the release rests on one make signoff of one
+commit.

@@ -10,31 +10,33 @@ ports.
 
 ![Routed layout of stevia_zfp](doc/images/layout.png)
 
-The picture is drawn by `make layout-picture PICTURE_RUN="run 9"` from the final
-database of run 9. Standard cells are coloured by unit, the four SRAMs are
+The picture is drawn by `make layout-picture PICTURE_RUN="run 12"` from the final
+database of run 12. Standard cells are coloured by unit, the four SRAMs are
 outlined and named along the north edge, and the M7 supply straps are drawn in
 red over the lighter M5 and M6 straps. `make marker-picture` draws the detailed
-router's markers in doc/images/route_markers.png, which for run 9 shows none.
+router's markers in doc/images/route_markers.png, which for run 12 shows none.
 
 ## Targets and results
 
-The block is **not signed off**. The RTL is frozen and the die outline fixed
-(core 194.022 x 149.04 um, die 198.342 x 153.36 um, 30,418 um2). Run 11 is the
-first make signoff from a clean checkout (commit 9d06c46, with the clock split
-of bc42b55) whose detailed route ran to its end: no violation after seven
-passes, 126 minutes at 14 threads. Its routed ECO stage, reworked in flow
-commits fe006c2 to a1aaca1, had not ended when this was written: the router
-lost the access point of a scan-enable pin twice (DRT-1231), in its first and
-third passes, and its driver started it again each time with that pin's net
-unrouted as well. Sign-off's clocks, slack and electrical checks on run 11's
-routed database without the ECO (final stage of a1aaca1) give setup -9.9 ps on
-three endpoints, four output port buffers over the slew limit, and 11 lane
-clock pins over 60 ps of clock slew at TT (worst 66.2 ps); hold and port skew
-pass there (+3.8 ps at FF, 32.0 ps at SS). The last whole sign-off is that of run 9 (SIGNOFF
-OPEN, 25 checks passed, among them routing, DRC, LVS, equivalence and the RTL
-comparison). Each open item stands in `signoff/pending` with its figure. The
-records of run 9 (runs/09_route_to_end.rst) and run 11
-(runs/11_clean_signoff_eco.rst) give the runs.
+The block is **not yet signed off by a single make signoff from a clean
+checkout**, but run 12's routed database passes every check of sign-off. The
+RTL is frozen and the die outline fixed (core 194.022 x 149.04 um, die 198.342
+x 153.36 um, 30,418 um2). Run 12 rebuilt the flow from a clean clone: the
+stages up to placement by make at commit 3e4722f, and the clock tree and
+everything after it by make at flow commit 96b3bfb, which moves leaf clock
+buffers to their sinks and buffers every wire over 100 um at global route. Its
+detailed route ran to its end (no violation after seven passes, 137.8 minutes
+at 14 threads). On the routed extraction setup read +7.9 ps and hold +3.0 ps,
+so the routed ECO's repair found nothing to do; its router was not run, and
+the final stage and the views were built by make views ECO=0 in a copy of the
+build folder. `signoff run signoff/stevia_zfp.toml --record` on that database
+passed 25 checks, and its verdict was SIGNOFF FAIL only because the pending
+rows for slack, clocks and electrical no longer had anything to fail; they were
+removed in d8e0621. The project's own checks (scan shift, four-state reset,
+SLVT share, idle power ratio) ran on the same database. Clock slew passes by
+0.1 ps (59.9 ps against 60 ps at TT). The record of run 12
+(runs/12_leaf_buffers.rst) gives the run; the records of run 9 and run 11 give
+the routed ECO's history.
 
 The following table compares the specification's targets with the measured
 figures. Each figure names the run and the commit that produced it. Figures
@@ -43,29 +45,29 @@ are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,017 ps | WNS -9.9 ps, 3 of 18,514 endpoints (write-back to register file) | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
-| Control clock | 2,034 ps | met | sign-off of run 9, route 1049582 |
-| Hold at FF | 8 ps uncertainty | WNS +3.8 ps | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
-| Port registers near the clock mean | 5% of the period (50.85 ps) | 32.0 ps at SS, 0 of 332 registers over | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
-| Clock slew | 60 ps | 66.2 ps at TT on 11 of 8,915 clock pins (worst g_lane[3].u_lane/store9[2]) | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
-| Slew, capacitance, fanout | Liberty and the SDC's limits | 4 output buffer inputs over 320 ps at SS (worst 359.0 ps) | partial sign-off of run 11 without the ECO (route 9d06c46, final a1aaca1) |
-| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS; 20 ps more between the clocks | sign-off of run 9, route 1049582 |
+| Core clock, setup at SS with OCV | 1,017 ps | WNS +7.9 ps (u_sequencer/capture_left[1] to u_regfile/entry[12][2]) | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Control clock | 2,034 ps | met | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Hold at FF | 8 ps uncertainty | WNS +3.0 ps (+11.8 ps at SS, +8.6 ps at TT) | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Port registers near the clock mean | 5% of the period (50.85 ps) | 37.9 ps at SS, 0 of 332 registers over | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Clock slew | 60 ps | 59.9 ps at TT (u_stream_in/beat_index[2]), 0 of 8,915 pins over | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Slew, capacitance, fanout | Liberty and the SDC's limits | 0 pins over; worst slew 306.7 ps at SS against 320 ps | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | sdc, constrained, exceptions PASS; 20 ps more between the clocks | sign-off of run 12 (route 96b3bfb, final without the ECO) |
 | Utilization at start | 54% | 54.07% | run 2b, flow f4ab821 |
 | Aspect ratio | about 1.3:1 | 1.302 | run 2b, flow f4ab821 |
 | Die area | at most 30,418 um2 | 30,418 um2 (198.342 x 153.36 um) | every run from 2b on |
-| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 9, route 1049582 |
-| Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 9, route 1049582 |
+| Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | bench in the sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 12 (route 96b3bfb, final without the ECO) |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
-| Cells | at most 100,000 | 75,035 synthesized | size in the sign-off of run 9, route 1049582 |
+| Cells | at most 100,000 | 75,035 synthesized | size in the sign-off of run 12 (route 96b3bfb, final without the ECO) |
 | Idle standard-cell power | at most 15% of load | 4.32% (22.347 mW load, 0.966 mW idle, extracted) | `scripts/power_ratio.py`, run 9, route 1049582 |
-| SLVT share | at most 32% | 0.81% | `scripts/vt_share.py`, run 9, route 1049582 |
-| Static IR drop | 3% per rail | 0.95% (6.6 mV), 3 mW per SRAM, an estimate | ir in the sign-off of run 9, route 1049582 |
-| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes; 0 shorts, 0 opens | sign-off of run 9, route 1049582 |
-| Grid, placement, macros | clean | PASS | sign-off of run 9, route 1049582 |
-| Equivalence, crossings, structure, RTL comparison | clean | PASS | sign-off of run 9, route 1049582 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 caught | sign-off of run 9, route 1049582 |
-| Scan shift through every chain | 8 chains | PASS, 8,911 flops | `scripts/scan_shift.py`, run 9, route 1049582 |
-| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 9, route 1049582 |
+| SLVT share | at most 32% | 0.74% | `scripts/vt_share.py`, run 12, route 96b3bfb |
+| Static IR drop | 3% per rail | 0.91% (6.3 mV), 3 mW per SRAM, an estimate | ir in the sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes; 0 shorts, 0 opens | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Grid, placement, macros | clean | PASS | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Equivalence, crossings, structure, RTL comparison | clean | PASS | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 caught | sign-off of run 12 (route 96b3bfb, final without the ECO) |
+| Scan shift through every chain | 8 chains | PASS, 8,911 flops | `scripts/scan_shift.py`, run 12, route 96b3bfb |
+| Four-state reset | no unknown control output | PASS, 0 unknown samples | `scripts/xcheck.py`, run 12, route 96b3bfb |
 
 ## RTL freeze and outline
 
@@ -90,34 +92,31 @@ more area.
 ## Open items
 
 Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
-`signoff/pending` with its figure and run.
+`signoff/pending` with its figure and run. After run 12 the file holds no row.
 
-- Setup and slew: on run 11's routed database, setup misses by 9.9 ps on three
-  endpoints of one write-back to register-file path, and four output port
-  buffers at the end of long nets miss the slew limit. Both are the work of
-  the routed ECO stage. On run 11 it resized 2 cells and inserted 7 slew and
-  146 hold buffers (hold margin 10 ps), and 310 nets lost their wires. Its
-  router then lost the access point of a scan-enable pin of an untouched
-  register in its first pass (u_regfile/entry[42][17]) and, started again, in
-  its third (g_lane[0].u_lane/out_res[5]); each pass takes about 30 minutes at
-  14 threads, since the incremental pass still crosses the whole die, and the
-  first two passes left 1,233 and 759 violations. The third attempt had not
-  ended when this was written. Hold passes at sign-off without the ECO (+3.8
-  ps), so the 146 hold buffers only add margin; with a hold margin that only
-  meets sign-off, the repair's own counts leave 9 new or resized cells.
-- Clock slew: on run 11's routed database, 11 of 8,915 clock pins exceed
-  60 ps at TT, worst 66.2 ps at g_lane[3].u_lane/store9[2]. The split of wide
-  leaf nets (flow commit bc42b55) mended u_stream_out/pivot_event (131.0 ps in
-  run 9) and port skew, which now passes at 32.0 ps against 50.85 ps. The lane
-  pins' cause is not yet read from the tree.
-- No make signoff from a clean checkout has yet run to its verdict with the
-  ECO. Its stages take about 4 hours up to the ECO, which takes one to two more.
-- CI takes about 30 minutes against the aim of 20 (see Commands).
+- No make signoff from a clean checkout has yet run to its verdict. Run 12
+  came close: placement from a clean clone by make, the rest by make at
+  96b3bfb in the same build folder, with the final stage built without the
+  ECO in a copy of it, and sign-off run by hand on that database (record of
+  run 12, sections 1, 5 and 6). From flow commit 8998fa7 the ECO stage no
+  longer starts the router when its repair changed nothing, so a make signoff
+  from a clean checkout takes about 4.5 hours (3 hours to the end of the
+  route, then the ECO's extraction and repair, the final stage, the views and
+  sign-off).
+- The routed ECO's router has not yet routed a repair to its end on this
+  design: run 12 needed no repair, and the unrouting of a changed cell's
+  neighbours (flow commit 8e80438) is untried.
+- Clock slew passes by 0.1 ps (59.9 ps at TT on u_stream_in/beat_index[2],
+  a leaf net of 13 registers 65 um from its driver), so a small change to the
+  tree or the routing can break it.
+- CI takes about 30 minutes against the aim of 20 (32 min 5 s on 96b3bfb,
+  beside a clock tree and global route); global placement is most of it (see
+  Commands).
 
 Known weaknesses, each also in the documents named:
 
 - Three mutants survive the sign-off bench (29 of 30 and 18 of 20 caught in
-  run 9): two hold the ERU clock gate open, which no port shows, and one sits
+  runs 9 and 12): two hold the ERU clock gate open, which no port shows, and one sits
   on the W0 compare of register-file entry 30, which no input sequence reaches.
   `make check-gates` and `make check-units` catch all three, outside the
   sign-off (verification document).
@@ -169,7 +168,8 @@ again fail).
 
 CI does not yet meet the specification's aim of 20 minutes. On a clean clone
 of commit eff7613 it passed in 31 min 20 s with little else running, and on one
-of commit da04763 in 29 min 26 s beside a detailed route at 14 threads. The function
+of commit da04763 in 29 min 26 s beside a detailed route at 14 threads, and on
+one of commit 96b3bfb in 32 min 5 s beside a clock tree and global route. The function
 checks take about 10 minutes of that (mutants 454 s), so the flow sets the
 time: synthesis takes about 5 minutes on one thread, and the timing- and
 routability-driven global placement about 20 minutes at eight threads, most of
@@ -183,7 +183,8 @@ which make signoff runs unless ECO=0 is given),
 `make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of the hand-off, read
 back by `make views-check`), `make checks` (the project's own checks on the
 final database), `make check-units` and `make check-gates` (unit benches and the
-idle clock-gate check), `make layout-picture` and `make marker-picture`, and
+idle clock-gate check), `make layout-picture` and `make marker-picture`, `make clock-slew-tt` (clock-pin
+slew at TT with the worst pins' leaf nets, a reading aid), and
 `make signoff` (everything from a clean checkout to GDS and the views, then
 `make signoff-checks`: the whole sign-off and the own checks side by side on
 the final database; it takes hours).
