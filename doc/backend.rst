@@ -539,17 +539,28 @@ electrical     3 output buffer inputs over the slew limit at SS, worst 366.5 ps
 The run gives 43.2 mW of total power on the workload and 0.95% of static IR
 drop (6.6 mV), both estimates.
 
+The whole sign-off on run 12's database (route of flow commit 96b3bfb, final
+stage without the ECO, whose repair found nothing to do) took 28 minutes. Every
+item of every check passed: setup +7.9 ps at SS, hold +3.0 ps at FF, clock slew
+59.9 ps at TT (0 of 8,915 clock pins over 60 ps), port skew 37.9 ps at SS, no
+slew or capacitance miss, routing, DRC and LVS clean. Its verdict was SIGNOFF
+FAIL only because the pending rows for slack, clocks and electrical had nothing
+left to fail, and they were removed (record of run 12, section 7); run again
+with the pending list and recorded figures of commit d8e0621, it ended in
+SIGNOFF PASS (section 8 of that record). It gives
+43.3 mW of total power on the workload and 0.91% of static IR drop (6.3 mV),
+both estimates.
+
 8. Open items
 =============
 
 The following items are open.
 
-* The routed ECO stage to its end, for the last setup and slew misses. On run
-  11 its router lost the access point of a scan-enable pin in its first and
-  third passes, and its third attempt had not ended (record of run 11,
-  section 5). Hold passes at sign-off without the ECO's hold buffers.
-* A whole make signoff from a clean checkout to its verdict with the ECO.
-* Clock slew at TT on 11 lane clock pins of run 11 (worst 66.2 ps against
-  60 ps); port skew passes there (32.0 ps).
+* A whole make signoff from a clean checkout to its verdict. Run 12 built its
+  stages by make, but in two steps and with the final stage in a copy of the
+  build folder (record of run 12, section 1).
+* The routed ECO's router on a real repair: run 12 needed none, and the
+  unrouting of a changed cell's neighbours (flow commit 8e80438) is untried.
+* Clock slew passes by 0.1 ps at TT (u_stream_in/beat_index[2], 59.9 ps).
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.

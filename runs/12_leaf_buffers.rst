@@ -142,7 +142,10 @@ what its router would do with no net to route. That router was not run: a
 watcher stopped make views ECO=1 once 5_eco_grt.odb was written, since a
 router pass over the whole die takes about 30 minutes and the time left before
 landing went to the sign-off. The neighbour unrouting of 8e80438 therefore had
-nothing to act on and is still untried.
+nothing to act on and is still untried. From flow commit 8998fa7 the ECO's
+router session does not start the router when every net keeps its wire; run on
+this run's 5_eco_grt.odb, that session took 3 minutes and wrote the database
+with no antenna violation.
 
 6. Final stage and views without the ECO
 ========================================
@@ -218,6 +221,7 @@ The project's own checks on the same database:
     xcheck       PASS  xcheck_unknown_samples 0          PASS 15 outputs known in every core cycle from reset to 400 idle cycles after it
     vt_share     PASS  slvt_pct 0.74                     PASS SLVT share 0.74% within 32%
     scan_shift   PASS  scan_chains_failed 0              PASS 8 chains, 8911 flops, every pattern returned unchanged
+    power_ratio  PASS  idle_power_ratio 0.0430           PASS idle standard-cell power 0.0430 of load, within 0.15
 
 The slack, clocks and electrical rows were then removed from signoff/pending
 and runs/signoff.csv committed with this run's figures (commit d8e0621).
@@ -225,3 +229,23 @@ scripts/release_manifest.py, run on this run's views in the scratch copy,
 listed all eight hand-off files with their sizes and SHA-256; no release notes
 were written from it, since the release rests on one make signoff of one
 commit.
+
+8. Sign-off after the pending rows
+==================================
+
+With signoff/pending and runs/signoff.csv of commit d8e0621 in the copy, and
+nothing else changed there but documents, signoff run signoff/stevia_zfp.toml
+ran again on the same database (about 25 minutes):
+
+::
+
+    PASS  slack        42 of 42 items passed, 618 s
+    PASS  electrical   13 of 13 items passed, 611 s
+    PASS  clocks       16 of 16 items passed, 1199 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS stevia_zfp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The database rests on commit 96b3bfb's flow, and the sign-off configuration on
+d8e0621's; the commits between them change only documents, the pending list,
+the recorded figures, make clock-slew-tt and its script. The release still
+needs one make signoff from a clean checkout of one commit to end the same way.

@@ -67,6 +67,10 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 12t  3e4722f  8f97cd4  clock tree    +8.6   0       +4.9   --        --      tree read only
 12   96b3bfb  8f97cd4  clock tree    -7.2   -7.2    +7.3   --        --      2,556 hold bufs
 12   96b3bfb  8f97cd4  global route  +12.4  0       +6.7   0         --      721,924 um wire
+12   96b3bfb  8f97cd4  detail route  --     --      --     --        0       seven passes, 138 min
+12   96b3bfb  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      nothing to repair
+12   96b3bfb  8f97cd4  final         +7.9   0       +3.0   --        0       without the ECO
+12   d8e0621  8f97cd4  sign-off      +7.9   0       +3.0   --        0       SIGNOFF PASS
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more

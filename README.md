@@ -18,22 +18,25 @@ router's markers in doc/images/route_markers.png, which for run 12 shows none.
 
 ## Targets and results
 
-The block is **not yet signed off by a single make signoff from a clean
-checkout**, but run 12's routed database passes every check of sign-off. The
-RTL is frozen and the die outline fixed (core 194.022 x 149.04 um, die 198.342
-x 153.36 um, 30,418 um2). Run 12 rebuilt the flow from a clean clone: the
-stages up to placement by make at commit 3e4722f, and the clock tree and
-everything after it by make at flow commit 96b3bfb, which moves leaf clock
+**Run 12's routed database gives SIGNOFF PASS** (29 checks passed; frozen,
+antenna, rebuilt, levels and faults not applicable), but the block is not yet
+signed off by a single make signoff from a clean checkout, which the release
+needs. The RTL is frozen and the die outline fixed (core 194.022 x 149.04 um,
+die 198.342 x 153.36 um, 30,418 um2). Run 12 rebuilt the flow from a clean
+clone: the stages up to placement by make at commit 3e4722f, and the clock tree
+and everything after it by make at flow commit 96b3bfb, which moves leaf clock
 buffers to their sinks and buffers every wire over 100 um at global route. Its
 detailed route ran to its end (no violation after seven passes, 137.8 minutes
 at 14 threads). On the routed extraction setup read +7.9 ps and hold +3.0 ps,
 so the routed ECO's repair found nothing to do; its router was not run, and
 the final stage and the views were built by make views ECO=0 in a copy of the
-build folder. `signoff run signoff/stevia_zfp.toml --record` on that database
-passed 25 checks, and its verdict was SIGNOFF FAIL only because the pending
-rows for slack, clocks and electrical no longer had anything to fail; they were
-removed in d8e0621. The project's own checks (scan shift, four-state reset,
-SLVT share, idle power ratio) ran on the same database. Clock slew passes by
+build folder. A first `signoff run signoff/stevia_zfp.toml --record` on that
+database passed every item, and failed only on the pending rows for slack,
+clocks and electrical, which had nothing left to fail. Those rows were removed
+and the figures recorded in commit d8e0621, and `signoff run
+signoff/stevia_zfp.toml` with that commit's files on the same database ended
+in SIGNOFF PASS. The project's own checks (scan shift, four-state reset, SLVT
+share, idle power ratio) pass on the same database. Clock slew passes by only
 0.1 ps (59.9 ps against 60 ps at TT). The record of run 12
 (runs/12_leaf_buffers.rst) gives the run; the records of run 9 and run 11 give
 the routed ECO's history.
@@ -59,7 +62,7 @@ are estimates.
 | Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | bench and gatesim in the sign-off of run 12 (route 96b3bfb, final without the ECO) |
 | Elimination step | at most 16 cycles | 15 cycles | ERU unit bench, commit 6c15864 |
 | Cells | at most 100,000 | 75,035 synthesized | size in the sign-off of run 12 (route 96b3bfb, final without the ECO) |
-| Idle standard-cell power | at most 15% of load | 4.32% (22.347 mW load, 0.966 mW idle, extracted) | `scripts/power_ratio.py`, run 9, route 1049582 |
+| Idle standard-cell power | at most 15% of load | 4.30% (22.396 mW load, 0.963 mW idle, extracted) | `scripts/power_ratio.py`, run 12, route 96b3bfb |
 | SLVT share | at most 32% | 0.74% | `scripts/vt_share.py`, run 12, route 96b3bfb |
 | Static IR drop | 3% per rail | 0.91% (6.3 mV), 3 mW per SRAM, an estimate | ir in the sign-off of run 12 (route 96b3bfb, final without the ECO) |
 | Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes; 0 shorts, 0 opens | sign-off of run 12 (route 96b3bfb, final without the ECO) |
@@ -94,11 +97,11 @@ more area.
 Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
 `signoff/pending` with its figure and run. After run 12 the file holds no row.
 
-- No make signoff from a clean checkout has yet run to its verdict. Run 12
-  came close: placement from a clean clone by make, the rest by make at
-  96b3bfb in the same build folder, with the final stage built without the
-  ECO in a copy of it, and sign-off run by hand on that database (record of
-  run 12, sections 1, 5 and 6). From flow commit 8998fa7 the ECO stage no
+- No make signoff from a clean checkout has yet run to its verdict. Run 12,
+  which signs off, was built in steps: placement from a clean clone by make,
+  the rest by make at 96b3bfb in the same build folder, with the final stage
+  built without the ECO in a copy of it, and sign-off run by hand on that
+  database (record of run 12, sections 1, 5 to 8). From flow commit 8998fa7 the ECO stage no
   longer starts the router when its repair changed nothing, so a make signoff
   from a clean checkout takes about 4.5 hours (3 hours to the end of the
   route, then the ECO's extraction and repair, the final stage, the views and
