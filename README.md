@@ -103,15 +103,15 @@ Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
   built without the ECO in a copy of it, and sign-off run by hand on that
   database (record of run 12, sections 1, 5 to 8). From flow commit 8998fa7 the ECO stage no
   longer starts the router when its repair changed nothing, so a make signoff
-  from a clean checkout takes about 4.5 hours (3 hours to the end of the
-  route, then the ECO's extraction and repair, the final stage, the views and
-  sign-off).
+  from a clean checkout should take about 4.5 hours, an estimate from run 12's
+  stage times (3 hours to the end of the route, then the ECO's extraction and
+  repair, the final stage, the views and sign-off).
 - The routed ECO's router has not yet routed a repair to its end on this
   design: run 12 needed no repair, and the unrouting of a changed cell's
   neighbours (flow commit 8e80438) is untried.
 - Clock slew passes by 0.1 ps (59.9 ps at TT on u_stream_in/beat_index[2],
-  a leaf net of 13 registers 65 um from its driver), so a small change to the
-  tree or the routing can break it.
+  which stands 65 um from the driver of its 13-register leaf net), so a small
+  change to the tree or the routing can break it.
 - CI takes about 30 minutes against the aim of 20 (32 min 5 s on 96b3bfb,
   beside a clock tree and global route); global placement is most of it (see
   Commands).
