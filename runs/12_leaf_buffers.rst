@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Run 12: leaf clock buffers beside their sinks, long-wire buffering
-=================================================================
+==================================================================
 
 .. ---------------------------------------------------------------------------
 .. 12_leaf_buffers.rst: clean run with the leaf-buffer move and the small ECO
@@ -15,8 +15,9 @@ commit then ran once (make cts), and its tree was read for the lane clock pins
 that run 11 missed at sign-off (section 2). Commits 8e80438 to 96b3bfb followed,
 and the clone was moved to 96b3bfb. Content stamps decide which stages run
 again: synthesis, floorplan and placement were kept, and make views ECO=1 of
-96b3bfb ran the clock tree stage and everything after it, followed by make
-signoff-checks. The changes were:
+96b3bfb ran the clock tree stage and everything after it, with make
+signoff-checks to follow; section 5 tells why that make was stopped and how
+the run went on. The changes were:
 
 * 8e80438: the routed ECO repairs hold with a margin of 2 ps instead of 10,
   and takes up the wires of every cell within 1 um across and one row up or
@@ -44,15 +45,15 @@ stage, 46 clock pins exceeded 60 ps, worst 80.3 ps
 pin at sign-off (66.2 ps), read 73.5 ps. The nets of the pins over 60 ps were
 these (location of the driver, centre of its sinks):
 
-=========================================  ==========  ===============  ===============
-Leaf net                                   Sinks       Driver (um)      Sinks' centre
-=========================================  ==========  ===============  ===============
-clknet_3_7_0 of g_lane[3] gate _08482_     16          (142.0, 116.1)   (171.2, 145.8)
-clknet_3_6_0 of g_lane[3] gate _08482_     12          (143.5, 113.1)   (166.1, 105.5)
-clknet_1_0__leaf of g_lane[3] gate _08483_  9          (111.8, 102.1)   (122.5, 104.0)
-clknet_3_1_0_clk_core_regs                 13          (43.3, 25.9)     (14.7, 6.4)
-clknet_3_2_0_clk_core_regs                 18          (45.8, 22.7)     (9.1, 5.8)
-=========================================  ==========  ===============  ===============
+============================================  =====  ===============  ===============
+Leaf net                                      Loads  Driver (um)      Sinks' centre
+============================================  =====  ===============  ===============
+clknet_3_7_0 of g_lane[3] gate _08482_        16     (142.0, 116.1)   (171.2, 145.8)
+clknet_3_6_0 of g_lane[3] gate _08482_        12     (143.5, 113.1)   (166.1, 105.5)
+clknet_1_0__leaf of g_lane[3] gate _08483_    9      (111.8, 102.1)   (122.5, 104.0)
+clknet_3_1_0_clk_core_regs                    13     (43.3, 25.9)     (14.7, 6.4)
+clknet_3_2_0_clk_core_regs                    18     (45.8, 22.7)     (9.1, 5.8)
+============================================  =====  ===============  ===============
 
 The eight last-level buffers of gate _08482_ stood in a patch of 8 by 25 um
 beside their branch buffer (143.5, 106.4), each with its registers up to
