@@ -22,19 +22,24 @@ The SRAM has a typical view only, which serves both corners, so every figure
 that includes an SRAM arc is an estimate.
 
 The following table gives the stages, their make targets and their run times
-at eight threads in run 6.
+in run 12, at eight threads, with detailed route at 14 and the final stage and
+GDS at four (file times of the stage databases).
 
-=================  ============  ==============================  ===============
+=================  ============  ==============================  =========================
 Stage              Target        Output                          Run time
-=================  ============  ==============================  ===============
-Clock tree         make cts      4_cts.odb                       13 min
-Global route       make grt      5_1_grt.odb                     16 min
-Detailed route     make route    5_route.odb                     156 min, 2 passes
-Routed ECO         make eco      5_eco_grt.odb, 5_eco.odb        not yet ended
-Fill, extraction   make final    6_final.odb, 6_final.spef       6 min
-GDS                make gds      6_final.gds                     26 s
-Hand-off views     make views    build/views                     4 min
-=================  ============  ==============================  ===============
+=================  ============  ==============================  =========================
+Clock tree         make cts      4_cts.odb                       17 min
+Global route       make grt      5_1_grt.odb                     10.5 min
+Detailed route     make route    5_route.odb                     140 min, 7 passes
+Routed ECO         make eco      5_eco_grt.odb, 5_eco.odb        5.5 min to 5_eco_grt.odb
+Fill, extraction   make final    6_final.odb, 6_final.spef       6 min with the GDS
+GDS                make gds      6_final.gds                     (with the final stage)
+Hand-off views     make views    build/views                     9 min
+=================  ============  ==============================  =========================
+
+Run 12's ECO repair changed nothing and its router was not run (record of run
+12, section 5); from flow commit 8998fa7 the router session then only writes
+the database (3 minutes on run 12's).
 
 The hand-off views with their read-back check took 11 minutes at two threads
 on the database of run 6, after the views were reworked.
