@@ -112,9 +112,8 @@ Every item that `signoff run signoff/stevia_zfp.toml` fails stands in
 - Clock slew passes by 0.1 ps (59.9 ps at TT on u_stream_in/beat_index[2],
   which stands 65 um from the driver of its 13-register leaf net), so a small
   change to the tree or the routing can break it.
-- CI takes about 30 minutes against the aim of 20 (32 min 5 s on 96b3bfb,
-  beside a clock tree and global route); global placement is most of it (see
-  Commands).
+- CI takes about 30 minutes against the aim of 20 (28 min 27 s on 8c97408);
+  global placement is most of it (see Commands).
 
 Known weaknesses, each also in the documents named:
 
@@ -172,7 +171,8 @@ again fail).
 CI does not yet meet the specification's aim of 20 minutes. On a clean clone
 of commit eff7613 it passed in 31 min 20 s with little else running, and on one
 of commit da04763 in 29 min 26 s beside a detailed route at 14 threads, and on
-one of commit 96b3bfb in 32 min 5 s beside a clock tree and global route. The function
+one of commit 96b3bfb in 32 min 5 s beside a clock tree and global route, and on
+one of commit 8c97408 in 28 min 27 s with little else running. The function
 checks take about 10 minutes of that (mutants 454 s), so the flow sets the
 time: synthesis takes about 5 minutes on one thread, and the timing- and
 routability-driven global placement about 20 minutes at eight threads, most of
