@@ -213,6 +213,7 @@ checks-bad: $(CHECK_DB)
 	! $(PYTHON_EXE) scripts/vt_share.py $(B)/1_synth.v --slvt-copy
 	! $(PYTHON_EXE) scripts/scan_shift.py $< --cut 3:700
 	! $(PYTHON_EXE) scripts/power_ratio.py $< --scan-en-high
+	! $(PYTHON_EXE) scripts/power_ratio.py $< --wrong-scope
 
 # ----------------------------------------------------------------------------
 # README picture

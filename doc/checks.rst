@@ -194,6 +194,7 @@ power_ratio.py DB --scan-en-high                           FAIL idle power 0.940
 xcheck.py --drop-reset zfp_csr.sv:read_pending             FAIL 800 unknown output samples after reset, 15 outputs watched
 xcheck.py --drop-reset zfp_stream_out.sv:out_valid         FAIL 824 unknown output samples after reset, 15 outputs watched
 vt_share.py build/flow/1_synth.v --slvt-copy               FAIL SLVT share 69.23% above 32%
+power_ratio.py FINAL --wrong-scope                         FAIL load: 0.0% of 9427 register outputs annotated, below 90%
 =========================================================  =================================================================
 
 DB is the placed database with the tie buffers of section 7 removed, so that
@@ -203,4 +204,7 @@ flops. --scan-en-high holds scan_en high through the idle window, which opens
 every clock gate and shifts the chains (26.0 mW against 0.20 mW). --drop-reset
 replaces the reset assignment of one register in a copy of the RTL by a null
 statement. --slvt-copy counts a copy of a netlist in which every RVT cell is
-made SLVT. The coverage limit of the power check has not yet been seen to fail.
+made SLVT. --wrong-scope reads the activity files under a scope that they do
+not hold, so that OpenROAD annotates no pin and the power check's limit of 90%
+of register outputs annotated fails. FINAL is the final database of run 12, on
+which the command was run by hand. make checks-bad runs it on CHECK_DB.

@@ -18,7 +18,7 @@ BACKEND_VARS   := CELL_PADDING DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_
 ECO            ?= 1
 FINAL_INPUT    := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 
-.PHONY: cts grt route eco final gds views signoff signoff-checks
+.PHONY: cts grt route eco final gds views views-slack views-slack-bad signoff signoff-checks
 
 cts:   $(B)/4_cts.odb
 grt:   $(B)/5_1_grt.odb
@@ -186,6 +186,31 @@ views-check-bad: views-check
 	! IN_LEF=$(W)/supply_m8.lef OUT_TOP=$(W)/supply_m8_top.v OUT_DRC=$(W)/supply_m8_top.drc \
 	  $(OPENROAD) -log $(LOGS)/views_abstract_bad.log flow/views_abstract.tcl | grep -E '^(ok|FAIL|views_abstract)'
 	! $(PYTHON_EXE) flow/views_check.py liberty $(V)/stevia_zfp_fast.lib $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_func.sdc
+
+# The hand-off constraints must time every port as the block's own do, setup at SS and
+# hold at FF, port by port in both modes. A session reads one file at one corner.
+SLACK_TABLES := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach source,block handoff,$(W)/slack_$(mode)_$(corner)_$(source).txt)))
+
+$(W)/slack_%.txt: $(B)/6_final.odb $(V)/stevia_zfp.spef $(V)/stevia_zfp_func.sdc $(V)/stevia_zfp_shift.sdc flow/views_slack.tcl
+	set -- $(subst _, ,$*); \
+	if [ $$3 = block ]; then sdc=$(SDC_FILE); else sdc=$(V)/stevia_zfp_$$1.sdc; fi; \
+	SIGNOFF_MODE=$$1 VIEW_CORNER=$$2 VIEW_SDC=$$sdc IN_DB=$< IN_SPEF=$(V)/stevia_zfp.spef OUT_SLACK=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/slack_$*.log flow/views_slack.tcl > /dev/null
+	mv $@.tmp $@
+
+views-slack: $(SLACK_TABLES) flow/views_slack.py
+	for mode in func shift; do \
+	  $(PYTHON_EXE) flow/views_slack.py setup $(W)/slack_$${mode}_slow_block.txt $(W)/slack_$${mode}_slow_handoff.txt || exit 1; \
+	  $(PYTHON_EXE) flow/views_slack.py hold $(W)/slack_$${mode}_fast_block.txt $(W)/slack_$${mode}_fast_handoff.txt || exit 1; \
+	done
+
+# The comparison must fail on a hand-off file whose first late input delay is wrong.
+views-slack-bad: $(W)/slack_func_slow_block.txt
+	sed -E '0,/^set_input_delay [0-9.]+ (.*) -max /s//set_input_delay 2000 \1 -max /' $(V)/stevia_zfp_func.sdc > $(W)/bad_func.sdc
+	! cmp -s $(W)/bad_func.sdc $(V)/stevia_zfp_func.sdc
+	SIGNOFF_MODE=func VIEW_CORNER=slow VIEW_SDC=$(W)/bad_func.sdc IN_DB=$(B)/6_final.odb IN_SPEF=$(V)/stevia_zfp.spef \
+	  OUT_SLACK=$(W)/slack_bad.txt $(OPENROAD) -log $(LOGS)/slack_bad.log flow/views_slack.tcl > /dev/null
+	! $(PYTHON_EXE) flow/views_slack.py setup $(W)/slack_func_slow_block.txt $(W)/slack_bad.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean build

@@ -19,10 +19,15 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database", nargs="?", default="build/flow/3_place.odb")
 parser.add_argument("--scan-en-high", action="store_true",
                     help="bad input: hold scan_en high in the idle window, so every clock gate is open")
+parser.add_argument("--wrong-scope", action="store_true",
+                    help="bad input: read the activity under a scope that the files do not hold")
 options = parser.parse_args()
 
 need_tool(CHECK, "openroad", "verilator")
-work = BUILD / ("power_ratio_bad" if options.scan_en_high else "power_ratio")
+if options.wrong_scope:
+    SCOPE = "power_dump/bench/absent"
+work = BUILD / ("power_ratio_scope" if options.wrong_scope else
+                "power_ratio_bad" if options.scan_en_high else "power_ratio")
 shutil.rmtree(work, ignore_errors=True)
 work.mkdir(parents=True)
 
