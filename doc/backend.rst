@@ -22,27 +22,23 @@ The SRAM has a typical view only, which serves both corners, so every figure
 that includes an SRAM arc is an estimate.
 
 The following table gives the stages, their make targets and their run times
-in run 12, at eight threads, with detailed route at 14 and the final stage and
-GDS at four (file times of the stage databases).
+in run 13, the release run, at eight threads with detailed route at 14 (file
+times of the stage databases).
 
 =================  ============  ==============================  =========================
 Stage              Target        Output                          Run time
 =================  ============  ==============================  =========================
-Clock tree         make cts      4_cts.odb                       17 min
-Global route       make grt      5_1_grt.odb                     10.5 min
-Detailed route     make route    5_route.odb                     140 min, 7 passes
-Routed ECO         make eco      5_eco_grt.odb, 5_eco.odb        5.5 min to 5_eco_grt.odb
-Fill, extraction   make final    6_final.odb, 6_final.spef       6 min with the GDS
-GDS                make gds      6_final.gds                     (with the final stage)
-Hand-off views     make views    build/views                     9 min
+Clock tree         make cts      4_cts.odb                       12.5 min
+Global route       make grt      5_1_grt.odb                     9 min
+Detailed route     make route    5_route.odb                     121 min, 7 passes
+Routed ECO         make eco      5_eco_grt.odb, 5_eco.odb        5 min
+Fill, extraction   make final    6_final.odb, 6_final.spef       1.5 min
+GDS                make gds      6_final.gds                     2 min
+Hand-off views     make views    build/views                     7 min
 =================  ============  ==============================  =========================
 
-Run 12's ECO repair changed nothing and its router was not run (record of run
-12, section 5); from flow commit 8998fa7 the router session then only writes
-the database (3 minutes on run 12's).
-
-The hand-off views with their read-back check took 11 minutes at two threads
-on the database of run 6, after the views were reworked.
+Run 13's ECO repair changed nothing, so from flow commit 8998fa7 the router
+session only checks that every net keeps its wire and writes the database.
 
 make signoff empties the flow's build folder, builds the views from the RTL
 and runs the sign-off command and the project's own checks on the result.
@@ -283,24 +279,26 @@ one clock leaf net together, leaves in the order of their centres and flip-flops
 of a leaf in the order of their locations. Flip-flops on one leaf see almost no
 skew, and SDFH has about 30 ps from clock to QN at the fast corner with an SI
 hold time below zero, so only the step between two leaves can need a buffer.
-The following table gives the chains of run 4 after the second stitch.
+The following table gives the chains of run 13 after the second stitch.
 
 =======  =========  =======  ==================
 Chain    Clock      Flops    Stitched length
 =======  =========  =======  ==================
-0        clk_core   1,265    7.52 mm
-1        clk_core   1,267    6.99 mm
-2        clk_core   1,271    7.33 mm
-3        clk_core   1,269    6.60 mm
-4        clk_core   1,263    6.74 mm
-5        clk_core   1,267    4.52 mm
-6        clk_core   1,270    5.33 mm
-7        clk_ctrl   43       0.20 mm
+0        clk_core   1,263    7.85 mm
+1        clk_core   1,266    8.59 mm
+2        clk_core   1,271    6.81 mm
+3        clk_core   1,266    7.10 mm
+4        clk_core   1,270    5.11 mm
+5        clk_core   1,264    5.46 mm
+6        clk_core   1,268    5.36 mm
+7        clk_ctrl   43       0.21 mm
 =======  =========  =======  ==================
 
-The chains are 46 mm long together, against 17 mm after placement, which is 4%
-of the routed wire. Hold repair after the tree then added 2,010 buffers at 881
-endpoints, against 6,814 in run 3.
+The chains are 46.5 mm long together, against 17.9 mm after placement, which
+is 8% of the routed signal wire of run 13 (586 mm). Hold repair after the tree
+then added 2,556 buffers at 1,265 endpoints in run 13. In run 4, the first run
+with the second stitch, it added 2,010 buffers at 881 endpoints, against 6,814
+in run 3 with the chains of placement.
 
 4. Routing
 ==========
@@ -324,7 +322,9 @@ long-wire buffers, needed seven passes and 137.8 minutes (20,707, 2,473 and
 1,460 violations after the first three, none after the seventh, 30.5 GB).
 On its routed extraction setup read +7.9 ps at SS and hold +3.0 ps at FF with
 no slew or capacitance miss, so the ECO's repair found nothing to do (record of
-run 12, section 5).
+run 12, section 5). Run 13, the release run, routed the same way in 119
+minutes (section 6.3), and its ECO stage read the same slack and changed
+nothing.
 
 The routed ECO stage repairs slew, setup and hold on the routed database, and
 from flow commit fe006c2 make signoff runs it (ECO=0 leaves it out). It runs in
@@ -361,20 +361,26 @@ its passes takes about 30 minutes at 14 threads even for a hundred new cells.
 On run 11 the repair inserted 146 hold buffers with its 10 ps margin, where
 sign-off found hold met by 3.8 ps without them, and the router lost a pin's
 access point in its first pass and, started again, in its third (record of run
-11, section 5). The stage had not ended when this was written.
+11, section 5); that stage was not run to its end. In run 13 the repair
+changed no cell, so the driver's one session found every net routed and
+started no router, and the stage took 5 minutes. A repair has therefore not yet been routed to
+its end on this design.
 
-The following table gives the global route of the run of section 6.
+The following table gives the global route of run 13, ahead of its repair.
 
 =====  ============  ============  ==========  ========
 Layer  Capacity      Demand        Usage       Overflow
 =====  ============  ============  ==========  ========
-M2     453,628       200,762       44.3%       0
-M3     789,859       290,980       36.8%       0
-M4     731,547       181,518       24.8%       0
-M5     781,759       70,733        9.1%        0
-M6     564,230       94,717        16.8%       0
-M7     565,934       2,358         0.4%        0
+M2     310,417       187,476       60.4%       0
+M3     656,680       313,603       47.8%       0
+M4     731,547       264,639       36.2%       0
+M5     781,759       105,430       13.5%       0
+M6     564,230       136,273       24.2%       0
+M7     565,934       4,682         0.8%        0
 =====  ============  ============  ==========  ========
+
+The capacities are those left after the reservations above, so M2 and M3 read
+fuller than their tracks.
 
 Fill uses plain filler cells only, because decap cells placed after routing
 can break spacing to the wires. The database, the DEF and the netlist are
@@ -420,73 +426,99 @@ otherwise. Pins are on datatype 251, as the platform's layer map gives them.
 6.1 Stages
 ----------
 
-The figures below are those of run 6 of the run table, the first whole make
-signoff from a clean checkout. Slack includes the 5% derates (10% on the SRAMs)
-and the uncertainties of 30 ps for setup and 8 ps for hold, with 20 ps more on
-paths between the two clocks. Up to the clock tree it uses placement
-parasitics, at global route global-route parasitics, after fill the flow's own
-extraction, and in the last row sign-off's extraction. The following table
-gives the worst slack after each stage at both corners.
+The figures below are those of run 13, the release run: one make signoff from a
+clean checkout of commit 9fc2c8f. Slack includes the 5% derates (10% on the
+SRAMs) and the uncertainties of 30 ps for setup and 8 ps for hold, with 20 ps
+more on paths between the two clocks. Up to the clock tree it uses placement
+parasitics, at global route global-route parasitics, from the routed database
+on the flow's own extraction, and in the last row sign-off's extraction. The
+following table gives the worst slack after each stage at both corners, in ps.
 
 ==============================  ==========  ==========  ==========  ==========  ==========
 Stage                           Setup SS    Setup FF    Hold SS     Hold FF     Setup TNS
 ==============================  ==========  ==========  ==========  ==========  ==========
-Tree built, before repair       -191.1      +266.7      -66.7       -48.4       --
-Clock tree, repaired            +9.2        +257.6      +9.6        +7.4        0
-Global route, before repair     -28.4       +258.6      -5.1        -6.4        --
-Global route, repaired          -15.6       +255.8      +2.1        +4.5        -15.6
-Fill and extraction             -21.9       +238.6      +6.1        +3.7        -21.9
-Sign-off                        -21.9       --          -1.1        -6.8        -21.9
+Placement, ideal clocks         +21.1       --          --          --          0
+Tree built, before repair       -141.3      +219.8      -71.7       -57.7       --
+Clock tree, repaired            -7.2        +228.8      +10.3       +7.3        -7.2
+Global route, before repair     -29.1       +223.6      +9.6        +3.8        --
+Global route, repaired          +12.4       +223.0      +14.6       +6.7        0
+Routed, before the ECO          +7.9        +234.3      +11.8       +3.0        --
+Final, flow extraction          +7.9        +234.3      +11.8       +3.0        0
+Sign-off                        +7.9        +233.4      +11.8       +3.0        --
 ==============================  ==========  ==========  ==========  ==========  ==========
 
-Hold repair added 2,013 buffers after the tree and 155 at global route. Setup
-fails on one endpoint, u_writeback/readout_word[1] to u_regfile/r3_data[30], and
-hold on one at the fast corner, a scan input of the register file. The routed
-ECO stage, which repairs both on extracted parasitics, was first run on this
-database and is described in the record of run 6.
+Hold repair added 2,556 buffers after the tree and 91 at global route, where
+the electrical repair also buffered 303 long wires. On the routed extraction
+the ECO stage found no slew, capacitance, setup or hold miss, so it changed
+nothing and started no router.
+
+The following table gives the run time of each stage of run 13, at eight
+threads and 14 for detailed routing.
+
+==============================================  ============
+Stage                                           Run time
+==============================================  ============
+Synthesis                                       5 min
+Floorplan                                       45 s
+Placement                                       18 min 30 s
+Clock tree, restitch, port registers, repair    12 min 30 s
+Global route and repair                         9 min 10 s
+Detailed route                                  2 h 1 min
+Routed ECO (extraction and repair)              5 min
+Final (fill, extraction, GDS)                   3 min 50 s
+Views and their checks                          7 min
+Sign-off and own checks                         33 min
+Total, make signoff                             3 h 36 min
+==============================================  ============
 
 6.2 Layout
 ----------
 
-The following table gives the layout figures of the final database of run 6.
+The following table gives the layout figures of the final database of run 13.
 
 ==================================  ======================
 Figure                              Value
 ==================================  ======================
 Die                                 198.342 x 153.360 um
-Standard cell area                  16,149 um2 (56%)
-Cell area without fill and taps     10,424 um2 (sign-off)
-Signal wire                         514 mm
+Standard cell area                  16,381 um2 (57%)
+Cell area without fill and taps     10,655 um2 (sign-off)
+Placed cells (sign-off)             77,620
+Signal wire                         585.5 mm
+Vias                                826,706
 Global route overflow               0
-Router violations                   3,505 (2,938 in sign-off's count)
-Cell mix                            0.27% SLVT
+Router violations                   0
+Cell mix                            0.74% SLVT
 ==================================  ======================
 
 6.3 Detailed route
 ------------------
 
-The router's first pass over the global-route database of run 6 took 58 minutes
-at eight threads and left 24,171 violations. Its second pass took 97 minutes and
-brought them to 3,505, of which 1,422 are end-of-line keep-outs on M2 and 401
-metal spacing on M3. Run 6 capped the router after two passes.
-
-From flow commit bfddb82 the router runs to its own end, and its stage alone
-runs at 14 threads (ROUTE_THREADS), since its result depends on the thread
-count. It holds up to 30 GB, so only one detailed route runs on the machine at
-a time. The following table gives the passes of run 8, which was stopped during
-its fourth pass.
+The router runs to its own end, and its stage alone runs at 14 threads
+(ROUTE_THREADS), since its result depends on the thread count. It holds up to
+31 GB, so only one detailed route runs on the machine at a time. The following
+table gives the passes of run 13, at 14 threads.
 
 =====  ==============  ===========  ===========
 Pass   Violations      Run time     Peak memory
 =====  ==============  ===========  ===========
-0      22,329          45 min       27.3 GB
-1      2,637           71 min       30.0 GB
-2      1,598           37 min       30.1 GB
+0      20,706          37 min       26.7 GB
+1      2,473           45 min       30.3 GB
+2      1,460           23 min       30.3 GB
+3      59              11 min       30.3 GB
+4      1               2 min        30.3 GB
+5      1               8 s          30.3 GB
+6      0               56 s         30.3 GB
 =====  ==============  ===========  ===========
 
-The record of run 8 maps the markers to units and cells. A quarter of run 6's
-M2 markers lie on AO221x1 cells, which are 1% of the cells, and synthesis and
-repair do without it and four cells like it from flow commit c945f95.
+The whole stage took 119 minutes. Run 12's router, on a global-route database
+with the same figures, gave 20,707 violations after the first pass and the
+same counts after every later one, in 138 minutes.
+
+Run 6 capped the router at two passes and left 3,505 violations, of which
+1,422 were end-of-line keep-outs on M2 and 401 metal spacing on M3. The record
+of run 8 maps such markers to units and cells: a quarter of run 6's M2 markers
+lay on AO221x1 cells, which are 1% of the cells, and synthesis and repair do
+without it and four cells like it from flow commit c945f95.
 
 7. Sign-off
 ===========
@@ -506,9 +538,33 @@ M7 straps of each net, VDD at x = 5.024 + 10k um and VSS at x = 4.160 + 10k um
 7.2 Results
 -----------
 
-The whole sign-off run of make signoff on the final database of run 6 took 32
-minutes and ended in SIGNOFF OPEN. The following table gives each check that
-failed, with its figure.
+make signoff of run 13 ran the whole sign-off on its final database and ended
+in SIGNOFF PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and
+faults do not apply. The following table gives the main figures.
+
+=============  =================================================================
+Check          Figure
+=============  =================================================================
+slack          setup +7.854 ps at SS (u_sequencer/capture_left[1] to
+               u_regfile/entry[12][2]), hold +3.028 ps at FF
+clocks         clock slew 59.865 ps at TT (u_stream_in/beat_index[2]), 0 of
+               8,915 clock pins over 60 ps; port registers within 37.9 ps of
+               the clock mean at SS
+electrical     0 pins over; worst slew 306.7 ps at SS against 320 ps
+routing        0 router violations, no short or open
+drc, lvs       clean
+ir             0.91% (6.3 mV), an estimate
+power          43.26 mW on the workload at TT, an estimate
+record         21 of 21 figures equal to the recorded ones of run 12
+=============  =================================================================
+
+The sign-off run took 29 minutes beside a CI run. signoff run --release on the
+same database, in a run of its own, ended in SIGNOFF PASS with the same 29
+checks passed, in 27 minutes.
+
+The earlier runs show how the block got there. The whole sign-off of make
+signoff on the final database of run 6 took 32 minutes and ended in SIGNOFF
+OPEN. The following table gives each check that failed, with its figure.
 
 =============  =================================================================
 Check          Figure
@@ -522,50 +578,23 @@ electrical     51 pins over the slew limit at SS, worst 560 ps at SRAM clocks
 rtl            the [[retimed]] register's loads never change in the random runs
 =============  =================================================================
 
-Every other check passed: lock, design, bench, coverage, mutants, gatesim,
-size, equiv, structure, crossings, placement, macros, grid, power, ir, corners,
-parasitics, sdc, constrained, exceptions, goals and record. The antenna check
-does not apply, since the kit has no antenna rules. The run gives 41.8 mW of
-total power on the workload, 1.02% of static IR drop (7.2 mV) and a port skew
-of 27.7 ps.
-
-The whole sign-off on run 9's database, routed to its end, took 41 minutes.
-Routing, DRC, LVS and the RTL comparison pass there, and three checks stay
-open. The following table gives them.
-
-=============  =================================================================
-Check          Figure
-=============  =================================================================
-slack          hold -0.9 ps at FF on 1 endpoint (scan_in[2]); setup +18.1 ps
-clocks         pivot_event: clock slew 131.0 ps at TT, 60.1 ps after the mean
-electrical     3 output buffer inputs over the slew limit at SS, worst 366.5 ps
-=============  =================================================================
-
-The run gives 43.2 mW of total power on the workload and 0.95% of static IR
-drop (6.6 mV), both estimates.
-
-The whole sign-off on run 12's database (route of flow commit 96b3bfb, final
-stage without the ECO, whose repair found nothing to do) took 28 minutes. Every
-item of every check passed: setup +7.9 ps at SS, hold +3.0 ps at FF, clock slew
-59.9 ps at TT (0 of 8,915 clock pins over 60 ps), port skew 37.9 ps at SS, no
-slew or capacitance miss, routing, DRC and LVS clean. Its verdict was SIGNOFF
-FAIL only because the pending rows for slack, clocks and electrical had nothing
-left to fail, and they were removed (record of run 12, section 7); run again
-with the pending list and recorded figures of commit d8e0621, it ended in
-SIGNOFF PASS (section 8 of that record). It gives
-43.3 mW of total power on the workload and 0.91% of static IR drop (6.3 mV),
-both estimates.
+The whole sign-off on run 9's database, routed to its end, left three checks
+open: hold -0.9 ps at FF on scan_in[2], clock slew 131.0 ps at TT on
+pivot_event, and three output buffer inputs over the slew limit at SS (worst
+366.5 ps). On run 12's database, built by make in two steps with the final
+stage in a copy of the build folder, every item passed, and with the pending
+rows that had nothing left to fail removed (commit d8e0621) the verdict was
+SIGNOFF PASS (record of run 12, sections 7 and 8).
 
 8. Open items
 =============
 
-The following items are open.
+The following items are open. None of them is a target of the specification.
 
-* A whole make signoff from a clean checkout to its verdict. Run 12 built its
-  stages by make, but in two steps and with the final stage in a copy of the
-  build folder (record of run 12, section 1).
-* The routed ECO's router on a real repair: run 12 needed none, and the
-  unrouting of a changed cell's neighbours (flow commit 8e80438) is untried.
-* Clock slew passes by 0.1 ps at TT (u_stream_in/beat_index[2], 59.9 ps).
+* Clock slew passes by 0.1 ps at TT (u_stream_in/beat_index[2], 59.865 ps, on
+  a 13-register leaf net 65 um from its driver).
+* The routed ECO's router on a real repair: runs 12 and 13 needed none, and
+  the unrouting of a changed cell's neighbours (flow commit 8e80438) is
+  untried.
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.

@@ -146,6 +146,10 @@ xcheck        RTL, in make signoff of run 6             0 unknown       pass
 vt_share      final database of run 6                   0.27%           pass
 scan_shift    final database of run 6, 8,914 flops      0 of 8 failed   pass
 power_ratio   final database of run 6, extracted        0.0380          pass
+xcheck        RTL, in make signoff of run 13            0 unknown       pass
+vt_share      final database of run 13                  0.74%           pass
+scan_shift    final database of run 13, 8,911 flops     0 of 8 failed   pass
+power_ratio   final database of run 13, extracted       0.0430          pass
 ============  ========================================  ==============  =======
 
 Every chain of the placed database fails, with its output 0 or unknown instead
@@ -178,6 +182,12 @@ make signoff ran the four checks on the final database of run 6, which it had
 built from a clean checkout. The load window gives 21.61 mW of standard-cell
 power and the idle window 0.82 mW (0.64 mW of it in the clock network), with 10
 of 274,564 pins unannotated. The ratio remains an estimate for the reason above.
+
+make signoff of run 13, the release run, ran the four checks on its final
+database beside the sign-off command, and all four passed. The load window
+gives 22.396 mW of standard-cell power and the idle window 0.963 mW (0.773 mW
+of it in the clock network), with 10 of 279,802 pins unannotated and every
+register output annotated.
 
 8. Bad inputs
 =============

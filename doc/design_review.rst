@@ -88,8 +88,9 @@ m7    The unit estimates leave out scan, the clock    The planned size is correc
       tree and hold buffers.                          in the specification. The cell ceiling is
                                                       twice the plan's estimate.
 m8    The SRAM interface and sequencer were under no  The SRAM interface is gated on activity. Port   idle power check on the clock-tree
-      coarse gate.                                    registers sit on ungated branches or within     database (run 3)
-                                                      the port-skew bar.
+      coarse gate.                                    registers sit on ungated branches or within     database (run 3) and on the final
+                                                      the port-skew bar.                              database of run 13 (4.30%); port
+                                                                                                      skew at sign-off of run 13
 m9    ERU reads of u_mat0 for the last elimination    The ERU takes its inputs from the lane store    bench runs sweep and workload
       steps collide with lane reads.                  path as the Gram produces them, and never
                                                       reads an SRAM.
@@ -130,10 +131,10 @@ A4    The band of X^-1 parked in u_mat0 s1 while the  minor     The register fil
       register file holds the Gram's user row costs             onwards. During the Gram it also holds a one-
       SRAM traffic and a move. The Gram's broadcast             entry broadcast ring and one 4x4 tile.
       needs only a short ring of entries.
-A5    The plan's single read-capture register per     minor     None yet: placed timing is met. Capture         run 2b, SRAM net lengths in the
-      SRAM port group puts zfp_mem between the                  registers in each channel are the fix if        physical datasheet
-      pairs, so the channel SRAMs' data crosses the             routed timing needs them.
-      core (mean net 70 um on u_chan0 against 17 um
+A5    The plan's single read-capture register per     minor     None: routed timing is met at sign-off.         run 2b; sign-off of run 13 (setup
+      SRAM port group puts zfp_mem between the                  Capture registers in each channel are the fix   +7.9 ps at SS), and the SRAM net
+      pairs, so the channel SRAMs' data crosses the             if a later change needs them.                   lengths of run 13 in the physical
+      core (mean net 70 um on u_chan0 against 17 um                                                             datasheet
       on u_mat1).
 ====  ==============================================  ========  ==============================================  ==================================
 

@@ -3,10 +3,19 @@ STEVIA-ZFP integration notes
 ===============================
 
 .. ---------------------------------------------------------------------------
-.. integration.rst: clocks, resets, modes and hand-off views
+.. integration.rst: outline, pins, clocks, power and hand-off views
 .. ---------------------------------------------------------------------------
 
-1. Outline and pins
+1. Block
+========
+
+stevia_zfp is one flat hard macro with four SRAMs, signed off at 983.04 MHz on
+the database of run 13, which make signoff built from a clean checkout of
+commit 9fc2c8f. The hand-off views of section 8 come from that database. Every
+figure below names the run that produced it, and a figure that rests on the
+typical-only SRAM model is marked as an estimate.
+
+2. Outline and pins
 ===================
 
 The block is a rectangle of 198.342 x 153.36 um (30,418 um2), with the core
@@ -23,9 +32,13 @@ east    M4     147    0.414       weight stream out (wt_*)
 south   M5     128    1.485       AXI4-Lite, clocks, resets, scan_en, scan in and out
 ======  =====  =====  ==========  ==================================================
 
-VDD and VSS are pins on twenty vertical M7 straps each, at a pitch of 10 um.
+The block's signals are routed on M2 to M7 and its grid uses M1, M2 and M5 to
+M7. M8 and M9 are free for the chip's grid and routing, and the abstract
+obstructs M1 to M7 over the whole block. The block
+must be placed with its pins on the chip's M4 and M5 tracks, as place_macro
+does. Its supply pins are given in section 7.
 
-2. Clocks
+3. Clocks
 =========
 
 The block has two clocks, both entering on the south edge. clk_ctrl is divided
@@ -46,34 +59,82 @@ clk_ctrl   south   2.034        16.272       AXI4-Lite slave, control registers,
 The chip must deliver the two clocks with aligned rising edges, and the skew
 between them at the block's ports must stay within 20 ps, early or late. The
 paths between the two clocks are internal register-to-register paths, so the
-block's Liberty views do not show them to chip timing. The block's constraints
-add the 20 ps to the uncertainty of these paths in both directions (50 ps for
-setup and 28 ps for hold), and the chip's clock tree must be checked against
-this limit.
+block's Liberty views do not show them to chip timing, and the chip's clock
+tree must be checked against this limit by the chip team. The block's
+constraints add the 20 ps to the uncertainty of these paths in both directions
+(50 ps for setup and 28 ps for hold).
 
-3. Resets
+The following table gives the mean clock arrival at the block's registers,
+from each clock port, at sign-off of run 13. The chip balances its own tree
+against these insertion delays. The clk_core figures include the SRAMs' clock
+pins, whose load comes from the typical-only SRAM model, so they are estimates.
+
+=========  ==========  ==========  ==========
+Clock      SS (ps)     TT (ps)     FF (ps)
+=========  ==========  ==========  ==========
+clk_core   400.9       296.2       239.3
+clk_ctrl   432.9       319.5       252.8
+=========  ==========  ==========  ==========
+
+4. Resets
 =========
 
-rst_core_n and rst_ctrl_n are asynchronous active-low inputs, one for each domain.
-Each is asserted asynchronously and released through a two-stage synchronizer on
-its own clock. The logic behind the synchronizers uses synchronous reset, because
-no ASAP7 scan flip-flop has an asynchronous reset. A domain's reset forces every
-coarse clock gate of that domain open, so that gated flip-flops see reset edges.
-What a reset of each domain alone does is given in section 6 of the interface
-reference.
+rst_core_n and rst_ctrl_n are asynchronous active-low inputs, one for each
+domain. Each is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. The logic behind the synchronizers uses
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset. A
+domain's reset forces every coarse clock gate of that domain open, so that gated
+flip-flops see reset edges. No port accepts a transfer while the logic behind it
+is in reset.
 
-4. Modes
-========
+The following table summarizes a reset of one domain alone. Section 6 of the
+interface reference gives the full behaviour, and both resets may be released
+in either order.
+
+===========  ===============================  ===============================  ==============================
+Reset        Held low during reset            Lost                             First cycle after release
+===========  ===============================  ===============================  ==============================
+rst_core_n   ch_tready, wt_tvalid             subband in computation, channel  ch_tready high; a weight frame
+                                              buffers, output FIFO, counters,  that was cut carries no
+                                              IRQ_STATUS                       wt_tlast
+rst_ctrl_n   AXI4-Lite ready and valid        CTRL, IRQ_ENABLE, an             ctl_awready, ctl_wready,
+             outputs, ctl_irq                 outstanding AXI4-Lite response   ctl_arready high
+===========  ===============================  ===============================  ==============================
+
+The AXI4-Lite master must share rst_ctrl_n, because a control reset loses any
+outstanding response.
+
+5. Modes and scan
+=================
 
 The block has a functional mode and a scan shift mode. In shift mode scan_en is
-high, clk_core runs at 122.88 MHz and clk_ctrl at half that. Full scan uses eight
-chains from scan_in[7:0] to scan_out[7:0]. Chains 0 to 6 hold the core domain and
-shift on clk_core. Chain 7 holds the control domain and shifts on clk_ctrl, so
-scan_in[7] and scan_out[7] are timed on clk_ctrl. No chain mixes the two clocks,
-and no chain contains a reset synchronizer. Every clock gate is an ICG cell whose test
-enable is tied to scan_en.
+high, clk_core runs at 122.88 MHz and clk_ctrl at half that. Every clock gate is
+an ICG cell whose test enable is tied to scan_en. Full scan uses eight chains
+from scan_in[7:0] to scan_out[7:0]. SDFH has only an inverting output, so every
+chain inverts at each stage, and a chain of odd length returns its input
+inverted. No chain mixes the two clocks, and no chain contains a reset
+synchronizer.
 
-5. Port timing
+The following table gives the chains of the routed design of run 13, as the
+scan shift check traced them. A shift takes 1,271 cycles of clk_core.
+
+=======  =========  ===========  =======  ================
+Chain    Clock      Ports        Flops    Stitched length
+=======  =========  ===========  =======  ================
+0        clk_core   scan_*[0]    1,263    7.85 mm
+1        clk_core   scan_*[1]    1,266    8.59 mm
+2        clk_core   scan_*[2]    1,271    6.81 mm
+3        clk_core   scan_*[3]    1,266    7.10 mm
+4        clk_core   scan_*[4]    1,270    5.11 mm
+5        clk_core   scan_*[5]    1,264    5.46 mm
+6        clk_core   scan_*[6]    1,268    5.36 mm
+7        clk_ctrl   scan_*[7]    43       0.21 mm
+=======  =========  ===========  =======  ================
+
+The four reset synchronizer flip-flops are not scanned, so 8,911 of the 8,915
+flip-flops are in the chains.
+
+6. Port timing
 ==============
 
 Input and output delays count from the mean clock arrival at the block's
@@ -91,43 +152,77 @@ every port        shift      3.0                3.0                 tester path
 ================  =========  =================  ==================  ==============================
 
 Every input is characterized as driven by BUFx4_ASAP7_75t_R, and every output
-drives 5 fF.
+drives 5 fF. The port registers stand within 37.9 ps of the mean clock arrival
+at SS in run 13, against a limit of 5% of the core period (50.85 ps).
 
-6. Power and IR drop
-====================
+7. Power
+========
 
-The block's grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are
-the block's power pins. M8 and M9 belong to the chip. Static IR drop is analysed
-with 3 mW for each SRAM macro, with the chip feeding the M7 straps where its M8
-straps cross them. The chip's own drop adds to the block's, so the 3% limit on
-each rail is shared between the levels. The block takes half of it: its own drop
-must stay within 1.5% (10.5 mV at 0.7 V), and the chip's grid down to the
-block's M7 pins has the other 1.5%. Run 9 measured 0.95% (6.6 mV) in the block,
-with 43.2 mW of total power on the sustained workload, so the block keeps over
-a third of its share in hand (run 6: 1.02%, 41.8 mW). The SRAM power is the 3 mW a macro above, not the
-typical-only SRAM model's own figure, so the drop is an estimate.
+7.1 Supply pins and grid
+------------------------
+
+The block has one supply, VDD at 0.7 V, and its ground VSS. Each is a pin on
+twenty vertical M7 straps, 0.544 um wide, with a VDD and a VSS strap side by
+side every 10 um across the block. The block's grid has M1 and M2 rails, M5 and
+M6 straps and the M7 straps. The chip must feed the M7 straps from horizontal
+M8 straps, with vias wherever they cross, since the block has no other supply
+connection. Any horizontal strap crosses all twenty straps of its rail, so the
+block can be placed at any height under the chip's grid.
+
+7.2 IR drop
+-----------
+
+Static IR drop is analysed with 3 mW for each SRAM macro, as the
+specification's floorplan section asks, and with the supply fed where the
+chip's M8 straps cross the block's M7 straps. The analysis assumes one VDD and
+one VSS strap on M8 every 40 um, 20 um apart (VDD 10 um and VSS 30 um above the
+south edge, then every 40 um), which gives 80 feed points on each rail. The
+chip's own drop adds to the block's, so the 3% limit on each rail is shared between
+the levels. The block takes half of it. Its own drop must stay within 1.5%
+(10.5 mV at 0.7 V), and the chip's grid down to the block's M7 pins has the
+other 1.5%. Sign-off of run 13 measured 0.91% (6.3 mV) in the block, so the
+block keeps about 40% of its share in hand. The figure is an estimate, because
+the SRAMs' share rests on the assumed 3 mW a macro and on the typical-only SRAM
+model.
+
+7.3 Power figures
+-----------------
+
+The following table gives the power figures used and measured. Sign-off's
+power analysis adds the specification's 3 mW for each SRAM to the SRAMs' own
+power from the typical-only SRAM model (4.33 mW with the bench's activity), so
+its SRAM and total figures are estimates that hold 12 mW of assumed SRAM power.
+
+================================  =========  ==========================================  =========
+Figure                            Value      Source                                      Run
+================================  =========  ==========================================  =========
+SRAM power for IR analysis        3 mW each  specification, floorplan section            every run
+Total, sustained workload         43.26 mW   sign-off power analysis at TT               run 13
+SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 13
+Standard cells and SRAM model     31.26 mW   sign-off power analysis, all instances      run 13
+Leakage                           0.57 mW    sign-off power analysis at TT               run 13
+================================  =========  ==========================================  =========
 
 The following table gives the power of the two windows of the bench's sustained
-workload on the final database of run 9, with extracted parasitics at the
-typical corner (scripts/power_ratio.py). SRAM power there comes from the
-typical-only SRAM model, so it is an estimate and is kept apart. The idle
-standard-cell power is 4.32% of the load figure (3.80% in run 6).
+workload on the final database of run 13, with extracted parasitics at the
+typical corner (scripts/power_ratio.py). SRAM power is kept apart. The idle
+standard-cell power is 4.30% of the load figure, against the specification's
+limit of 15%.
 
 =====================  ===================  ==========  ==========
 Window                 Standard cells (mW)  Clock (mW)  SRAMs (mW)
 =====================  ===================  ==========  ==========
-load, 9.4 to 54.9 us   22.347               4.795       4.191
-idle, 55.9 to 59.0 us  0.966                0.775       0.516
+load, 9.4 to 54.9 us   22.396               4.792       4.191
+idle, 55.9 to 59.0 us  0.963                0.773       0.516
 =====================  ===================  ==========  ==========
 
-7. Hand-off views
+8. Hand-off views
 =================
 
 make views builds the hand-off views from the routed database into build/views,
-and its last step, make views-check, reads them back. The views of run 6 come
-from a database that two passes of detailed route left with 3,505 router
-violations, so they serve floorplanning and early timing at the chip level, not
-tape-out.
+and its last step, make views-check, reads them back. make views-slack then
+times the hand-off constraints against the block's own (section 8.4). The
+release notes list the files of run 13 with their checksums.
 
 The following table gives each file with the corner and parasitics it rests on.
 
@@ -144,45 +239,48 @@ stevia_zfp_func.sdc    constraints, func mode           -max delays at SS, -min 
 stevia_zfp_shift.sdc   constraints, shift mode          -max delays at SS, -min delays at FF
 =====================  ===============================  ==========================================
 
-IR analysis of the block used 3 mW for each of its four SRAMs.
-
-7.1 Parasitics
+8.1 Parasitics
 --------------
 
 The kit has one set of OpenRCX extraction rules, which holds a single process
 corner, so maximum and minimum RC cannot be extracted apart. Sign-off times the
 slow and the fast corner with this one extraction, and the hand-off carries it
-once, as stevia_zfp.spef. Both timing models were written with it. In run 6 the
-file matches sign-off's own extraction net for net.
+once, as stevia_zfp.spef, named for what it is rather than for a corner. Both
+timing models were written with it.
 
-7.2 Abstract
+8.2 Abstract
 ------------
 
 The abstract has the block's outline of 198.342 x 153.36 um. VDD and VSS are
-pins on twenty M7 straps each. The signal pins lie on M4 along the west edge
-(channel stream) and the east edge (weights), and on M5 along the south edge
-(control, clocks, resets and scan). M1 to M7 are obstructed over the block's
-shapes, which end 151.331 um above the south edge, and M8 and M9 are left free
-for the chip's grid. The block must be placed with its pins on the chip's M4
-and M5 tracks, as place_macro does. make views-check places the abstract so in
-a test top, joins M8 and M9 straps at a 40 um pitch to its M7 pins (140 via
-stacks in run 6) and routes one pin on each edge without a violation.
+pins on twenty M7 straps each. The 422 signal pins lie on M4 along the west
+edge (channel stream) and the east edge (weights), and on M5 along the south
+edge (control, clocks, resets and scan). M1 to M7 are obstructed over the
+block's shapes, which end 151.799 um above the south edge, and M8 and M9 are
+left free. make views-check places the abstract on track in a test top, joins
+M8 straps at a 40 um pitch to its M7 pins (60 via stacks for VDD and 80 for VSS
+in run 13) and routes one net to a pin on each edge without a violation. The
+make views-check-bad, run on the views of run 13, shows the same check failing
+on a copy of the abstract whose supply pins were moved to M8, the text check of
+section 8.4 failing on the block's own SDC and on one corner's raw
+constraints, and the check of the models failing with the two corners'
+files exchanged.
 
-7.3 Timing models
+8.3 Timing models
 -----------------
 
 Each model is written in an OpenROAD session of its own corner, because with
 both corners loaded the fast model takes the slow clock-to-output. The models
 are in func mode and come from the block's constraints without
 set_driving_cell, which write_timing_model would otherwise count into every
-input arc. The following table gives the arcs of run 6, which are the same at
-both corners.
+input arc. The following table gives the arcs of run 13, whose counts are the
+same at both corners. The insertion delays are the model's minimum and maximum
+clock tree paths.
 
 =========  =====  ====  ===============  ===================  ===================
 Clock      Setup  Hold  Clock-to-output  Insertion, SS (ps)   Insertion, FF (ps)
 =========  =====  ====  ===============  ===================  ===================
-clk_core   154    153   154              279 to 416           172 to 256
-clk_ctrl   31     30    30               404 to 423           236 to 248
+clk_core   154    153   154              274 to 437           171 to 272
+clk_ctrl   31     30    30               418 to 442           243 to 262
 =========  =====  ====  ===============  ===================  ===================
 
 The resets carry a setup arc only, since their hold paths are false. No arc is
@@ -190,14 +288,16 @@ written for scan_en, which func mode holds low, for the inputs that reach no
 logic (ch_tuser[15], ctl_araddr[1:0], ctl_awaddr[1:0], ctl_wdata[31:3] and
 ctl_wstrb[3:1]), or for the outputs held low by tie cells (ctl_bresp, ctl_rresp
 and nine bits of ctl_rdata). write_timing_model leaves set_timing_derate out,
-so the arcs carry no derate, and the chip applies its own.
+so the arcs carry no derate, and the chip applies its own. The models carry no
+arc between clk_core and clk_ctrl, so the 20 ps limit of section 3 is given
+here and not in the models.
 
 Every path from an input port ends at a flip-flop, and every path to an output
 port starts at one, so no port arc runs through an SRAM. The SRAMs' clock pins
 are sinks of the clk_core tree, and their load comes from the typical-only SRAM
 model, so the clk_core insertion delays in the table are estimates.
 
-7.4 Constraints
+8.4 Constraints
 ---------------
 
 Each mode has one SDC file, in ps and fF, that stands alone. It holds plain SDC
@@ -208,21 +308,40 @@ does not see. The hand-off files count it from the clock port instead, with that
 register's clock arrival added to an input delay and taken from an output delay.
 A -max delay takes the late arrival at SS, and a -min delay the early arrival at
 FF, since setup binds at the one and hold at the other. The following table
-gives the arrivals of run 6.
+gives the arrivals of run 13.
 
 =======  =========  ====================  =====================
 Mode     Clock      Late at SS (ps)       Early at FF (ps)
 =======  =========  ====================  =====================
-func     clk_core   409.169               204.098
-func     clk_ctrl   441.941               227.864
-shift    clk_core   424.210               221.365
-shift    clk_ctrl   441.430               227.466
+func     clk_core   435.744               220.644
+func     clk_ctrl   459.866               237.802
+shift    clk_core   451.495               241.802
+shift    clk_ctrl   459.866               238.203
 =======  =========  ====================  =====================
 
-In func mode, for example, the channel inputs carry -max 819.169 ps and -min
-204.098 ps, and ch_tready carries -max 0.831 ps and -min -204.098 ps. Timed on
-the database of run 6, the hand-off files give every port the same setup slack
-at SS and the same hold slack at FF as the block's own constraints, in both
-modes. The make rule checks the text of each file, and fails it on a command
-other than SDC, a variable or tool path, a reference pin, or a signal port
-without both bounds.
+In func mode, for example, the channel inputs carry -max 845.744 ps and -min
+220.644 ps, and ch_tready carries -max -25.744 ps and -min -220.644 ps. The make
+rule checks the text of each file, and fails it on a command other than SDC, a
+variable or tool path, a reference pin, or a signal port without both bounds.
+
+make views-slack times the database of run 13 with the block's constraints and
+with the hand-off file of each mode, one file and one corner a session, and
+compares the slack of every port. Setup slack at SS and hold slack at FF agree
+port by port within 0.01 ps in both modes, as the following table gives. The
+comparison fails on a copy of the func file whose first late input delay was
+changed.
+
+=======  =====================  ==============  ===============  ================
+Mode     Check                  Ports timed     Untimed in both  Largest change
+=======  =====================  ==============  ===============  ================
+func     setup at SS            407             13               0.0006 ps
+func     hold at FF             405             15               0.0003 ps
+shift    setup at SS            93              327              0.0020 ps
+shift    hold at FF             91              329              0.0003 ps
+=======  =====================  ==============  ===============  ================
+
+In shift mode scan_en holds every scan flip-flop on its scan input, so the
+functional inputs reach no register. OpenSTA also passes no clock edge through
+a clock gate whose test enable is held high, so the outputs of gated registers
+are untimed in shift mode as well (physical datasheet, section 8.2). Sign-off
+times the gated registers.

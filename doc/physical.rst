@@ -43,29 +43,34 @@ are flattened only for the netlist, so each is optimized and counted alone.
 -----------------
 
 The following table compares the cell counts with the plan's estimates, for the
-first full synthesis in which every unit kept its boundary and for the current
-RTL, from which the core of section 3 is sized. Counts include the clock gates
-and exclude the scan swap.
+first full synthesis in which every unit kept its boundary (run 1), for the RTL
+at freeze, from which the core of section 3 is sized, and for the synthesis of
+run 13, the release run. Counts include the clock gates and the four SRAMs
+(under the SRAM interface) and exclude the scan swap.
 
-===================  =====================  ========  ===========  =========
-Unit                 Module                 Estimate  First        Current
-===================  =====================  ========  ===========  =========
-MAC lanes (4)        zfp_lane               26,000    47,221       33,777
-Register file        zfp_regfile            11,000    22,780       21,965
-Writeback            zfp_writeback                    4,121        4,099
-ERU                  zfp_eru                3,500     3,618        3,590
-Sequencer            zfp_sequencer          2,000     2,636        2,680
-SRAM interface       zfp_mem                3,000     2,843        2,843
-Streams              zfp_stream_in, _out    3,300     4,344        4,342
-CSR and status       zfp_csr, zfp_status    1,200     572          572
-Top level            stevia_zfp                       18           18
-Total                                       50,000    88,153       73,886
-===================  =====================  ========  ===========  =========
+===================  =====================  ========  ======  ========  ========
+Unit                 Module                 Estimate  Run 1   Freeze    Run 13
+===================  =====================  ========  ======  ========  ========
+MAC lanes (4)        zfp_lane               26,000    47,221  33,777    34,212
+Register file        zfp_regfile            11,000    22,780  21,965    22,569
+Writeback            zfp_writeback                    4,121   4,099     4,202
+ERU                  zfp_eru                3,500     3,618   3,590     3,634
+Sequencer            zfp_sequencer          2,000     2,636   2,680     2,666
+SRAM interface       zfp_mem                3,000     2,843   2,843     2,810
+Streams              zfp_stream_in, _out    3,300     4,344   4,342     4,359
+CSR and status       zfp_csr, zfp_status    1,200     572     572       569
+Top level            stevia_zfp                       18      18        18
+Total                                       50,000    88,153  73,886    75,039
+===================  =====================  ========  ======  ========  ========
 
-The current design is 1.48 times the estimate. The register file is twice its
+The design of run 13 is 1.50 times the estimate. The register file is twice its
 estimate and the lanes 1.3 times, and together they hold three quarters of the
 cells. The writeback path has no line of its own in the plan. The total stays
-under the specification's ceiling of 100,000 cells.
+under the specification's ceiling of 100,000 cells. The change from the freeze
+column to run 13 comes from the one RTL change after freeze (the write-back's
+one-bit matrix select, 74,526 cells) and from five cells that synthesis does
+without from flow commit c945f95 (back-end datasheet, section 6.3). The
+outline was kept.
 
 3. Core size
 ============
@@ -194,7 +199,7 @@ M5 pitch    M6 pitch    Worst drop      Share of 0.7 V
 
 Doubling the M5 pitch nearly doubles the drop and would leave the chip less than
 a fifth of the 3% budget, since the drops of the block and the chip add. The grid
-keeps 5.4 um, which gave 1.02% at sign-off in run 6. Its price is a via stack
+keeps 5.4 um, which gave 1.02% at sign-off in run 6 and 0.91% in run 13. Its price is a via stack
 from M2 to M5 on every rail under each strap. In run 6, 622 router markers lay
 in the 0.27 um band at the straps' offset, against about 150 in any other band
 of the 5.4 um pitch, so the stacks account for roughly 470 of its 3,505 markers.
@@ -276,23 +281,24 @@ and each chain climbs the west half of its strip and returns down the east half
 in 4 um serpentine bands, so that it starts and ends at the south edge. SDFH has
 only an inverting output, so every chain inverts at each stage.
 
-The following table gives the chains of the placed design.
+The following table gives the chains of the placed design of run 13.
 
 =======  =========  =======  ==================
 Chain    Clock      Flops    Stitched length
 =======  =========  =======  ==================
-0        clk_core   1,267    2.81 mm
-1        clk_core   1,267    2.51 mm
-2        clk_core   1,268    2.52 mm
-3        clk_core   1,267    2.30 mm
-4        clk_core   1,268    2.37 mm
-5        clk_core   1,267    2.29 mm
-6        clk_core   1,268    2.27 mm
-7        clk_ctrl   43       0.12 mm
+0        clk_core   1,267    2.64 mm
+1        clk_core   1,267    2.84 mm
+2        clk_core   1,267    2.61 mm
+3        clk_core   1,267    2.52 mm
+4        clk_core   1,267    2.37 mm
+5        clk_core   1,267    2.46 mm
+6        clk_core   1,266    2.32 mm
+7        clk_ctrl   43       0.15 mm
 =======  =========  =======  ==================
 
 The control domain holds only the AXI4-Lite slave and its registers, so chain 7
-is short. A shift takes 1,268 cycles, set by the core chains.
+is short. A shift of the placed chains takes 1,267 cycles, set by the core
+chains.
 
 Once the clock tree is built, the same script stitches the chains again, with
 the flip-flops of each clock leaf net kept together (section 3 of the back-end
@@ -318,18 +324,16 @@ the west quarter of the core and the channels between the SRAMs almost empty
 (record of run 8). Scan stitching, port buffers, electrical repair, setup repair and
 legalization follow. scan_en is released for electrical repair only, so that its
 tree of about 9,100 loads is buffered, and held low again for setup repair,
-which may also swap in SLVT cells. The following table gives the run times at
-eight threads, for the run on the current RTL.
+which may also swap in SLVT cells. The following table gives the run times of
+run 13 at eight threads.
 
 ==========================================  ===========  ==========================
 Stage                                       Run time     Output
 ==========================================  ===========  ==========================
-Synthesis                                   4 min 30 s   1_synth.v
+Synthesis                                   5 min        1_synth.v
 Floorplan, scan swap, macros, pins, grid    45 s         2_floorplan.odb
-Timing-driven global placement              16 min 30 s  3_1_global.odb
-Scan stitch, repair, legalization           3 min 30 s   3_place.odb
-Timing in both modes                        1 min 10 s   timing_findings.txt
-Placed-design check                         11 s         check_placed.log
+Timing-driven global placement              15 min 15 s  3_1_global.odb
+Scan stitch, repair, legalization           3 min 10 s   3_place.odb
 ==========================================  ===========  ==========================
 
 Most of the global placement time is spent in the two timing-driven passes, each
@@ -338,30 +342,34 @@ of which repairs the whole design on one thread.
 8.2 Figures
 -----------
 
-The following table gives the placed design. Slack is at the slow corner with
-ideal clocks, 5% derates (10% on the SRAMs) and the setup uncertainty.
+The following table gives the placed design of run 13, from make timing, make
+check-floorplan and make pictures on its 3_place.odb. Slack is at the slow
+corner with ideal clocks, 5% derates (10% on the SRAMs) and the setup
+uncertainty.
 
 ===================================  ===================
 Figure                               Value
 ===================================  ===================
-Standard cells (taps excluded)       70,976
+Standard cells (taps excluded)       72,497
 Tap cells                            3,685
-Scan flip-flops                      8,915
+Flip-flops                           8,915, 8,911 scanned
 Clock gates                          162
-Utilization at start                 54.07%
-Utilization after placement          53.68%
-Cell mix                             71% RVT, 29% LVT, no SLVT
-func setup WNS / TNS                 +45.3 ps / 0
-func hold WNS (ideal clocks)         +18.9 ps
-shift setup WNS                      +4,629 ps
-Global route usage (M2 to M7)        14.8%, M2 31.2%
+Utilization at start                 54.40%
+Utilization after placement          54.12%
+Cell mix                             74% RVT, 26% LVT, no SLVT
+func setup WNS / TNS                 +21.1 ps / 0
+func hold WNS (ideal clocks)         +17.9 ps
+shift setup WNS                      +4,691 ps
+Global route usage (M2 to M7)        17.1%, M2 36.2%
 Global route overflow                0
 ===================================  ===================
 
-Setup is met after global placement (+55.9 ps), so setup repair makes no change
+Setup is met after global placement (+25.7 ps), so setup repair makes no change
 and no SLVT cell is used. The worst paths run from the writeback path's readout
-register into register file read port 1 (11 stages, 904 ps) and through the
-lanes' store path into their result registers (18 to 20 stages).
+register into register file read port 2 (14 stages, 929 ps), and through the
+lanes' carry-save sums into their result registers (16 stages). The netlist is
+larger than the one at freeze (section 2.2), so utilization starts at 54.40%
+in the fixed outline, within the placed-design check's band of 54% +/- 2.
 
 In shift mode OpenSTA passes no clock edge through a clock gate whose test enable
 is held high, so the registers behind gates are not timed by the flow in shift
@@ -371,32 +379,33 @@ the ports only. Sign-off times the gated registers.
 8.3 Floorplan assessment
 ------------------------
 
-Global routing of the placed design shows no overflow, and no layer is above a
-third of its capacity, so the register file's mux trees and the macro channels
-leave ample routing. The placement keeps each unit together. The four lanes fill
-the area between the macro pairs and the band just south of it, and the register
-file lies below them against the south edge, so it is not at the centre of the
-lane array, as the plan places it. The SRAM interface sits at the centre between
-the pairs, the writeback path and the output stream to the east, and the ERU in
-the south-east corner. Both 16 um channels and the south-west corner are left
-almost empty.
+Global routing of the placed design of run 13 shows no overflow, and no layer
+is above 37% of its capacity, so the register file's mux trees and the macro
+channels leave ample routing. make pictures draws the units of the placed
+design (build/flow/reports/images/units.png), and the placement keeps each unit
+together. The four lanes fill the area between the macro pairs, and lanes 0
+and 1 also fill the channel between u_chan0 and u_chan1. The register file
+lies below the west pair against the south edge, so it is not at the centre of
+the lane array, as the plan places it. The sequencer and the writeback path sit
+at the centre, south of the lanes, with the ERU in the south-east corner and the
+output stream along the east edge. The SRAM interface lies in the channel
+between u_mat0 and u_mat1 and beside it.
 
 The SRAM nets show where the arrangement costs wire. The following table gives
-the half-perimeter length of the nets on each macro's 267 signal pins.
+the half-perimeter length of the nets on each macro's signal pins in the placed
+design of run 13 (266 nets a macro).
 
 ========  ===========  ==============  =============
 Macro     Pins face    Mean HPWL (um)  Max HPWL (um)
 ========  ===========  ==============  =============
-u_chan0   east         70.5            120.8
-u_chan1   west         62.4            104.5
-u_mat0    east         34.3            85.7
-u_mat1    west         17.4            96.1
+u_chan0   east         49.5            135.3
+u_chan1   west         69.8            142.8
+u_mat0    east         11.4            88.0
+u_mat1    west         11.7            43.7
 ========  ===========  ==============  =============
 
 The SRAM interface selects between all four macros' read data ahead of a single
-capture register for each read port, so the placer puts it between the pairs and
-not in the channels, and the channel SRAMs' read data crosses the core. These
-paths meet timing at placement, but they argue for read capture registers in
-each channel, as the plan intends, or else for u_chan1 and u_mat0 facing the
-centre. The empty channels would then hold the capture registers and the hold
-buffers of the clock tree stage.
+capture register for each read port, so the placer puts it beside the matrix
+pair, and the channel SRAMs' nets cross the lanes. These paths meet timing at
+sign-off of run 13, so no read capture register was added in the west channel
+(design review, finding A5).

@@ -180,23 +180,26 @@ two operand words a cycle from a single-port macro, and none meets its throughpu
 limit of 34,100/L + 700 cycles with this memory organization.
 
 The plan estimated 50,000 cells. The first full synthesis at the slow corner
-counted 88,153 cells (run 1 in runs/), and the present RTL counts 73,886 after the
-lane stages were rebuilt (run 2). The planned size is therefore corrected to about
-75,000 cells, and about 85,000 once scan, the clock tree and hold buffers are
-added. The following table gives the count by unit.
+counted 88,153 cells (run 1 in runs/), and the RTL at freeze counted 73,886
+after the lane stages were rebuilt (run 2). The planned size is therefore
+corrected to about 75,000 cells. The release run, run 13, synthesizes 75,039
+cells with the four SRAMs, and sign-off counts 77,620 placed cells on its final
+database, with scan, the clock tree and the hold buffers. The following table
+gives the count by unit.
 
 ===========================  ========================  ===========  ==========  ==========
-Unit                         Module                    Planned      Run 1       Present
+Unit                         Module                    Planned      Run 1       Run 13
 ===========================  ========================  ===========  ==========  ==========
-Complex MAC lanes (4)        zfp_lane                  26,000       47,221      33,777
-Register file                zfp_regfile               11,000       22,780      21,965
-Writeback                    zfp_writeback             (in lanes)   4,121       4,099
-Elimination and reciprocal   zfp_eru                   3,500        3,618       3,590
-Subband sequencer            zfp_sequencer             2,000        2,636       2,680
-SRAM interface               zfp_mem, zfp_sram         3,000        2,843       2,843
-Streams                      zfp_stream_in, _out       3,300        4,344       4,342
-Control and status           zfp_csr, zfp_status       1,200        572         572
-Total                                                  50,000       88,153      73,886
+Complex MAC lanes (4)        zfp_lane                  26,000       47,221      34,212
+Register file                zfp_regfile               11,000       22,780      22,569
+Writeback                    zfp_writeback             (in lanes)   4,121       4,202
+Elimination and reciprocal   zfp_eru                   3,500        3,618       3,634
+Subband sequencer            zfp_sequencer             2,000        2,636       2,666
+SRAM interface               zfp_mem, zfp_sram         3,000        2,843       2,810
+Streams                      zfp_stream_in, _out       3,300        4,344       4,359
+Control and status           zfp_csr, zfp_status       1,200        572         569
+Top level                    stevia_zfp                             18          18
+Total                                                  50,000       88,153      75,039
 ===========================  ========================  ===========  ==========  ==========
 
 The lanes are larger than planned because each 16x16 product is Booth encoded

@@ -71,6 +71,13 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 12   96b3bfb  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      nothing to repair
 12   96b3bfb  8f97cd4  final         +7.9   0       +3.0   --        0       without the ECO
 12   d8e0621  8f97cd4  sign-off      +7.9   0       +3.0   --        0       SIGNOFF PASS
+13   9fc2c8f  8f97cd4  placement     +21.1  0       --     --        --      ideal clocks
+13   9fc2c8f  8f97cd4  clock tree    -7.2   -7.2    +7.3   --        --      2,556 hold bufs
+13   9fc2c8f  8f97cd4  global route  +12.4  0       +6.7   0         --      721,924 um wire
+13   9fc2c8f  8f97cd4  detail route  --     --      --     --        0       seven passes, 119 min
+13   9fc2c8f  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      nothing to repair
+13   9fc2c8f  8f97cd4  final         +7.9   0       +3.0   --        0       flow extraction
+13   9fc2c8f  8f97cd4  sign-off      +7.9   0       +3.0   --        0       SIGNOFF PASS
 ===  =======  =======  ============  =====  ======  =====  ========  ======  ================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -116,6 +123,11 @@ and partial sign-off row are of the routed database without the ECO, run by
 script in a scratch folder (final stage of a1aaca1, then sign-off's slack,
 electrical and clocks checks alone). Both are described in the record of run 11.
 
+Run 13 is one make signoff from a clean checkout of 9fc2c8f, with nothing
+built by hand, and is the run that release 1.0 rests on. Its figures equal
+those of run 12 to the last digit shown, and its detailed route differs from
+run 12's by one violation after the first pass.
+
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
 198.342 x 153.36 um. Run 3 continues
@@ -149,3 +161,6 @@ The runs that decided something have a record of their own:
   clock slew limit, the leaf-buffer move, long-wire buffering at global route,
   and the run from the tree on with the small ECO (row 12t is the tree of
   3e4722f, read and not routed).
+* 13_release.rst: the release run, one make signoff from a clean checkout to
+  SIGNOFF PASS, the hand-off constraints timed against the block's own, and
+  the release sign-off.
