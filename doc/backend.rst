@@ -593,8 +593,10 @@ The following items are open. None of them is a target of the specification.
 
 * Clock slew passes by 0.1 ps at TT (u_stream_in/beat_index[2], 59.865 ps, on
   a 13-register leaf net 65 um from its driver).
-* The routed ECO's router on a real repair: runs 12 and 13 needed none, and
-  the unrouting of a changed cell's neighbours (flow commit 8e80438) is
-  untried.
+* The routed ECO's router on a real repair: runs 12 and 13 needed none. A
+  trial on run 13's database with a 10 ps hold margin (82 buffers, 1,742 nets
+  taken up with their neighbours) spent 39 minutes on each of its first two
+  passes and left 4,955 and then 916 violations before it was stopped (record
+  of run 13, section 5).
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.

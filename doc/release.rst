@@ -98,8 +98,9 @@ specification.
 * Clock slew passes by 0.135 ps at TT (u_stream_in/beat_index[2], 59.865 ps),
   so a change to the clock tree or its routing can break it.
 * The routed ECO stage ran its extraction and repair in run 13 and found
-  nothing to repair. Its router has not yet routed a repair on this design,
-  and the unrouting of a changed cell's neighbours is untried.
+  nothing to repair. A trial with a 10 ps hold margin on the same database
+  showed its router as slow as a new detailed route (record of run 13,
+  section 5), so a later ECO must allow for hours, not minutes.
 * CI takes about 28 minutes against the aim of 20 (28 min 22 s on fa378b7),
   most of it in synthesis and global placement.
 * Three mutants survive the sign-off bench (29 of 30 and 18 of 20 caught).

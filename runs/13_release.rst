@@ -144,3 +144,35 @@ runs/signoff.csv was not recorded again. It holds run 12's figures, and the
 record check of run 13 found all 21 equal within its tolerance. A --record run
 cannot be the --release run, and a third whole sign-off did not fit the
 session.
+
+5. Routed ECO trial
+===================
+
+The routed ECO's router had not yet routed a repair on this design, because
+runs 12 and 13 needed none. To try it, the ECO stage was run by hand on a copy
+of run 13's 5_route.odb and 5_route.spef, with a copy of flow/eco.tcl whose
+hold margin was 10 ps, as in run 11, in place of 2 ps. Nothing else differed
+from the flow of 9fc2c8f. The repair and the unrouting printed::
+
+    [INFO RSZ-0046] Found 90 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 82 hold buffers.
+    eco: 82 changed cells on 164 nets; 728 cells within reach, the changed ones included
+    eco: 1742 nets to route again
+    eco_route: 1742 nets without a wire
+
+The router's first pass over those 1,742 nets took 39 minutes at 14 threads
+and 30.4 GB, and left 4,955 violations::
+
+    [INFO DRT-0199]   Number of violations = 4955.
+    [INFO DRT-0267] cpu time = 07:59:22, elapsed time = 00:39:00, memory = 26518.59 (MB), peak = 30421.16 (MB)
+
+That is as long as the first pass of the whole route (37 minutes), and it
+leaves more violations than the whole route's second pass. The router works
+through every tile of the die, and the new buffers and the wires taken up
+around them spread violations into the routed neighbourhood. A repair of a few
+dozen cells therefore costs about as much as a new detailed route on this
+design, and the aim of an ECO that reroutes only its own nets in minutes is
+not met. The second pass took another 39 minutes and left 916 violations,
+and the trial was stopped as its third pass began, without a routed
+database. It wrote nothing that the flow
+uses, and its result is not part of the release.

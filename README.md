@@ -72,9 +72,11 @@ is a target of the specification.
 - Clock slew passes by 0.135 ps (59.865 ps at TT on u_stream_in/beat_index[2],
   which stands 65 um from the driver of its 13-register leaf net), so a small
   change to the tree or the routing can break it.
-- The routed ECO stage ran in run 13 and its repair found nothing to do, so
-  its router has not yet routed a repair on this design. The unrouting of a
-  changed cell's neighbours (flow commit 8e80438) is untried.
+- The routed ECO's router is as slow as a new detailed route. Run 13's ECO
+  stage found nothing to repair. A trial on its database with a 10 ps hold
+  margin inserted 82 buffers and took up 1,742 nets, and the router's first two
+  passes took 39 minutes each and left 4,955 and then 916 violations before the
+  trial was stopped (record of run 13, section 5).
 - CI takes about 28 minutes against the aim of 20 (28 min 22 s on fa378b7),
   most of it in synthesis and global placement (see Commands).
 
