@@ -332,7 +332,7 @@ comparison fails on a copy of the func file whose first late input delay was
 changed.
 
 =======  =====================  ==============  ===============  ================
-Mode     Check                  Ports timed     Untimed in both  Largest change
+Mode     Check                  Ports compared  Untimed in both  Largest change
 =======  =====================  ==============  ===============  ================
 func     setup at SS            407             13               0.0006 ps
 func     hold at FF             405             15               0.0003 ps

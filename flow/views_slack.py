@@ -56,7 +56,7 @@ def main():
             sys.exit(f"views_slack: {port} {check} slack {ours:.3f} ps against {theirs:.3f} ps")
 
     print(f"ok    {handoff_path}: {check} slack of {timed} ports within {worst:.4f} ps "
-          f"of the block's constraints ({len(block) - timed} untimed in both)")
+          f"of the block's constraints, largest at {worst_port} ({len(block) - timed} untimed in both)")
 
 
 if __name__ == "__main__":
