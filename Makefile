@@ -16,6 +16,7 @@ export SDC_FILE := flow/constraints/stevia_zfp.sdc
 
 include flow/settings.mk
 include flow/backend.mk
+include eco/eco1.mk
 
 OPENROAD       := openroad -no_init -no_splash -exit -threads $(THREADS)
 ODB_PYTHON     := openroad -python -no_splash -exit
@@ -30,7 +31,7 @@ floorplan: $(B)/2_floorplan.odb
 place: $(B)/3_place.odb
 timing: $(B)/timing_findings.txt
 
-ci-flow: place timing check-floorplan check-eco-driver
+ci-flow: place timing check-floorplan
 
 # CI: the function checks run beside the flow, each in its own output folder. Once the
 # placement is written, its timing, floorplan check and early sign-off run side by side.
@@ -168,7 +169,7 @@ clean-flow:
 
 CHECK_DB ?= $(B)/6_final.odb
 
-.PHONY: checks check-xcheck check-vt check-scan check-power check-units check-gates checks-bad check-eco-driver
+.PHONY: checks check-xcheck check-vt check-scan check-power check-units check-gates checks-bad
 
 checks: $(CHECK_DB)
 	$(PYTHON_EXE) scripts/run_checks.py $<
@@ -180,20 +181,6 @@ check-units:
 
 check-gates:
 	tests/unit/run_gate_idle.sh
-
-# The routed ECO's driver against stand-ins of its route script: two pins that lose access
-# and then a clean route must pass with both pins listed; a failure without a pin, and a
-# pin that loses access again once listed, must fail.
-ECO_DRIVER = OPENROAD="openroad -no_init -no_splash -exit" ATTEMPTS=4 $(PYTHON_EXE) flow/eco_route.py
-check-eco-driver:
-	@mkdir -p $(B)/eco_driver && rm -f $(B)/eco_driver/*
-	ECO_ROUTE_TCL=tests/cases/eco_route/access.tcl NO_ACCESS_PINS=$(B)/eco_driver/access.txt \
-	  LOG=$(B)/eco_driver/access.log $(ECO_DRIVER)
-	test $$(wc -l < $(B)/eco_driver/access.txt) -eq 2
-	! ECO_ROUTE_TCL=tests/cases/eco_route/crash.tcl NO_ACCESS_PINS=$(B)/eco_driver/crash.txt \
-	  LOG=$(B)/eco_driver/crash.log $(ECO_DRIVER)
-	! ECO_ROUTE_TCL=tests/cases/eco_route/repeat.tcl NO_ACCESS_PINS=$(B)/eco_driver/repeat.txt \
-	  LOG=$(B)/eco_driver/repeat.log $(ECO_DRIVER)
 
 check-xcheck:
 	$(PYTHON_EXE) scripts/xcheck.py

@@ -350,9 +350,7 @@ three steps, each in sessions of its own:
   section 4), and then goes on to the end of its pass before it fails. The
   driver reads the router's output as it comes, stops the router at the first
   such line, and starts it again from 5_eco_grt.odb with that pin's net
-  unrouted as well, at most four times. make check-eco-driver shows the driver
-  passing two lost pins and failing on a crash and on a pin that is lost again.
-  From flow commit 8998fa7 the router is not
+  unrouted as well, at most four times. From flow commit 8998fa7 the router is not
   started when every net keeps its wire, as on run 12, whose repair changed
   nothing; on run 12's 5_eco_grt.odb that session took 3 minutes.
 

@@ -13,72 +13,74 @@ Each row is one run of the flow at eight threads. Slack is setup at the slow
 corner and hold at the fast corner, in ps, with 5% derates (10% on the SRAMs)
 and the specification's uncertainty. Placement figures use ideal clocks. The
 SRAMs have a typical Liberty view only, so every slack through an SRAM pin is an
-estimate. The following table lists the runs.
+estimate. Area is in um2, and the notes say whether it is the core, the standard
+cells alone (as sign-off counts them) or the cells with the four SRAMs (as the
+flow's stage report gives it). The following table lists the runs.
 
-===  =======  =======  ============  =====  ======  =====  ========  ======  ================
-Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Area
-===  =======  =======  ============  =====  ======  =====  ========  ======  ================
-1    6983950  11af442  synthesis     --     --      --     --        --      88,153 cells
-2a   e3b5b3a  11af442  placement     -44.9  -1,649  +18.8  0         --      32,092 um2 core
-2b   f4ab821  02f05f4  placement     +45.3  0       +18.9  0         --      28,917 um2 core
-3    5fe1afc  02f05f4  clock tree    +10.1  0       +5.7   --        --      16,493 um2 cells
-3    5fe1afc  02f05f4  global route  +2.4   0       -5.0   0         --      16,544 um2 cells
-3    5fe1afc  02f05f4  detail route  --     --      --     --        24,649  stopped
-4    51a11df  cac014e  clock tree    +13.0  0       +5.8   --        --      2,010 hold bufs
-4    51a11df  cac014e  global route  +2.7   0       -8.0   0         --      16,153 um2 cells
-4    5128134  cac014e  detail route  --     --      --     --        3,330   two passes
-4    5128134  cac014e  sign-off      -13.1  -20.9   -10.1  --        3,330   16,153 um2 cells
-5    2908b7e  cac014e  placement     +46.0  0       --     --        --      73,942 cells
-5    2908b7e  cac014e  clock tree    +17.1  0       +7.6   --        --      1,994 hold bufs
-5    2908b7e  cac014e  global route  -19.1  -19.1   +7.3   0         --      not routed
-6    33897fc  cac014e  placement     +44.6  0       --     --        --      73,938 cells
-6    33897fc  cac014e  clock tree    +9.2   0       +7.4   --        --      2,013 hold bufs
-6    33897fc  cac014e  global route  -15.6  -15.6   +4.5   0         --      75,245 cells
-6    33897fc  cac014e  detail route  --     --      --     --        3,505   two passes
-6    33897fc  cac014e  sign-off      -21.9  -21.9   -6.8   --        2,938   10,424 um2 cells
-7    7108ddf  cac014e  clock tree    +2.3   0       +8.5   --        --      2,557 hold bufs
-7    7108ddf  cac014e  global route  -8.2   -71.3   +6.2   0         --      not routed
-8    bfddb82  8f97cd4  placement     +16.9  0       --     --        --      74,526 cells
-8    bfddb82  8f97cd4  clock tree    -63.3  -592.7  +6.0   --        --      3,574 hold bufs
-8    bfddb82  8f97cd4  global route  -12.7  -13.3   -7.2   0         --      743,877 um wire
-8    bfddb82  8f97cd4  detail route  --     --      --     --        22,329  first pass
-8    bfddb82  8f97cd4  detail route  --     --      --     --        2,637   second pass
-9    c945f95  8f97cd4  placement     +21.1  0       --     --        --      75,039 cells
-9    c945f95  8f97cd4  clock tree    -10.2  -10.2   +4.9   --        --      2,530 hold bufs
-9    c945f95  8f97cd4  global route  +7.3   0       +8.1   0         --      721,653 um wire
-9    e458afb  8f97cd4  global route  +7.8   0       +6.6   0         --      SDC read again
-9    e458afb  8f97cd4  detail route  --     --      --     --        20,230  one pass only
-9    e458afb  8f97cd4  sign-off      +24.3  0       -3.7   --        20,230  slack, clocks, slew
-9    1049582  8f97cd4  detail route  --     --      --     --        0       seven passes, 137 min
-9    1049582  8f97cd4  final         +18.1  0       -2.3   --        0       flow extraction
-9    1049582  8f97cd4  sign-off      +18.1  0       -0.9   --        0       10,597 um2 cells
-9    dddce96  8f97cd4  routed ECO    --     --      --     --        --      stopped, DRT-1231
-10   bc42b55  8f97cd4  clock tree    +8.6   0       +4.9   --        --      2,518 hold bufs
-10   bc42b55  8f97cd4  global route  -1.7   -1.7    +8.2   0         --      721,908 um wire
-9g   fe006c2  8f97cd4  routed ECO    --     --      --     --        --      stopped for memory
-11   9d06c46  8f97cd4  placement     +21.1  0       --     --        --      75,039 cells
-11   9d06c46  8f97cd4  clock tree    +8.6   0       +4.9   --        --      2,518 hold bufs
-11   9d06c46  8f97cd4  global route  -1.1   -1.1    +6.0   0         --      721,579 um wire
-11   9d06c46  8f97cd4  detail route  --     --      --     --        0       seven passes, 126 min
-11   a1aaca1  8f97cd4  final         -9.9   --      +3.8   --        0       without the ECO
-11   a1aaca1  8f97cd4  sign-off      -9.9   -15.6   +3.8   --        0       slack, clocks, slew only
-11   a1aaca1  8f97cd4  routed ECO    --     --      --     --        1,252   2 DRT-1231, not ended
-12   3e4722f  8f97cd4  placement     +21.1  0       --     --        --      ideal clocks
-12t  3e4722f  8f97cd4  clock tree    +8.6   0       +4.9   --        --      tree read only
-12   96b3bfb  8f97cd4  clock tree    -7.2   -7.2    +7.3   --        --      2,556 hold bufs
-12   96b3bfb  8f97cd4  global route  +12.4  0       +6.7   0         --      721,924 um wire
-12   96b3bfb  8f97cd4  detail route  --     --      --     --        0       seven passes, 138 min
-12   96b3bfb  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      nothing to repair
-12   96b3bfb  8f97cd4  final         +7.9   0       +3.0   --        0       without the ECO
-12   d8e0621  8f97cd4  sign-off      +7.9   0       +3.0   --        0       SIGNOFF PASS
-13   9fc2c8f  8f97cd4  placement     +21.1  0       --     --        --      ideal clocks
-13   9fc2c8f  8f97cd4  clock tree    -7.2   -7.2    +7.3   --        --      2,556 hold bufs
-13   9fc2c8f  8f97cd4  global route  +12.4  0       +6.7   0         --      721,924 um wire
-13   9fc2c8f  8f97cd4  detail route  --     --      --     --        0       seven passes, 119 min
-13   9fc2c8f  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      nothing to repair
-13   9fc2c8f  8f97cd4  final         +7.9   0       +3.0   --        0       flow extraction
-13   9fc2c8f  8f97cd4  sign-off      +7.9   0       +3.0   --        0       SIGNOFF PASS
-===  =======  =======  ============  =====  ======  =====  ========  ======  ================
+===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
+Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Area     Notes
+===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
+1    6983950  11af442  synthesis     --     --      --     --        --      --       88,153 cells
+2a   e3b5b3a  11af442  placement     -44.9  -1,649  +18.8  0         --      32,092   core
+2b   f4ab821  02f05f4  placement     +45.3  0       +18.9  0         --      28,917   core
+3    5fe1afc  02f05f4  clock tree    +10.1  0       +5.7   --        --      16,493   cells and SRAMs
+3    5fe1afc  02f05f4  global route  +2.4   0       -5.0   0         --      16,544   cells and SRAMs
+3    5fe1afc  02f05f4  detail route  --     --      --     --        24,649  --       stopped
+4    51a11df  cac014e  clock tree    +13.0  0       +5.8   --        --      --       2,010 hold bufs
+4    51a11df  cac014e  global route  +2.7   0       -8.0   0         --      16,153   cells and SRAMs
+4    5128134  cac014e  detail route  --     --      --     --        3,330   --       two passes
+4    5128134  cac014e  sign-off      -13.1  -20.9   -10.1  --        3,330   16,153   cells and SRAMs
+5    2908b7e  cac014e  placement     +46.0  0       --     --        --      --       73,942 cells
+5    2908b7e  cac014e  clock tree    +17.1  0       +7.6   --        --      --       1,994 hold bufs
+5    2908b7e  cac014e  global route  -19.1  -19.1   +7.3   0         --      --       not routed
+6    33897fc  cac014e  placement     +44.6  0       --     --        --      --       73,938 cells
+6    33897fc  cac014e  clock tree    +9.2   0       +7.4   --        --      --       2,013 hold bufs
+6    33897fc  cac014e  global route  -15.6  -15.6   +4.5   0         --      --       75,245 cells
+6    33897fc  cac014e  detail route  --     --      --     --        3,505   --       two passes
+6    33897fc  cac014e  sign-off      -21.9  -21.9   -6.8   --        2,938   10,424   standard cells
+7    7108ddf  cac014e  clock tree    +2.3   0       +8.5   --        --      --       2,557 hold bufs
+7    7108ddf  cac014e  global route  -8.2   -71.3   +6.2   0         --      --       not routed
+8    bfddb82  8f97cd4  placement     +16.9  0       --     --        --      --       74,526 cells
+8    bfddb82  8f97cd4  clock tree    -63.3  -592.7  +6.0   --        --      --       3,574 hold bufs
+8    bfddb82  8f97cd4  global route  -12.7  -13.3   -7.2   0         --      --       743,877 um wire
+8    bfddb82  8f97cd4  detail route  --     --      --     --        22,329  --       first pass
+8    bfddb82  8f97cd4  detail route  --     --      --     --        2,637   --       second pass
+9    c945f95  8f97cd4  placement     +21.1  0       --     --        --      --       75,039 cells
+9    c945f95  8f97cd4  clock tree    -10.2  -10.2   +4.9   --        --      --       2,530 hold bufs
+9    c945f95  8f97cd4  global route  +7.3   0       +8.1   0         --      --       721,653 um wire
+9    e458afb  8f97cd4  global route  +7.8   0       +6.6   0         --      --       SDC read again
+9    e458afb  8f97cd4  detail route  --     --      --     --        20,230  --       one pass only
+9    e458afb  8f97cd4  sign-off      +24.3  0       -3.7   --        20,230  --       slack, clocks, slew
+9    1049582  8f97cd4  detail route  --     --      --     --        0       --       seven passes, 137 min
+9    1049582  8f97cd4  final         +18.1  0       -2.3   --        0       --       flow extraction
+9    1049582  8f97cd4  sign-off      +18.1  0       -0.9   --        0       10,597   standard cells
+9    dddce96  8f97cd4  routed ECO    --     --      --     --        --      --       stopped, DRT-1231
+10   bc42b55  8f97cd4  clock tree    +8.6   0       +4.9   --        --      --       2,518 hold bufs
+10   bc42b55  8f97cd4  global route  -1.7   -1.7    +8.2   0         --      --       721,908 um wire
+9g   fe006c2  8f97cd4  routed ECO    --     --      --     --        --      --       stopped for memory
+11   9d06c46  8f97cd4  placement     +21.1  0       --     --        --      --       75,039 cells
+11   9d06c46  8f97cd4  clock tree    +8.6   0       +4.9   --        --      --       2,518 hold bufs
+11   9d06c46  8f97cd4  global route  -1.1   -1.1    +6.0   0         --      --       721,579 um wire
+11   9d06c46  8f97cd4  detail route  --     --      --     --        0       --       seven passes, 126 min
+11   a1aaca1  8f97cd4  final         -9.9   --      +3.8   --        0       --       without the ECO
+11   a1aaca1  8f97cd4  sign-off      -9.9   -15.6   +3.8   --        0       --       slack, clocks, slew only
+11   a1aaca1  8f97cd4  routed ECO    --     --      --     --        1,252   --       2 DRT-1231, not ended
+12   3e4722f  8f97cd4  placement     +21.1  0       --     --        --      --       ideal clocks
+12t  3e4722f  8f97cd4  clock tree    +8.6   0       +4.9   --        --      --       tree read only
+12   96b3bfb  8f97cd4  clock tree    -7.2   -7.2    +7.3   --        --      --       2,556 hold bufs
+12   96b3bfb  8f97cd4  global route  +12.4  0       +6.7   0         --      --       721,924 um wire
+12   96b3bfb  8f97cd4  detail route  --     --      --     --        0       --       seven passes, 138 min
+12   96b3bfb  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      --       nothing to repair
+12   96b3bfb  8f97cd4  final         +7.9   0       +3.0   --        0       --       without the ECO
+12   d8e0621  8f97cd4  sign-off      +7.9   0       +3.0   --        0       10,655   standard cells, SIGNOFF PASS
+13   9fc2c8f  8f97cd4  placement     +21.1  0       --     --        --      --       ideal clocks
+13   9fc2c8f  8f97cd4  clock tree    -7.2   -7.2    +7.3   --        --      --       2,556 hold bufs
+13   9fc2c8f  8f97cd4  global route  +12.4  0       +6.7   0         --      --       721,924 um wire
+13   9fc2c8f  8f97cd4  detail route  --     --      --     --        0       --       seven passes, 119 min
+13   9fc2c8f  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      --       nothing to repair
+13   9fc2c8f  8f97cd4  final         +7.9   0       +3.0   --        0       --       flow extraction
+13   9fc2c8f  8f97cd4  sign-off      +7.9   0       +3.0   --        0       10,655   standard cells, SIGNOFF PASS
+===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
 of M2 to pin access. Its detailed route is the first to finish, capped at two

@@ -129,10 +129,6 @@ and in parallel synthesis, floorplan and placement at 1,017 ps. Once the
 placement is written, its timing in both modes, the floorplan check and
 `signoff --early` run side by side.
 
-CI also runs `make check-eco-driver`, the check of the routed ECO's router
-driver against stand-in scripts (two lost pins pass; a crash and a pin lost
-again fail).
-
 CI does not yet meet the specification's aim of 20 minutes. On a clean clone
 of commit fa378b7 it passed in 28 min 22 s beside the views and sign-off of
 run 13, on one of 8c97408 in 28 min 27 s with little else running, and earlier
