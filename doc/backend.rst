@@ -584,7 +584,67 @@ stage in a copy of the build folder, every item passed, and with the pending
 rows that had nothing left to fail removed (commit d8e0621) the verdict was
 SIGNOFF PASS (record of run 12, sections 7 and 8).
 
-8. Open items
+8. ECO 1
+========
+
+ECO 1 repairs the two margins of release 1.0 that the chip can take away, clock
+slew at TT and hold at FF, on release 1.0's final database. The flow of release
+1.0 stays as it is, so that make rebuilds that database, and the ECO is a set of
+scripts in eco/ with rules of their own in eco/eco1.mk, its own folder
+build/eco1 and its own sign-off configuration (signoff/stevia_zfp_eco1.toml,
+with a [frozen] table whose start is release 1.0's final database). make eco1
+runs it on a built release 1.0, and make signoff runs it after release 1.0's
+sign-off.
+
+8.1 Repair
+----------
+
+The repair session reads release 1.0's database with its extracted parasitics
+at both corners and takes the fill out. A register clock pin whose slew at TT
+is over 55 ps in make clock-slew-tt's report moves to the leaf buffer of the
+same gated tree, at the same depth, that stands nearest to it. The tree builder
+balances the leaves of one depth, so the pin keeps its insertion delay to a few
+ps, and no cell is added. Hold is then repaired to 9 ps at FF wherever setup
+keeps 6 ps at SS, so that no buffer spends the setup margin of its endpoint.
+Cells that were there before are locked while the new ones are legalized.
+
+Only the nets whose pins changed, or whose cells were added, resized or moved,
+lose their wires. Neighbours keep theirs.
+
+8.2 Routing the changed nets
+----------------------------
+
+The router's incremental mode takes up the wires around each marker, those of
+untouched neighbours and clock trunks too, and each of its passes crosses the
+whole die. On run 13's database a repair with a 10 ps margin (82 buffers, 1,742
+nets taken up with their neighbours) spent 39 minutes on each of its first two
+passes and left 4,955 and then 916 violations (record of run 13, section 5).
+
+ECO 1 therefore routes in a session of its own, from a DEF in which every other
+net is a special net with its wires as fixed special wiring
+(eco/route_def.py). Global and detailed routing then see only the changed nets.
+A marker against a fixed wire does not go away in later passes, so a first
+attempt ends after pass 3, and when markers remain the fixed nets that
+they name are routed again with the others in a second attempt
+(eco/reroute.py). The new wiring is then encoded into the repaired database
+net by net (eco/wire_in.py), since read_def -incremental reads no wiring. The
+script writes the database back to DEF and fails unless every rerouted net
+carries the router's wiring and every other net its wiring from before the
+route. make eco1-bad shows it failing on a reference DEF in which one fixed
+net's wire is moved by a track.
+
+The fixed nets keep their spacing only as the default rule gives it. Clock nets
+with the double-spacing rule are held at single spacing to the new wires.
+
+8.3 Final stage and views
+-------------------------
+
+The ECO's final database, GDS, netlist, abstract and parasitics are written by
+release 1.0's final and stream scripts, and its views by release 1.0's view
+scripts, into build/eco1. The abstract must equal release 1.0's byte for byte,
+since pins and outline are frozen, and make eco1-views fails otherwise.
+
+9. Open items
 =============
 
 The following items are open. None of them is a target of the specification.

@@ -25,8 +25,8 @@ global_route -allow_congestion -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# A first attempt stops after three passes, since a marker against a fixed wire does not
-# go away in later ones.
+# A first attempt ends after pass 3, since a marker against a fixed wire does not go away
+# in later passes.
 set end_iteration {}
 if {[info exists ::env(END_ITERATION)]} {
     set end_iteration [list -droute_end_iter $::env(END_ITERATION)]

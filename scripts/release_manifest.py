@@ -2,10 +2,11 @@
 # ----------------------------------------------------------------------------
 # release_manifest.py: the hand-off files of a release with their sizes and checksums
 # ----------------------------------------------------------------------------
-"""Write the table of hand-off files (build/views) with size and SHA-256 as reStructuredText.
+"""Write the table of hand-off files with size and SHA-256 as reStructuredText.
 
-Usage: release_manifest.py RUN COMMIT OUTPUT. Every file that make views writes must be
-there; a missing or empty one fails the script, so that no release lists a partial set.
+Usage: release_manifest.py RUN COMMIT OUTPUT [VIEWS]. VIEWS is the folder of the views,
+build/views unless given (build/eco1/views for an ECO). Every file that make views writes
+must be there; a missing or empty one fails the script, so that no release lists a partial set.
 """
 
 import hashlib
@@ -13,7 +14,6 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-VIEWS = ROOT / "build" / "views"
 
 # The hand-off set, as make views writes it, with what each file is.
 FILES = [
@@ -29,17 +29,18 @@ FILES = [
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
-    run, commit, output = sys.argv[1:]
+    run, commit, output = sys.argv[1:4]
+    views = Path(sys.argv[4]) if len(sys.argv) == 5 else ROOT / "build" / "views"
     rows = []
     for name, what in FILES:
-        path = VIEWS / name
+        path = views / name
         if not path.is_file() or path.stat().st_size == 0:
             sys.exit(f"release_manifest: {path} missing or empty")
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
         rows.append((name, f"{path.stat().st_size:,}", digest, what))
-    extra = sorted(p.name for p in VIEWS.iterdir() if p.is_file()) if VIEWS.is_dir() else []
+    extra = sorted(p.name for p in views.iterdir() if p.is_file()) if views.is_dir() else []
     unlisted = [n for n in extra if n not in {f for f, _ in FILES}]
     if unlisted:
         sys.exit(f"release_manifest: files not in the hand-off list: {', '.join(unlisted)}")

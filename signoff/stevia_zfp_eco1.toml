@@ -20,8 +20,6 @@ gds   = "build/eco1/6_final.gds"
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = ["FILLER*"]
-reason = "fill is placed again around the hold buffers, so fill cells in their rows are removed or renamed"
 
 # ---------------------------------------------------------------------------
 # ECO targets
