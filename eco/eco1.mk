@@ -28,7 +28,7 @@ eco1: $(E)/6_final.odb $(E)/6_final.gds
 
 $(E)/stamps/eco1.sha: $(B)/6_final.odb FORCE
 	$(call stamp,$< $(B)/6_final.spef $(SDC_FILE) $(CORNER_SCRIPTS) scripts/clock_slew_tt.tcl eco/eco1.tcl \
-	  eco/route_def.py eco/reroute.py eco/eco1_route.tcl eco/wire_in.py,$(ECO1_VARS))
+	  eco/route_def.py eco/reroute.py eco/eco1_route.tcl eco/eco1_check.tcl eco/wire_in.py,$(ECO1_VARS))
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -45,8 +45,8 @@ $(E)/3_route.odb: $(E)/stamps/eco1.sha
 	OUT_DB=$(E)/1_edit.odb OUT_DEF=$(E)/1_edit.def OUT_NETS=$(E)/nets.txt \
 	  $(OPENROAD) -log $(EL)/1_edit.log eco/eco1.tcl > /dev/null; \
 	echo "edit $$(( $$(date +%s) - start ))" >> $(E)/eco1_times.txt; start=$$(date +%s); \
-	OPENROAD="$(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD))" \
-	  $(PYTHON_EXE) eco/reroute.py $(E)/1_edit.def $(E)/nets.txt $(E)/route $(E)/rerouted.txt | tee $(EL)/2_route.log; \
+	OPENROAD="$(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD))" ODB_PYTHON="$(ODB_PYTHON)" \
+	EDIT_DB=$(E)/1_edit.odb $(PYTHON_EXE) eco/reroute.py $(E)/1_edit.def $(E)/nets.txt $(E)/route $(E)/rerouted.txt | tee $(EL)/2_route.log; \
 	echo "route $$(( $$(date +%s) - start ))" >> $(E)/eco1_times.txt; start=$$(date +%s); \
 	IN_DB=$(E)/1_edit.odb IN_DEF=$(E)/route/routed.def NETS=$(E)/rerouted.txt EDIT_DEF=$(E)/1_edit.def \
 	OUT_DEF=$(E)/3_route.def OUT_DB=$@.tmp \
