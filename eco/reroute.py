@@ -22,11 +22,11 @@ from route_def import blockers, entries, hold, read_lines, read_names, section, 
 edit_def, nets, folder, out_nets = sys.argv[1:5]
 
 
-def route(attempt, nets_file, end_iteration):
+def route(attempt, base_def, nets_file, end_iteration):
     held = f"{folder}/held_{attempt}.def"
     routed = f"{folder}/routed_{attempt}.def"
     report = f"{folder}/route_{attempt}_drc.rpt"
-    hold(os.environ["TECH_LEF"], edit_def, nets_file, held)
+    hold(os.environ["TECH_LEF"], base_def, nets_file, held)
     env = dict(os.environ, IN_DEF=held, OUT_DEF=routed, OUT_DRC=report)
     if end_iteration:
         env["END_ITERATION"] = str(end_iteration)
@@ -42,9 +42,10 @@ def route(attempt, nets_file, end_iteration):
 WINDOW = 30000
 
 
-def check(attempt, routed, nets_file):
-    """Pairs of nets that the router's checker finds too close, in the repaired database
-    with the new wiring, in 30 um windows around that wiring."""
+def check(attempt, routed, nets_file, base_db, base_def):
+    """Wire the nets of nets_file from routed into base_db, and return the pairs of nets that
+    the router's checker finds too close in 30 um windows around that wiring. The wired
+    database and its DEF are FOLDER/check_ATTEMPT.odb and .def."""
     names = read_names(nets_file)
     lines = read_lines(routed)
     windows = set()
@@ -59,8 +60,8 @@ def check(attempt, routed, nets_file):
         for i, j in sorted(windows):
             f.write(f"{i * WINDOW - grow} {j * WINDOW - grow} {(i + 1) * WINDOW + grow} {(j + 1) * WINDOW + grow}\n")
     database = f"{folder}/check_{attempt}.odb"
-    env = dict(os.environ, IN_DB=os.environ["EDIT_DB"], IN_DEF=routed, NETS=nets_file,
-               EDIT_DEF=edit_def, OUT_DEF=f"{folder}/check_{attempt}.def", OUT_DB=database)
+    env = dict(os.environ, IN_DB=base_db, IN_DEF=routed, NETS=nets_file,
+               EDIT_DEF=base_def, OUT_DEF=f"{folder}/check_{attempt}.def", OUT_DB=database)
     command = shlex.split(os.environ["ODB_PYTHON"]) + ["eco/wire_in.py"]
     subprocess.run(command, env=env, stdout=subprocess.DEVNULL, check=True)
     prefix = f"{folder}/check_{attempt}"
@@ -92,29 +93,38 @@ def check(attempt, routed, nets_file):
 
 
 # A marker beside a fixed net is most often a new pin under that net's wire. The first
-# attempt stops early, and the next routes those nets again too. The checker then finds
-# the new wires that break corner or end-of-line spacing to a fixed one, and the fixed net
-# is routed again with the others, at most three attempts in all.
-final_nets = nets
-routed, report, markers = route(1, final_nets, 3)
-for attempt in (2, 3, 4):
+# attempt stops early, and a second routes those nets again with the others. The checker
+# then finds new wires that break corner or end-of-line spacing to a fixed one. Each later
+# attempt routes only the two nets of each such pair again, with every other wire, the new
+# ones included, held, so that it cannot undo what an earlier attempt routed clean.
+routed, report, markers = route(1, edit_def, nets, 3)
+done, done_nets = 1, nets
+if markers:
+    done, done_nets = 2, f"{folder}/nets_2.txt"
+    blockers(report, nets, done_nets)
+    routed, report, markers = route(2, edit_def, done_nets, None)
     if markers:
-        next_nets = f"{folder}/nets_{attempt}.txt"
-        blockers(report, final_nets, next_nets)
-    else:
-        pairs = check(attempt - 1, routed, final_nets)
-        if not pairs:
-            break
-        if attempt == 4:
-            sys.exit(f"reroute: {len(pairs)} pairs of nets too close after three attempts")
-        next_nets = f"{folder}/nets_{attempt}.txt"
-        added = {net for pair in pairs for net in pair} - read_names(final_nets)
-        with open(next_nets, "w") as f:
-            f.write("".join(name + "\n" for name in sorted(read_names(final_nets) | added)))
-        print(f"reroute: routed again with {', '.join(sorted(added))}", flush=True)
-    if attempt == 4:
         sys.exit(f"reroute: {markers} markers left in {report}")
-    final_nets = next_nets
-    routed, report, markers = route(attempt, final_nets, None)
-shutil.copy(routed, f"{folder}/routed.def")
-shutil.copy(final_nets, out_nets)
+listed = read_names(done_nets)
+pairs = check(done, routed, done_nets, os.environ["EDIT_DB"], edit_def)
+attempt = done + 1
+while pairs:
+    if attempt > 6:
+        sys.exit(f"reroute: {len(pairs)} pairs of nets too close after {attempt - 1} attempts")
+    again = {net for pair in pairs for net in pair}
+    print(f"reroute: routed again: {', '.join(sorted(again))}", flush=True)
+    listed |= again
+    pair_nets = f"{folder}/nets_{attempt}.txt"
+    with open(pair_nets, "w") as f:
+        f.write("".join(name + "\n" for name in sorted(again)))
+    base = f"{folder}/check_{attempt - 1}"
+    routed, report, markers = route(attempt, f"{base}.def", pair_nets, None)
+    if markers:
+        sys.exit(f"reroute: {markers} markers left in {report}")
+    pairs = check(attempt, routed, pair_nets, f"{base}.odb", f"{base}.def")
+    attempt += 1
+
+# The last checked DEF carries every new wire.
+shutil.copy(f"{folder}/check_{attempt - 1}.def", f"{folder}/routed.def")
+with open(out_nets, "w") as f:
+    f.write("".join(name + "\n" for name in sorted(listed)))

@@ -8,9 +8,7 @@
 
 hold writes a copy of IN_DEF in which every routed net not listed in NETS is a special net,
 with its wires as special wiring, so that the router sees them as fixed shapes, and the
-listed nets are regular nets without wiring. The router (reroute.py) leaves the routed nets
-near the listed ones regular, since it does not hold corner and end-of-line spacing against
-special wiring. blockers writes NETS with the nets added that
+listed nets are regular nets without wiring. blockers writes NETS with the nets added that
 a router marker names beside a listed net, and fails if the report has no marker.
 """
 import re
@@ -187,25 +185,6 @@ def as_special(text, widths):
 # Commands
 # ----------------------------------------------------------------------------
 
-def components(lines):
-    """Placement point and master of every component."""
-    start, end = section(lines, "COMPONENTS")
-    found = {}
-    for line in lines[start + 1:end]:
-        words = line.split()
-        if words and words[0] == "-":
-            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
-            if place:
-                found[words[1]] = (int(place.group(1)), int(place.group(2)), words[2])
-    return found
-
-
-def pin_cells(text):
-    """Instance names on a net entry's connections, ports left out."""
-    head = text.split("+")[0]
-    return [inst for inst, _ in re.findall(r"\( (\S+) (\S+) \)", head) if inst != "PIN"]
-
-
 def segment_boxes(text):
     """Boxes spanned by the points of each path of a net's wiring."""
     tokens = text.replace(";", " ").split()
@@ -225,19 +204,7 @@ def segment_boxes(text):
     return boxes
 
 
-BIN = 2000
-
-
-def bins(box, grow=0):
-    x0, y0, x1, y1 = box
-    for i in range((x0 - grow) // BIN, (x1 + grow) // BIN + 1):
-        for j in range((y0 - grow) // BIN, (y1 + grow) // BIN + 1):
-            yield i, j
-
-
-def hold(tech_lef, in_def, nets_file, out_def, near_file=None, macro=None, reach=2000):
-    """near_file, if given, receives the routed nets left regular because their wiring
-    passes within reach (DEF units) of the cells of a listed net."""
+def hold(tech_lef, in_def, nets_file, out_def):
     lines = read_lines(in_def)
     names = read_names(nets_file)
     widths = layer_widths(tech_lef)
@@ -248,30 +215,12 @@ def hold(tech_lef, in_def, nets_file, out_def, near_file=None, macro=None, reach
     specials = entries(lines, special_start, special_end)
     nets = entries(lines, net_start, net_end)
 
-    # Bins around the cells of the listed nets, SRAMs left out since their origin lies
-    # far from their pins.
-    region = set()
-    if near_file:
-        cells = components(lines)
-        for name, text in nets:
-            if name not in names:
-                continue
-            points = [cells[inst][:2] for inst in pin_cells(text) if inst in cells and cells[inst][2] != macro]
-            if points:
-                xs, ys = zip(*points)
-                region.update(bins((min(xs), min(ys), max(xs), max(ys)), reach))
-
     kept = []
     held = []
-    near = []
     unrouted = []
     for name, text in nets:
         if name in names:
             kept.append(unwired(text))
-            continue
-        if region and any(cell in region for box in segment_boxes(text) for cell in bins(box)):
-            kept.append(text)
-            near.append(name)
             continue
         special = as_special(text, widths)
         if special is None:
@@ -292,28 +241,10 @@ def hold(tech_lef, in_def, nets_file, out_def, near_file=None, macro=None, reach
     out += lines[net_end:]
     with open(out_def, "w") as f:
         f.write("\n".join(out))
-    if near_file:
-        with open(near_file, "w") as f:
-            f.write("".join(name + "\n" for name in near))
-    print(f"route_def: {len(held)} nets held as special, {len(near)} routed nets near the changes "
-          f"left regular, {len(names)} to route, {len(kept) - len(names) - len(near)} others without wiring")
+    print(f"route_def: {len(held)} nets held as special, {len(names)} to route, "
+          f"{len(kept) - len(names)} others without wiring")
     for name in unrouted[:20]:
         print(f"route_def: {name} has pins and no wiring")
-
-
-def changed_wiring(edit_def, routed_def, names):
-    """Those of names whose wiring in routed_def differs from edit_def."""
-    found = []
-    edit_lines = read_lines(edit_def)
-    routed_lines = read_lines(routed_def)
-    edit = dict(entries(edit_lines, *section(edit_lines, "NETS")))
-    routed = dict(entries(routed_lines, *section(routed_lines, "NETS")))
-    for name in names:
-        before = edit[name].replace(";", " ").split()
-        after = routed[name].replace(";", " ").split()
-        if before[before.index("+"):] != after[after.index("+"):]:
-            found.append(name)
-    return found
 
 
 def blockers(report, nets_file, out_nets):
