@@ -54,8 +54,8 @@ $(E)/3_route.odb: $(E)/stamps/eco1.sha
 	echo "wire_in $$(( $$(date +%s) - start ))" >> $(E)/eco1_times.txt
 	mv $@.tmp $@
 
-# The wiring check must fail when the repaired DEF that it compares with has one fixed net
-# moved by a track.
+# The wiring check must fail when the repaired DEF that it compares with has the first
+# point of a fixed net's M2 wiring moved by 36 nm.
 eco1-bad: $(E)/3_route.odb
 	@mkdir -p $(EW)
 	awk 'moved == 0 && /^ *\+ ROUTED M2 \( [0-9]+ / { $$5 = $$5 + 36; moved = 1 } { print }' $(E)/1_edit.def > $(EW)/bad_edit.def
