@@ -550,7 +550,9 @@ clocks         clock slew 59.865 ps at TT (u_stream_in/beat_index[2]), 0 of
                the clock mean at SS
 electrical     0 pins over; worst slew 306.7 ps at SS against 320 ps
 routing        0 router violations, no short or open
-drc, lvs       clean
+drc            no marker outside the stock classes on the 64 of the die's
+               320 windows that the deck read
+lvs            clean
 ir             0.91% (6.3 mV), an estimate
 power          43.26 mW on the workload at TT, an estimate
 record         21 of 21 figures equal to the recorded ones of run 12
@@ -624,17 +626,29 @@ ECO 1 therefore routes in a session of its own, from a DEF in which every other
 net is a special net with its wires as fixed special wiring
 (eco/route_def.py). Global and detailed routing then see only the changed nets.
 A marker against a fixed wire does not go away in later passes, so a first
-attempt ends after pass 3, and when markers remain the fixed nets that
-they name are routed again with the others in a second attempt
-(eco/reroute.py). The new wiring is then encoded into the repaired database
-net by net (eco/wire_in.py), since read_def -incremental reads no wiring. The
-script writes the database back to DEF and fails unless every rerouted net
-carries the router's wiring and every other net its wiring from before the
-route. make eco1-bad shows it failing on a reference DEF in which one fixed
-net's wire is moved by a track.
+attempt ends after pass 3, and when markers remain the fixed nets that they
+name are routed again with the others in a second attempt (eco/reroute.py).
 
-The fixed nets keep their spacing only as the default rule gives it. Clock nets
-with the double-spacing rule are held at single spacing to the new wires.
+The router does not hold corner and end-of-line spacing between its new wires
+and special wiring, so a held route can leave a new wire too close to a fixed
+one. On run 14a, sign-off found five such corner-spacing violations among 102
+rerouted nets. After each attempt the new wiring is therefore put into the
+repaired database and the router's own checker (eco/eco1_check.tcl) reads
+30 um windows around it, with every net regular again. A marker within 0.5 um
+of a window's edge is left out, since the window cuts wires into false line
+ends there. For each pair of nets too close, both nets are routed again in the
+next attempt, with every other wire held, those of earlier attempts included.
+The stage fails after six attempts.
+
+The new wiring is encoded into the repaired database net by net
+(eco/wire_in.py), since read_def -incremental reads no wiring. The script writes
+the database back to DEF and fails unless every rerouted net carries the
+router's wiring and every other net its wiring from before the route. make
+eco1-bad shows it failing on a reference DEF in which one fixed net's wire is
+moved by 36 nm.
+
+Held nets keep their spacing only as the default rule gives it, so a clock net
+with the double-spacing rule is held at single spacing to the new wires.
 
 8.3 Final stage and views
 -------------------------
@@ -644,17 +658,29 @@ release 1.0's final and stream scripts, and its views by release 1.0's view
 scripts, into build/eco1. The abstract must equal release 1.0's byte for byte,
 since pins and outline are frozen, and make eco1-views fails otherwise.
 
+8.4 Results
+-----------
+
+On run 13's database (run 14), the repair moved two clock pins and added 50
+BUFx2 buffers, and 102 nets lost their wires. The first route attempt ended
+clean in 4 min 33 s at 14 threads, and its check found five pairs of nets too
+close. The second attempt routed those ten nets again in 2 minutes, and its
+check found none, so 107 nets were rerouted in all. The ECO took 23 min 36 s
+from release 1.0's database to its own final database. Sign-off read clock
+slew 53.714 ps at TT, hold +9.037 ps at FF and setup +7.848 ps at SS, with no
+frozen item changed (record of run 14).
+
 9. Open items
 =============
 
 The following items are open. None of them is a target of the specification.
 
-* Clock slew passes by 0.1 ps at TT (u_stream_in/beat_index[2], 59.865 ps, on
-  a 13-register leaf net 65 um from its driver).
-* The routed ECO's router on a real repair: runs 12 and 13 needed none. A
-  trial on run 13's database with a 10 ps hold margin (82 buffers, 1,742 nets
-  taken up with their neighbours) spent 39 minutes on each of its first two
-  passes and left 4,955 and then 916 violations before it was stopped (record
-  of run 13, section 5).
+* Release 1.0's own flow keeps its clock slew margin of 0.1 ps at TT
+  (u_stream_in/beat_index[2], 59.865 ps). ECO 1 takes it to 53.7 ps on
+  release 1.1 (run 14), and its hold at FF from +3.0 to +9.0 ps.
+* make signoff with ECO 1 has not run in one piece from a clean checkout
+  (record of run 14, section 1).
+* ECO 1's held route keeps fixed clock nets at single spacing to its new
+  wires, where the tree gave them double spacing (section 8.2).
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs
   (HAxp5, XOR2xp5, XNOR2), which OpenSTA reports and ignores at the fast corner.

@@ -205,6 +205,7 @@ xcheck.py --drop-reset zfp_csr.sv:read_pending             FAIL 800 unknown outp
 xcheck.py --drop-reset zfp_stream_out.sv:out_valid         FAIL 824 unknown output samples after reset, 15 outputs watched
 vt_share.py build/flow/1_synth.v --slvt-copy               FAIL SLVT share 69.23% above 32%
 power_ratio.py FINAL --wrong-scope                         FAIL load: 0.0% of 9427 register outputs annotated, below 90%
+make eco1-bad (eco/wire_in.py)                             wire_in: 1 nets differ from their source, such as _00_
 =========================================================  =================================================================
 
 DB is the placed database with the tie buffers of section 7 removed, so that
@@ -218,3 +219,9 @@ made SLVT. --wrong-scope reads the activity files under a scope that they do
 not hold, so that OpenROAD annotates no pin and the power check's limit of 90%
 of register outputs annotated fails. FINAL is the final database of run 12, on
 which the command was run by hand. make checks-bad runs it on CHECK_DB.
+
+eco/wire_in.py is a step of ECO 1, not a check of a target, but it fails the
+ECO when the database does not carry exactly the router's wiring on the
+rerouted nets and the old wiring on every other net. make eco1-bad hands it a
+reference DEF in which the first point of a fixed net's M2 wiring is moved
+by 36 nm, and it failed on run 14a's database as the table gives.

@@ -9,11 +9,35 @@ STEVIA-ZFP integration notes
 1. Block
 ========
 
-stevia_zfp is one flat hard macro with four SRAMs, signed off at 983.04 MHz on
-the database of run 13, which make signoff built from a clean checkout of
-commit 9fc2c8f. The hand-off views of section 8 come from that database. Every
-figure below names the run that produced it, and a figure that rests on the
-typical-only SRAM model is marked as an estimate.
+stevia_zfp is one flat hard macro with four SRAMs, signed off at 983.04 MHz.
+The hand-off is release 1.1, the database of run 14: ECO 1 on the final
+database of run 13, from which release 1.0 was handed off. The hand-off views
+of section 8 come from run 14's database. Figures that ECO 1 does not change
+are those of run 13. Every figure below names the run that produced it, and a
+figure that rests on the typical-only SRAM model is marked as an estimate.
+
+1.1 Changes from release 1.0
+----------------------------
+
+ECO 1 moved the clock pins of u_stream_in/beat_index[2] and [5] to a nearer
+leaf buffer of their gated tree, and added 50 hold buffers (BUFx2, RVT). No
+other cell was added, moved, resized or removed, and outline, pins and
+abstract are unchanged. For the chip team the following changes:
+
+* The LEF is byte for byte release 1.0's.
+* The netlist has the 50 buffers and the two clock connections. GDS and SPEF
+  carry the new cells and the wiring of 107 nets.
+* Five inputs gained a hold buffer on their way to a register: ch_tdata[21],
+  ch_tdata[23], ch_tdata[32], scan_in[1] and scan_in[4]. In the Liberty models
+  their setup arcs rise and their hold arcs fall by 23 to 27 ps at SS (12 ps
+  at FF). Eight inputs whose registers hang on the leaf that the two clock pins
+  left (ch_tdata[22], [28], [60], [68], [81] and [122], ch_tuser[12] and [13])
+  move by 1 to 6 ps, and ch_tdata[29], on the leaf that took them, by 2 ps
+  the other way. Every other arc moves by less than 0.5 ps.
+* The port delays of the func constraints move by up to 1.43 ps, and those of
+  the shift constraints by up to 0.003 ps, because they are counted from the
+  register nearest the mean clock arrival, which the ECO moves.
+* Clock slew at TT is 53.7 ps against 60 ps, and hold at FF +9.0 ps (run 14).
 
 2. Outline and pins
 ===================
@@ -65,7 +89,8 @@ constraints add the 20 ps to the uncertainty of these paths in both directions
 (50 ps for setup and 28 ps for hold).
 
 The following table gives the mean clock arrival at the block's registers,
-from each clock port, at sign-off of run 13. The chip balances its own tree
+from each clock port, at sign-off of run 14, equal to run 13's to the digits
+shown. The chip balances its own tree
 against these insertion delays. The clk_core figures include the SRAMs' clock
 pins, whose load comes from the typical-only SRAM model, so they are estimates.
 
@@ -152,8 +177,8 @@ every port        shift      3.0                3.0                 tester path
 ================  =========  =================  ==================  ==============================
 
 Every input is characterized as driven by BUFx4_ASAP7_75t_R, and every output
-drives 5 fF. The port registers stand within 37.9 ps of the mean clock arrival
-at SS in run 13, against a limit of 5% of the core period (50.85 ps).
+drives 5 fF. The port registers stand within 37.8 ps of the mean clock arrival
+at SS in run 14, against a limit of 5% of the core period (50.85 ps).
 
 7. Power
 ========
@@ -180,7 +205,7 @@ south edge, then every 40 um), which gives 80 feed points on each rail. The
 chip's own drop adds to the block's, so the 3% limit on each rail is shared between
 the levels. The block takes half of it. Its own drop must stay within 1.5%
 (10.5 mV at 0.7 V), and the chip's grid down to the block's M7 pins has the
-other 1.5%. Sign-off of run 13 measured 0.91% (6.3 mV) in the block, so the
+other 1.5%. Sign-off of run 14 measured 0.91% (6.3 mV) in the block, so the
 block keeps about 40% of its share in hand. The figure is an estimate, because
 the SRAMs' share rests on the assumed 3 mW a macro and on the typical-only SRAM
 model.
@@ -197,14 +222,14 @@ its SRAM and total figures are estimates that hold 12 mW of assumed SRAM power.
 Figure                            Value      Source                                      Run
 ================================  =========  ==========================================  =========
 SRAM power for IR analysis        3 mW each  specification, floorplan section            every run
-Total, sustained workload         43.26 mW   sign-off power analysis at TT               run 13
-SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 13
-Standard cells and SRAM model     31.26 mW   sign-off power analysis, all instances      run 13
-Leakage                           0.57 mW    sign-off power analysis at TT               run 13
+Total, sustained workload         43.27 mW   sign-off power analysis at TT               run 14
+SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 14
+Standard cells and SRAM model     31.27 mW   sign-off power analysis, all instances      run 14
+Leakage                           0.57 mW    sign-off power analysis at TT               run 14
 ================================  =========  ==========================================  =========
 
 The following table gives the power of the two windows of the bench's sustained
-workload on the final database of run 13, with extracted parasitics at the
+workload on the final database of run 14, with extracted parasitics at the
 typical corner (scripts/power_ratio.py). SRAM power is kept apart. The idle
 standard-cell power is 4.30% of the load figure, against the specification's
 limit of 15%.
@@ -212,17 +237,19 @@ limit of 15%.
 =====================  ===================  ==========  ==========
 Window                 Standard cells (mW)  Clock (mW)  SRAMs (mW)
 =====================  ===================  ==========  ==========
-load, 9.4 to 54.9 us   22.396               4.792       4.191
+load, 9.4 to 54.9 us   22.401               4.792       4.191
 idle, 55.9 to 59.0 us  0.963                0.773       0.516
 =====================  ===================  ==========  ==========
 
 8. Hand-off views
 =================
 
-make views builds the hand-off views from the routed database into build/views,
-and its last step, make views-check, reads them back. make views-slack then
-times the hand-off constraints against the block's own (section 8.4). The
-release notes list the files of run 13 with their checksums.
+make eco1-views builds the hand-off views of release 1.1 from the ECO's
+database into build/eco1/views, with release 1.0's view scripts, and reads
+them back as make views-check does (make views does the same for release 1.0
+into build/views). make views-slack times release 1.0's hand-off constraints
+against the block's own (section 8.4). The release notes list the files of
+run 14 with their checksums.
 
 The following table gives each file with the corner and parasitics it rests on.
 
@@ -272,8 +299,8 @@ Each model is written in an OpenROAD session of its own corner, because with
 both corners loaded the fast model takes the slow clock-to-output. The models
 are in func mode and come from the block's constraints without
 set_driving_cell, which write_timing_model would otherwise count into every
-input arc. The following table gives the arcs of run 13, whose counts are the
-same at both corners. The insertion delays are the model's minimum and maximum
+input arc. The following table gives the arcs of run 14, whose counts are the
+same at both corners and as in run 13. The insertion delays are the model's minimum and maximum
 clock tree paths.
 
 =========  =====  ====  ===============  ===================  ===================
@@ -308,24 +335,24 @@ does not see. The hand-off files count it from the clock port instead, with that
 register's clock arrival added to an input delay and taken from an output delay.
 A -max delay takes the late arrival at SS, and a -min delay the early arrival at
 FF, since setup binds at the one and hold at the other. The following table
-gives the arrivals of run 13.
+gives the arrivals of run 14.
 
 =======  =========  ====================  =====================
 Mode     Clock      Late at SS (ps)       Early at FF (ps)
 =======  =========  ====================  =====================
-func     clk_core   435.744               220.644
-func     clk_ctrl   459.866               237.802
-shift    clk_core   451.495               241.802
-shift    clk_ctrl   459.866               238.203
+func     clk_core   434.310               220.612
+func     clk_ctrl   459.869               237.803
+shift    clk_core   451.493               241.802
+shift    clk_ctrl   459.869               238.204
 =======  =========  ====================  =====================
 
-In func mode, for example, the channel inputs carry -max 845.744 ps and -min
-220.644 ps, and ch_tready carries -max -25.744 ps and -min -220.644 ps. The make
+In func mode, for example, the channel inputs carry -max 844.310 ps and -min
+220.612 ps, and ch_tready carries -max -24.310 ps and -min -220.612 ps. The make
 rule checks the text of each file, and fails it on a command other than SDC, a
 variable or tool path, a reference pin, or a signal port without both bounds.
 
-make views-slack times the database of run 13 with the block's constraints and
-with the hand-off file of each mode, one file and one corner a session, and
+make views-slack times the database of run 13 (release 1.0) with the block's
+constraints and with the hand-off file of each mode, one file and one corner a session, and
 compares the slack of every port. Setup slack at SS and hold slack at FF agree
 port by port within 0.01 ps in both modes, as the following table gives. The
 comparison fails on a copy of the func file whose first late input delay was

@@ -1,19 +1,136 @@
-==============================
-STEVIA-ZFP release notes, 1.0
-==============================
+==========================
+STEVIA-ZFP release notes
+==========================
 
 .. ---------------------------------------------------------------------------
-.. release.rst: release 1.0 of stevia_zfp
+.. release.rst: releases of stevia_zfp
 .. ---------------------------------------------------------------------------
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1, a routed timing ECO on release 1.0's
+final database (run 13). ECO 1 moves the clock pins of two registers to a
+nearer leaf of their gated tree, which takes clock slew at TT from 59.9 ps to
+53.7 ps, and adds 50 hold buffers, which take hold at FF from +3.0 ps to
++9.0 ps, so that the block keeps the 4 to 6 ps of hold that the chip's flat
+timing can take away. Pins, outline and abstract are release 1.0's. Release 1.1
+rests on run 14, make eco1, make eco1-views and make signoff-eco1 at commit
+960f8ec in a copy of run 13's folder. The release commit differs from 960f8ec
+in documents, runs/ and a comment of eco/eco1.mk.
+
+stevia_zfp_eco1 is signed off: sign-off of run 14's database ended in SIGNOFF
+PASS, the project's own checks passed on it, and the release sign-off passed
+on it too. make signoff from a clean checkout of the release commit, which
+runs release 1.0 and then ECO 1, has not yet run in one piece (section 1.5).
+
+The following table gives the verdicts on the database of run 14.
+
+==============================================  ========================  ===========
+Run                                             Verdict                   Run time
+==============================================  ========================  ===========
+make eco1, release 1.0's database to final      ends clean                23 min 36 s
+make eco1 GDS and make eco1-views               abstract equal to 1.0's   7 min
+make signoff-eco1, sign-off command             29 passed, record failed  39 min
+make signoff-eco1, own checks                   4 of 4 pass               48 min
+signoff run ... stevia_zfp_eco1.toml --record   SIGNOFF PASS              29 min
+signoff run ... stevia_zfp_eco1.toml --release  SIGNOFF PASS              26 min
+==============================================  ========================  ===========
+
+make signoff-eco1's sign-off failed only on record, since runs/signoff.csv had
+no row for the ECO yet. The run with --record wrote the row and passed every
+check. The release run passed 30 checks, record among them (21 of 21 figures
+within 2% of the recorded ones), with nothing left out. The own checks are the
+scan shift through every chain, the four-state reset simulation, the SLVT share
+and the idle power ratio.
+
+1.1 ECO targets
+---------------
+
+ECO 1 has targets of its own beside every limit of the specification, as the
+following table gives, with the figures of run 14.
+
+==========================================  ===================  ===============================
+ECO target                                  Target               Run 14
+==========================================  ===================  ===============================
+Clock slew at TT                            at most 57 ps        53.714 ps
+Hold at FF, every mode                      at least +6 ps       +9.037 ps
+Setup at SS, every mode                     at least +5 ps       +7.848 ps
+Nets rerouted                               at most 400          107
+Frozen ports, pins, pin order, outline,     unchanged            0 changes, no exception
+logic and placement
+ECO run time, release 1.0's database to     at most 30 min       23 min 36 s
+the ECO's final database
+Sign-off of stevia_zfp_eco1                 SIGNOFF PASS         SIGNOFF PASS, with --record
+Own checks on the ECO's database            pass                 4 of 4 pass
+==========================================  ===================  ===============================
+
+1.2 Figures
+-----------
+
+The following table gives the main figures of the sign-off of run 14 beside
+those of release 1.0. Figures that include an SRAM arc or SRAM power rest on
+the typical-only SRAM model and are estimates.
+
+====================================  =============================  =============================
+Figure                                Release 1.0, run 13            Release 1.1, run 14
+====================================  =============================  =============================
+Setup at SS, func                     +7.854 ps                      +7.848 ps
+Hold at FF                            +3.028 ps                      +9.037 ps
+Clock slew at TT                      59.865 ps                      53.714 ps
+Port registers from the clock mean    37.9 ps at SS                  37.8 ps at SS
+Worst slew at SS                      306.7 ps against 320 ps        306.7 ps against 320 ps
+Static IR drop                        0.91% (6.3 mV), estimate       0.91% (6.3 mV), estimate
+Power on the workload                 43.26 mW at TT, estimate       43.27 mW at TT, estimate
+Routing, DRC, LVS                     0 router violations; DRC       0 router violations; DRC
+                                      clean on 64 of 320 windows;    clean on 201 of 320 windows;
+                                      LVS clean                      LVS clean
+Cells                                 75,035 synthesized, 77,620     75,035 synthesized, 77,670
+                                      placed                         placed
+====================================  =============================  =============================
+
+1.3 Changes for the chip team
+-----------------------------
+
+The integration notes (section 1.1) give what differs from release 1.0 for
+the chip team: the same abstract, a netlist with 50 more buffers, five input
+ports with setup arcs 23 to 27 ps larger at SS, and port delays in the func
+constraints moved by up to 1.43 ps.
+
+1.4 Hand-off files
+------------------
+
+make eco1-views writes the hand-off files of the ECO into build/eco1/views. The
+following table is written by scripts/release_manifest.py from the views of
+run 14. The LEF has release 1.0's checksum.
+
+.. include:: release_files_1_1.rst
+
+1.5 Open items
+--------------
+
+The items open at release 1.0 (section 2.5) stand, except that clock slew now
+has 6.3 ps in hand and the ECO router works on a real repair. Also open:
+
+* make signoff with ECO 1 has not run in one piece from a clean checkout (the
+  record of run 14, section 1, gives why).
+* The DRC deck of sign-off reads a sample of the die's windows, and the further
+  samples of run 14 read 201 of the 320 windows (63%).
+* ECO 1's held route keeps fixed clock nets at single spacing to its new
+  wires, where the tree gave them double spacing (back-end datasheet, section
+  8.2).
+
+2. Release 1.0
+==============
+
+2.1 Run and verdicts
+--------------------
 
 Release 1.0 of stevia_zfp is signed off. It rests on run 13, one make signoff
 from a clean checkout of commit 9fc2c8f, which rebuilt the block from the RTL to
 GDS and the hand-off views in 3 hours 36 minutes, ran the sign-off command on
 the final database and ended in SIGNOFF PASS, with the project's own checks
-passing beside it. The release commit is the one that adds these notes. It
+passing beside it. The release 1.0 commit is f22e3e8. It
 differs from 9fc2c8f in the documents, in runs/, and in two additions that make
 signoff does not use: the make views-slack target (flow/views_slack.tcl,
 flow/views_slack.py and their rules in flow/backend.mk) and the --wrong-scope
@@ -36,8 +153,8 @@ simulation, the SLVT share and the idle power ratio, and they ran beside the
 sign-off command. make views-slack times the hand-off constraints against the
 block's own, port by port (integration notes, section 8.4).
 
-2. Exit criteria
-================
+2.2 Exit criteria
+-----------------
 
 The three exit criteria of the specification hold on the same routed database,
 that of run 13, as the following table gives.
@@ -53,8 +170,8 @@ SLVT cells in the final netlist       at most 32%                 0.74%
 Every target at sign-off              SIGNOFF PASS                SIGNOFF PASS, no pending item
 ====================================  ==========================  ==========================================
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The following table gives the main figures of the sign-off of run 13. Figures
 that include an SRAM arc or SRAM power rest on the typical-only SRAM model and
@@ -71,12 +188,13 @@ Port registers from the clock mean    37.9 ps at SS against 50.85 ps
 Worst slew at SS                      306.7 ps against 320 ps
 Static IR drop                        0.91% (6.3 mV) with 3 mW for each SRAM, estimate
 Power on the workload                 43.26 mW at TT, estimate
-Routing, DRC, LVS                     0 router violations, clean, clean
+Routing, DRC, LVS                     0 router violations; no DRC marker outside the stock
+                                      classes on 64 of the die's 320 windows; LVS clean
 Cells                                 75,035 synthesized, 77,620 placed at sign-off
 ====================================  ============================================================
 
-4. Hand-off files
-=================
+2.4 Hand-off files
+------------------
 
 make views writes the hand-off files into build/views. The integration notes
 give each file's corner and parasitics and how each is checked. The following
@@ -89,8 +207,8 @@ files byte for byte. Their GDS, SPEF and Liberty models differ in their bytes
 while the sign-off figures agree to the digits recorded, so these checksums
 hold for run 13 only, and a rebuild may give others for those four files.
 
-5. Open items
-=============
+2.5 Open items
+--------------
 
 The following items are open at release 1.0. None of them is a target of the
 specification.

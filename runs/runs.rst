@@ -80,6 +80,12 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 13   9fc2c8f  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      --       nothing to repair
 13   9fc2c8f  8f97cd4  final         +7.9   0       +3.0   --        0       --       flow extraction
 13   9fc2c8f  8f97cd4  sign-off      +7.9   0       +3.0   --        0       10,655   standard cells, SIGNOFF PASS
+14a  2e48087  8f97cd4  routed ECO    +7.8   0       +9.0   --        0       --       ECO 1 on run 13, 50 buffers, 102 nets
+14a  2e48087  8f97cd4  sign-off      +7.8   0       +9.0   --        2       10,659   standard cells, 5 corner-spacing misses
+14t  717ba00  8f97cd4  routed ECO    --     --      --     --        --      --       stopped, new wires too close after 3 tries
+14   960f8ec  8f97cd4  routed ECO    +7.8   0       +9.0   --        0       --       ECO 1 on run 13, 50 buffers, 107 nets, 24 min
+14   960f8ec  8f97cd4  sign-off      +7.8   0       +9.0   --        0       10,659   standard cells, SIGNOFF PASS with --record
+15   04d9ac9  8f97cd4  detail route  --     --      --     --        --      --       stopped by the kernel, memory, 106 min
 ===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -126,7 +132,15 @@ script in a scratch folder (final stage of a1aaca1, then sign-off's slack,
 electrical and clocks checks alone). Both are described in the record of run 11.
 
 Run 13 is one make signoff from a clean checkout of 9fc2c8f, with nothing
-built by hand, and is the run that release 1.0 rests on. Its figures equal
+built by hand, and is the run that release 1.0 rests on.
+
+Runs 14a, 14t and 14 ran ECO 1 (make eco1, make eco1-views and make
+signoff-eco1) on run 13's final database, and run 14 is the run that release
+1.1 rests on. Their routed ECO rows give the slack of the ECO's final stage on
+the flow's extraction, and the DRC column of 14a's sign-off row the deck's
+markers outside the stock classes. Run 15 was a make signoff of release 1.0
+from a clean checkout and was stopped in detailed route. All four are described
+in the record of run 14. Its figures equal
 those of run 12 to the last digit shown, and its detailed route differs from
 run 12's by one violation after the first pass.
 
@@ -166,3 +180,5 @@ The runs that decided something have a record of their own:
 * 13_release.rst: the release run, one make signoff from a clean checkout to
   SIGNOFF PASS, the hand-off constraints timed against the block's own, and
   the release sign-off.
+* 14_eco1.rst: ECO 1 on release 1.0 for clock slew and hold margin, the route
+  of only the changed nets among fixed wiring, and release 1.1.

@@ -18,3 +18,22 @@ stevia_zfp,setup_slack_ns,0.007854
 stevia_zfp,synth_cells,75035
 stevia_zfp,timed_endpoints,37404
 stevia_zfp,wire_length_um,585510
+stevia_zfp_eco1,bench_idle_end_ns,58950.9
+stevia_zfp_eco1,bench_idle_start_ns,55899.9
+stevia_zfp_eco1,bench_load_end_ns,54881.9
+stevia_zfp_eco1,bench_load_start_ns,9391.49
+stevia_zfp_eco1,bench_subband_cycles,8946
+stevia_zfp_eco1,bench_t3_subband_cycles,11047
+stevia_zfp_eco1,cell_area_um2,10659
+stevia_zfp_eco1,core_area_um2,28917
+stevia_zfp_eco1,die_area_um2,30417.7
+stevia_zfp_eco1,excepted_endpoints,16
+stevia_zfp_eco1,exceptions,5
+stevia_zfp_eco1,hold_slack_ns,0.009037
+stevia_zfp_eco1,max_delays_ns,27.459
+stevia_zfp_eco1,period_ns,1.017
+stevia_zfp_eco1,power_mw,43.2672
+stevia_zfp_eco1,setup_slack_ns,0.007848
+stevia_zfp_eco1,synth_cells,75035
+stevia_zfp_eco1,timed_endpoints,37404
+stevia_zfp_eco1,wire_length_um,585511

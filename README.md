@@ -10,35 +10,41 @@ ports.
 
 ![Routed layout of stevia_zfp](doc/images/layout.png)
 
-The picture is drawn by `make layout-picture PICTURE_RUN="run 13"` from the final
-database of run 13. Standard cells are coloured by unit, the four SRAMs are
-outlined and named along the north edge, and the M7 supply straps are drawn in
-red over the lighter M5 and M6 straps. `make marker-picture` draws the detailed
-router's markers in doc/images/route_markers.png, which for run 13 shows none.
+The picture is drawn by `make layout-picture PICTURE_DB=build/eco1/6_final.odb
+PICTURE_RUN="run 14"` from the final database of run 14, release 1.1.
+Standard cells are coloured by unit, the four SRAMs are outlined and named
+along the north edge, and the M7 supply straps are drawn in red over the
+lighter M5 and M6 straps. `make marker-picture` draws the detailed
+router's markers of release 1.0's route in doc/images/route_markers.png, which
+for run 13 shows none.
 
-## Release 1.0
+## Release 1.1
 
-**stevia_zfp is signed off.** Run 13, one `make signoff` from a clean checkout
-of commit 9fc2c8f, rebuilt the block from the RTL to GDS and the hand-off views
-in 3 hours 36 minutes and ended in SIGNOFF PASS (29 checks passed, and frozen,
-antenna, rebuilt, levels and faults not applicable). The project's own checks
-passed on the same database, and `signoff run signoff/stevia_zfp.toml
---release` passed on it too. The three exit criteria of the specification hold on that one database.
-The release notes (doc/release.rst) give the hand-off files with their
-checksums, and the integration notes (doc/integration.rst) what the chip team
-needs to place and time the block.
+Release 1.1 is release 1.0 with ECO 1, a routed timing ECO on release 1.0's
+final database that moves two clock pins to a nearer leaf of their gated tree
+and adds 50 hold buffers, with no other cell moved and no pin or outline
+changed. **stevia_zfp_eco1 is signed off.** Run 14 ran ECO 1 by make on the
+database of run 13, from which release 1.0 was handed off, in 23 min 36 s.
+`signoff run signoff/stevia_zfp_eco1.toml --record` on its database ended in
+SIGNOFF PASS (29 passed), the project's own checks passed on it, and
+`signoff run signoff/stevia_zfp_eco1.toml --release` passed on it too (30
+passed, record included). `make signoff` with the ECO has not yet run in one
+piece from a clean checkout (see Open items). The release notes
+(doc/release.rst, section 1) give the hand-off files with their checksums, and
+the integration notes (doc/integration.rst, section 1.1) what the chip team
+receives that differs from release 1.0.
 
 The following table compares the specification's targets with the figures of
-run 13 at commit 9fc2c8f. Figures that include an SRAM arc or SRAM power rest
-on the typical-only SRAM model and are estimates.
+run 14 (ECO 1 on run 13's database, commit 960f8ec). Figures that include an
+SRAM arc or SRAM power rest on the typical-only SRAM model and are estimates.
 
-| Target | Specification | Run 13 | Check |
+| Target | Specification | Run 14 | Check |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1,017 ps | WNS +7.9 ps (u_sequencer/capture_left[1] to u_regfile/entry[12][2]) | sign-off slack |
+| Core clock, setup at SS with OCV | 1,017 ps | WNS +7.8 ps (u_sequencer/capture_left[1] to u_regfile/entry[12][2]) | sign-off slack |
 | Control clock | 2,034 ps | met | sign-off slack |
-| Hold at FF | 8 ps uncertainty | WNS +3.0 ps (+11.8 ps at SS, +8.6 ps at TT) | sign-off slack |
-| Port registers near the clock mean | 5% of the period (50.85 ps) | 37.9 ps at SS | sign-off clocks |
-| Clock slew | 60 ps | 59.9 ps at TT (u_stream_in/beat_index[2]), 0 of 8,915 pins over | sign-off clocks |
+| Hold at FF | 8 ps uncertainty | WNS +9.0 ps (+22.9 ps at SS, +15.7 ps at TT) | sign-off slack |
+| Port registers near the clock mean | 5% of the period (50.85 ps) | 37.8 ps at SS | sign-off clocks |
+| Clock slew | 60 ps | 53.7 ps at TT (g_lane[3].u_lane/last7), 0 of 8,915 pins over | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and the SDC's limits | 0 pins over; worst slew 306.7 ps at SS against 320 ps | sign-off electrical |
 | Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | met; 20 ps more between the clocks | sign-off sdc, constrained, exceptions |
 | Utilization at start | 54% | 54.40% (outline fixed at freeze from 54.07%) | make check-floorplan on run 13's placement |
@@ -46,57 +52,89 @@ on the typical-only SRAM model and are estimates.
 | Die area | at most 30,418 um2 | 30,418 um2 (198.342 x 153.36 um) | sign-off size |
 | Sustained subband interval, K = 16, T = 2 | at most 9,250 cycles (formula 9,225) | 8,946 cycles | sign-off bench |
 | Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | sign-off bench, gatesim |
-| Elimination step | at most 16 cycles | 15 cycles | ERU unit bench at commit 6c15864, not rerun in run 13 |
-| Cells | at most 100,000 | 75,035 synthesized | sign-off size |
-| Idle standard-cell power | at most 15% of load | 4.30% (22.396 mW load, 0.963 mW idle, extracted) | `scripts/power_ratio.py` |
+| Elimination step | at most 16 cycles | 15 cycles | ERU unit bench at commit 6c15864, not rerun since |
+| Cells | at most 100,000 | 75,035 synthesized, 77,670 placed | sign-off size |
+| Idle standard-cell power | at most 15% of load | 4.30% (22.401 mW load, 0.963 mW idle, extracted) | `scripts/power_ratio.py` |
 | SLVT share | at most 32% | 0.74% | `scripts/vt_share.py` |
 | Static IR drop | 3% per rail | 0.91% (6.3 mV), 3 mW per SRAM, an estimate | sign-off ir |
-| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes; 0 shorts, 0 opens | sign-off routing, drc, lvs |
+| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes in 201 of the 320 windows (five samples); 0 shorts, 0 opens | sign-off routing, drc, lvs |
 | Grid, placement, macros | clean | pass | sign-off grid, placement, macros |
 | Equivalence, crossings, structure, RTL comparison | clean | pass | sign-off equiv, crossings, structure, rtl |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 caught | sign-off coverage, mutants |
 | Scan shift through every chain | 8 chains | pass, 8,911 flops | `scripts/scan_shift.py` |
 | Four-state reset | no unknown control output | pass, 0 unknown samples | `scripts/xcheck.py` |
 
-The record of run 13 (runs/13_release.rst) gives the run stage by stage, and
-runs/runs.rst the table of every run. The RTL is frozen at commit cac014e, with
-one later change (commit 8f97cd4, a one-bit matrix select in the write-back,
-from the RTL comparison of run 6). The outline was fixed at freeze for 54%
-utilization at 1.3:1 (core 194.022 x 149.04 um, die 198.342 x 153.36 um).
+ECO 1 has targets of its own beside the specification's, which the following
+table compares with run 14.
+
+| ECO target | Target | Run 14 | Release 1.0 (run 13) |
+|---|---|---|---|
+| Clock slew at TT | at most 57 ps | 53.714 ps (g_lane[3].u_lane/last7) | 59.865 ps (u_stream_in/beat_index[2]) |
+| Hold at FF, every mode | at least +6 ps | +9.037 ps (u_mem/u_mat0.u_ram/wd_in[105]) | +3.028 ps |
+| Setup at SS, every mode | at least +5 ps | +7.848 ps | +7.854 ps |
+| Nets rerouted | at most 400 | 107 | -- |
+| Frozen ports, pins, pin order, outline, logic, placement | unchanged | 0 changes, no exception; 50 cells added, none resized, moved or removed | -- |
+| ECO run time, release 1.0 database to the ECO's final database | at most 30 minutes at the pinned threads | 23 min 36 s (8 threads, router 14) | -- |
+| Sign-off of stevia_zfp_eco1 | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the run with --record) | -- |
+| Scan shift, four-state reset, idle power ratio, SLVT share on the ECO's database | pass | all four pass: 8 chains and 8,911 flops, 0 unknown samples, 4.30%, 0.74% | -- |
+
+The record of run 14 (runs/14_eco1.rst) gives the causes, the repair, the
+route and the figures before and after, and runs/runs.rst the table of every
+run. The RTL is frozen at commit cac014e, with one later change (commit
+8f97cd4, a one-bit matrix select in the write-back, from the RTL comparison of
+run 6). The outline was fixed at freeze for 54% utilization at 1.3:1 (core
+194.022 x 149.04 um, die 198.342 x 153.36 um).
+
+## Release 1.0
+
+Release 1.0 rests on run 13, one `make signoff` from a clean checkout of
+commit 9fc2c8f, which rebuilt the block from the RTL to GDS and the hand-off
+views in 3 hours 36 minutes and ended in SIGNOFF PASS, with the project's own
+checks passing and `signoff run signoff/stevia_zfp.toml --release` passing on
+the same database. The release notes (doc/release.rst, section 2) keep its
+verdicts, figures and hand-off files.
 
 ## Open items
 
-`signoff/pending` holds no row. The following items are open, and none of them
-is a target of the specification.
+`signoff/pending` holds no row. The following items are open, and none of
+them is a target of the specification.
 
-- Clock slew passes by 0.135 ps (59.865 ps at TT on u_stream_in/beat_index[2],
-  which stands 65 um from the driver of its 13-register leaf net), so a small
-  change to the tree or the routing can break it.
-- The routed ECO's router is as slow as a new detailed route. Run 13's ECO
-  stage found nothing to repair. A trial on its database with a 10 ps hold
-  margin inserted 82 buffers and took up 1,742 nets, and the router's first two
-  passes took 39 minutes each and left 4,955 and then 916 violations before the
-  trial was stopped (record of run 13, section 5).
-- CI takes about 28 minutes against the aim of 20 (28 min 22 s on fa378b7),
-  most of it in synthesis and global placement (see Commands).
-
-Known weaknesses, each also in the documents named:
-
+- `make signoff` with ECO 1 has not run in one piece from a clean checkout.
+  Run 15, its release 1.0 part from a clean checkout of 04d9ac9, was stopped
+  by the kernel for lack of memory in detailed route, with other runs beside
+  it, and ECO 1 ran instead on run 13's database, from which release 1.0 was
+  handed off (record of run 14, section 1).
+- DRC: sign-off runs the flow's KLayout deck on a sample of the die, 64 of its
+  320 windows of about 10 um, drawn by a seed. On run 14's GDS, sign-off's own
+  sample and four more (seeds 1 to 4, each a `signoff run
+  signoff/stevia_zfp_eco1.toml --only drc --seed N` with its own --out) read
+  201 windows (63%) and found no marker outside the stock classes
+  (`scripts/drc_windows.py`). The other 119 windows were not checked.
+- CI takes about 28 to 32 minutes against the aim of 20 (30 min 53 s on
+  59a2ed6 beside run 14's sign-off), most of it in synthesis and global
+  placement (see Commands).
+- Scan chains stitched by clock leaf are 46 mm long together, against 18 mm by
+  location alone (back-end datasheet). Stitching by location would need a hold
+  buffer on most scan inputs.
 - Three mutants survive the sign-off bench (29 of 30 and 18 of 20 caught):
   two hold the ERU clock gate open, which no port shows, and one sits on the
   W0 compare of register-file entry 30, which no input sequence reaches.
   `make check-gates` and `make check-units` catch all three, outside the
   sign-off (verification document).
+- Every SRAM arc and SRAM power figure rests on the typical-only SRAM model,
+  and so does the idle power ratio.
+
+Known weaknesses, each also in the documents named:
+
 - The bench's own four-state check does not work in Verilator (two-state) or in
   Icarus 13, so unknown outputs after reset rest on the four-state script
   (verification document).
-- The idle power ratio and every SRAM figure rest on the typical-only SRAM model.
 - The channel SRAMs' nets are long (mean 50 and 70 um on u_chan0 and u_chan1
   in run 13), because one read capture register per port sits beside the matrix
   pair (design review A5).
-- Scan chains stitched by clock leaf are 46 mm long together, against 18 mm by
-  location alone (back-end datasheet). Stitching by location would need a hold
-  buffer on most scan inputs.
+- ECO 1's held route keeps fixed clock nets at single spacing to its new
+  wires, where the tree gave them double spacing (back-end datasheet,
+  section 8.2).
 
 ## Repository
 
@@ -107,6 +145,7 @@ Known weaknesses, each also in the documents named:
 | `model/` | bit-exact Python reference model and the case generator |
 | `tb/`, `tests/` | top-level testbench, test cases, unit benches, simulation models of kit cells |
 | `flow/` | constraints by mode, Yosys and OpenROAD stages, Python on OpenDB |
+| `eco/` | ECO 1 on the release 1.0 database: repair, held route, wiring back into the database, make rules |
 | `scripts/` | the project's own checks: scan shift, four-state reset, idle power ratio, SLVT share |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -130,30 +169,37 @@ placement is written, its timing in both modes, the floorplan check and
 `signoff --early` run side by side.
 
 CI does not yet meet the specification's aim of 20 minutes. On a clean clone
-of commit fa378b7 it passed in 28 min 22 s beside the views and sign-off of
-run 13, on one of 8c97408 in 28 min 27 s with little else running, and earlier
-clones took 29 to 32 minutes. The function checks take about 10
-minutes of that (mutants 454 s), so the flow sets the time. Synthesis takes
-about 5 minutes on one thread, and the timing- and routability-driven global
-placement about 20 minutes at eight threads, most of it in the placer's two
-whole-design repairs, which run on one thread. Reaching 20 minutes needs a
+of commit 59a2ed6 it passed in 30 min 53 s beside run 14's sign-off and DRC
+samples, on one of 2e48087 in 31 min 55 s beside run 14a's, and on one of
+8c97408 in 28 min 27 s with little else running. The function checks take
+about 10 minutes of that (mutants 454 s), so the flow sets the time. Synthesis
+takes about 5 minutes on one thread, and the timing- and routability-driven
+global placement about 20 minutes at eight threads, most of it in the placer's
+two whole-design repairs, which run on one thread. Reaching 20 minutes needs a
 faster global placement of the same result; no check is dropped to get there.
 
-The sign-off command, which rebuilds everything from a clean checkout to GDS
-and the views and then runs `make signoff-checks` (the whole sign-off and the
-own checks side by side on the final database):
+The sign-off command rebuilds release 1.0 from a clean checkout to GDS and the
+views, runs `make signoff-checks` on it (the whole sign-off and the own checks
+side by side), then runs ECO 1 on its final database with its views, and signs
+that off with `make signoff-eco1`:
 
     make signoff
 
-It took 3 hours 36 minutes in run 13 and holds up to 31 GB during detailed
-routing, so it runs outside CI.
+Release 1.0's part took 3 hours 36 minutes in run 13 and holds up to 31 GB
+during detailed routing, so it runs outside CI. ECO 1 took 23 min 36 s in run
+14, with 7 minutes more for its GDS and views, and its sign-off 39 minutes,
+with the own checks beside it for 48. make signoff as a whole, with the ECO,
+has not yet run in one piece (record of run 14, section 8).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make eco` (the repair round on the routed database ahead of the final stage,
-which make signoff runs unless ECO=0 is given),
+which release 1.0's build runs unless ECO=0 is given),
 `make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of the hand-off, read
 back by `make views-check`), `make views-slack` (the hand-off constraints timed
-against the block's own, port by port), `make checks` (the project's own checks
+against the block's own, port by port), `make eco1` (ECO 1 on a built release
+1.0, into build/eco1), `make eco1-views` (its views, with the abstract held to
+release 1.0's byte for byte), `make eco1-bad` (the ECO's wiring check on a bad
+input), `make signoff-eco1`, `make checks` (the project's own checks
 on the final database), `make check-units` and `make check-gates` (unit benches
 and the idle clock-gate check), `make layout-picture` and `make
 marker-picture`, and `make clock-slew-tt` (clock-pin slew at TT with the worst
