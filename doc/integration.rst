@@ -22,7 +22,7 @@ figure that rests on the typical-only SRAM model is marked as an estimate.
 ECO 1 moved the clock pins of u_stream_in/beat_index[2] and [5] to a nearer
 leaf buffer of their gated tree, and added 50 hold buffers (BUFx2, RVT). No
 other cell was added, moved, resized or removed, and outline, pins and
-abstract are unchanged. For the chip team the following changes:
+abstract are unchanged. The following changes reach the chip team.
 
 * The LEF is byte for byte release 1.0's.
 * The netlist has the 50 buffers and the two clock connections. GDS and SPEF

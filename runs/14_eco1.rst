@@ -114,9 +114,9 @@ the two leaf nets, and the input and output nets of the buffers.
 4. Routing
 ==========
 
-The first trial of the held route used the repair of run 13's section 5 on the
-same database (hold margin 10 ps, 82 buffers, 164 nets), at six threads beside
-run 14's detailed route. The following table compares it with that trial,
+The first trial of the held route used the repair of the trial in run 13's
+record, section 5, on the same database (hold margin 10 ps, 82 buffers, 164
+nets), at six threads beside run 15's detailed route. The following table compares it with that trial,
 which took up the neighbours' wires and used the router's incremental mode at
 14 threads.
 
@@ -132,8 +132,9 @@ Second attempt, passes 0 to 2      --                          12 min 48 s, 78, 
 Whole route, both attempts         not reached                 26 min 50 s
 =================================  ==========================  ==========================
 
-Six markers of the first attempt were shorts on M2 between a new net and a
-fixed wire over a new buffer's pin, which no later pass can move. The second
+The six markers left by the first attempt each named a fixed net, most of
+them as shorts on M2 where a fixed wire crosses a new buffer's pin, which no
+later pass can move. The second
 attempt routed those six fixed nets again with the others and ended clean. For
 that reason the first attempt ends after pass 3.
 
@@ -194,7 +195,7 @@ IR drop                             0.91% (6.3 mV), estimate     0.91% (6.3 mV),
 
 The worst setup path is the same in both (u_sequencer/capture_left[1] to
 u_regfile/entry[12][2]), and the worst hold endpoint after the ECO is
-u_mem/u_mat0.u_ram/wd_in[105]. sign-off's frozen check found no change of
+u_mem/u_mat0.u_ram/wd_in[105]. Sign-off's frozen check found no change of
 ports, pins, pin order, outline, logic or placement, with no exception listed.
 
 The following table gives the ECO's run time at its pinned thread counts (eight,
@@ -217,7 +218,7 @@ and via resistance) and read setup +7.8 ps at SS and hold +9.0 ps at FF, the
 figures of sign-off's own extraction to the 0.1 ps that the stage reports.
 
 The sign-off command ran on run 14's database in 39 minutes (make
-signoff-eco1, with the own checks beside it and a DRC sample and CI beside
+signoff-eco1, with the own checks beside it and two DRC samples and CI beside
 both) and passed 29 checks, with antenna, rebuilt, levels and faults not
 applicable. record failed because runs/signoff.csv had no row for
 stevia_zfp_eco1:
@@ -237,8 +238,9 @@ and ended in SIGNOFF PASS after 29 minutes:
   N/A   record       19 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS stevia_zfp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-signoff run signoff/stevia_zfp_eco1.toml --release, in a run of its own after
-the recording, ended in SIGNOFF PASS in 26 minutes, with nothing left out:
+signoff run signoff/stevia_zfp_eco1.toml --release, in its own output folder,
+was started while the recording run was in its last checks, ended after it, and
+passed in 26 minutes, with nothing left out:
 
 ::
 
