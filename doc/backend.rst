@@ -668,7 +668,10 @@ close. The second attempt routed those ten nets again in 2 minutes, and its
 check found none, so 107 nets were rerouted in all. The ECO took 23 min 36 s
 from release 1.0's database to its own final database. Sign-off read clock
 slew 53.714 ps at TT, hold +9.037 ps at FF and setup +7.848 ps at SS, with no
-frozen item changed (record of run 14).
+frozen item changed (record of run 14). Run 16, one make signoff from a clean
+checkout of commit bffa9df, made the same repair and route on its own release
+1.0 database, with the same figures, in 12 min 28 s on another machine
+(record of run 16).
 
 9. Open items
 =============
@@ -677,9 +680,7 @@ The following items are open. None of them is a target of the specification.
 
 * Release 1.0's own flow keeps its clock slew margin of 0.1 ps at TT
   (u_stream_in/beat_index[2], 59.865 ps). ECO 1 takes it to 53.7 ps on
-  release 1.1 (run 14), and its hold at FF from +3.0 to +9.0 ps.
-* make signoff with ECO 1 has not run in one piece from a clean checkout
-  (record of run 14, section 1).
+  release 1.1 (runs 14 and 16), and its hold at FF from +3.0 to +9.0 ps.
 * ECO 1's held route keeps fixed clock nets at single spacing to its new
   wires, where the tree gave them double spacing (section 8.2).
 * The flow's slow and fast Liberty files of the same cells differ in a few arcs

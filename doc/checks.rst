@@ -150,6 +150,10 @@ xcheck        RTL, in make signoff of run 13            0 unknown       pass
 vt_share      final database of run 13                  0.74%           pass
 scan_shift    final database of run 13, 8,911 flops     0 of 8 failed   pass
 power_ratio   final database of run 13, extracted       0.0430          pass
+xcheck        RTL, in make signoff of run 16            0 unknown       pass
+vt_share      ECO 1 database of run 16                  0.74%           pass
+scan_shift    ECO 1 database of run 16, 8,911 flops     0 of 8 failed   pass
+power_ratio   ECO 1 database of run 16, extracted       0.0430          pass
 ============  ========================================  ==============  =======
 
 Every chain of the placed database fails, with its output 0 or unknown instead
@@ -188,6 +192,13 @@ database beside the sign-off command, and all four passed. The load window
 gives 22.396 mW of standard-cell power and the idle window 0.963 mW (0.773 mW
 of it in the clock network), with 10 of 279,802 pins unannotated and every
 register output annotated.
+
+make signoff of run 16, the release 1.1 run, ran the four checks on release
+1.0's final database and again on ECO 1's, each time beside the sign-off
+command, and all four passed both times with the same figures. On ECO 1's
+database the load window gives 22.401 mW of standard-cell power and the idle
+window 0.963 mW (0.773 mW of it in the clock network), with 279,892 pins
+annotated, 10 not, and every register output annotated.
 
 8. Bad inputs
 =============

@@ -10,10 +10,11 @@ STEVIA-ZFP integration notes
 ========
 
 stevia_zfp is one flat hard macro with four SRAMs, signed off at 983.04 MHz.
-The hand-off is release 1.1, the database of run 14: ECO 1 on the final
-database of run 13, from which release 1.0 was handed off. The hand-off views
-of section 8 come from run 14's database. Figures that ECO 1 does not change
-are those of run 13. Every figure below names the run that produced it, and a
+The hand-off is release 1.1, the final database of run 16: one make signoff
+from a clean checkout of commit bffa9df, which rebuilt release 1.0 and ran
+ECO 1 on it. The hand-off views of section 8 come from run 16's ECO database.
+Figures that ECO 1 does not change are those of run 13, which run 16 repeats
+to the digits shown. Every figure below names the run that produced it, and a
 figure that rests on the typical-only SRAM model is marked as an estimate.
 
 1.1 Changes from release 1.0
@@ -29,15 +30,25 @@ abstract are unchanged. The following changes reach the chip team.
   carry the new cells and the wiring of 107 nets.
 * Five inputs gained a hold buffer on their way to a register: ch_tdata[21],
   ch_tdata[23], ch_tdata[32], scan_in[1] and scan_in[4]. In the Liberty models
-  their setup arcs rise and their hold arcs fall by 23 to 27 ps at SS (12 ps
-  at FF). Eight inputs whose registers hang on the leaf that the two clock pins
-  left (ch_tdata[22], [28], [60], [68], [81] and [122], ch_tuser[12] and [13])
-  move by 1 to 6 ps, and ch_tdata[29], on the leaf that took them, by 2 ps
-  the other way. Every other arc moves by less than 0.5 ps.
-* The port delays of the func constraints move by up to 1.43 ps, and those of
+  their setup arcs rise and their hold arcs fall by up to 27 ps at SS (12.5 ps
+  at FF).
+* Two outputs, wt_tuser[4] and wt_tuser[5], gained a hold buffer at their
+  register's output, which repairs the hold of u_stream_out/done_tag[4] and
+  [5] and lies on the path to the port too. Their clock-to-output arcs rise by
+  up to 26.4 and 29.7 ps at SS (12.0 and 13.5 ps at FF), and the chip's budget
+  for paths from these two outputs shrinks by as much. The first notes of
+  release 1.1 missed these two outputs.
+* Eight inputs whose registers hang on the leaf that the two clock pins left
+  (ch_tdata[22], [28], [60], [68], [81] and [122], ch_tuser[12] and [13]) move
+  by 1 to 6 ps, and ch_tdata[29], on the leaf that took them, by 2 ps the
+  other way. Every other arc moves by less than 0.5 ps.
+* Each figure of these arc changes is the largest change of any value of the
+  pin's tables between release 1.0's and release 1.1's models of run 16
+  (scripts/lib_diff.py).
+* The port delays of the func constraints move by up to 1.44 ps, and those of
   the shift constraints by up to 0.003 ps, because they are counted from the
   register nearest the mean clock arrival, which the ECO moves.
-* Clock slew at TT is 53.7 ps against 60 ps, and hold at FF +9.0 ps (run 14).
+* Clock slew at TT is 53.7 ps against 60 ps, and hold at FF +9.0 ps (run 16).
 
 2. Outline and pins
 ===================
@@ -89,7 +100,7 @@ constraints add the 20 ps to the uncertainty of these paths in both directions
 (50 ps for setup and 28 ps for hold).
 
 The following table gives the mean clock arrival at the block's registers,
-from each clock port, at sign-off of run 14, equal to run 13's to the digits
+from each clock port, at sign-off of run 16, equal to run 13's to the digits
 shown. The chip balances its own tree
 against these insertion delays. The clk_core figures include the SRAMs' clock
 pins, whose load comes from the typical-only SRAM model, so they are estimates.
@@ -178,7 +189,7 @@ every port        shift      3.0                3.0                 tester path
 
 Every input is characterized as driven by BUFx4_ASAP7_75t_R, and every output
 drives 5 fF. The port registers stand within 37.8 ps of the mean clock arrival
-at SS in run 14, against a limit of 5% of the core period (50.85 ps).
+at SS in run 16, against a limit of 5% of the core period (50.85 ps).
 
 7. Power
 ========
@@ -205,7 +216,7 @@ south edge, then every 40 um), which gives 80 feed points on each rail. The
 chip's own drop adds to the block's, so the 3% limit on each rail is shared between
 the levels. The block takes half of it. Its own drop must stay within 1.5%
 (10.5 mV at 0.7 V), and the chip's grid down to the block's M7 pins has the
-other 1.5%. Sign-off of run 14 measured 0.91% (6.3 mV) in the block, so the
+other 1.5%. Sign-off of run 16 measured 0.91% (6.3 mV) in the block, so the
 block keeps about 40% of its share in hand. The figure is an estimate, because
 the SRAMs' share rests on the assumed 3 mW a macro and on the typical-only SRAM
 model.
@@ -222,14 +233,14 @@ its SRAM and total figures are estimates that hold 12 mW of assumed SRAM power.
 Figure                            Value      Source                                      Run
 ================================  =========  ==========================================  =========
 SRAM power for IR analysis        3 mW each  specification, floorplan section            every run
-Total, sustained workload         43.27 mW   sign-off power analysis at TT               run 14
-SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 14
-Standard cells and SRAM model     31.27 mW   sign-off power analysis, all instances      run 14
-Leakage                           0.57 mW    sign-off power analysis at TT               run 14
+Total, sustained workload         43.27 mW   sign-off power analysis at TT               run 16
+SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 16
+Standard cells and SRAM model     31.27 mW   sign-off power analysis, all instances      run 16
+Leakage                           0.57 mW    sign-off power analysis at TT               run 16
 ================================  =========  ==========================================  =========
 
 The following table gives the power of the two windows of the bench's sustained
-workload on the final database of run 14, with extracted parasitics at the
+workload on the final database of run 16, with extracted parasitics at the
 typical corner (scripts/power_ratio.py). SRAM power is kept apart. The idle
 standard-cell power is 4.30% of the load figure, against the specification's
 limit of 15%.
@@ -249,7 +260,7 @@ database into build/eco1/views, with release 1.0's view scripts, and reads
 them back as make views-check does (make views does the same for release 1.0
 into build/views). make views-slack times release 1.0's hand-off constraints
 against the block's own (section 8.4). The release notes list the files of
-run 14 with their checksums.
+run 16 with their checksums.
 
 The following table gives each file with the corner and parasitics it rests on.
 
@@ -299,7 +310,7 @@ Each model is written in an OpenROAD session of its own corner, because with
 both corners loaded the fast model takes the slow clock-to-output. The models
 are in func mode and come from the block's constraints without
 set_driving_cell, which write_timing_model would otherwise count into every
-input arc. The following table gives the arcs of run 14, whose counts are the
+input arc. The following table gives the arcs of run 16, whose counts are the
 same at both corners and as in run 13. The insertion delays are the model's minimum and maximum
 clock tree paths.
 
@@ -335,19 +346,19 @@ does not see. The hand-off files count it from the clock port instead, with that
 register's clock arrival added to an input delay and taken from an output delay.
 A -max delay takes the late arrival at SS, and a -min delay the early arrival at
 FF, since setup binds at the one and hold at the other. The following table
-gives the arrivals of run 14.
+gives the arrivals of run 16.
 
 =======  =========  ====================  =====================
 Mode     Clock      Late at SS (ps)       Early at FF (ps)
 =======  =========  ====================  =====================
-func     clk_core   434.310               220.612
+func     clk_core   434.305               220.612
 func     clk_ctrl   459.869               237.803
 shift    clk_core   451.493               241.802
 shift    clk_ctrl   459.869               238.204
 =======  =========  ====================  =====================
 
-In func mode, for example, the channel inputs carry -max 844.310 ps and -min
-220.612 ps, and ch_tready carries -max -24.310 ps and -min -220.612 ps. The make
+In func mode, for example, the channel inputs carry -max 844.305 ps and -min
+220.612 ps, and ch_tready carries -max -24.305 ps and -min -220.612 ps. The make
 rule checks the text of each file, and fails it on a command other than SDC, a
 variable or tool path, a reference pin, or a signal port without both bounds.
 

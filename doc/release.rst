@@ -10,48 +10,52 @@ STEVIA-ZFP release notes
 ==============
 
 Release 1.1 is release 1.0 with ECO 1, a routed timing ECO on release 1.0's
-final database (run 13). ECO 1 moves the clock pins of two registers to a
-nearer leaf of their gated tree, which takes clock slew at TT from 59.9 ps to
-53.7 ps, and adds 50 hold buffers, which take hold at FF from +3.0 ps to
-+9.0 ps, so that the block keeps the 4 to 6 ps of hold that the chip's flat
-timing can take away. Pins, outline and abstract are release 1.0's. Release 1.1
-rests on run 14, make eco1, make eco1-views and make signoff-eco1 at commit
-960f8ec in a copy of run 13's folder. The release commit differs from 960f8ec
-in documents, runs/ and a comment of eco/eco1.mk.
+final database. ECO 1 moves the clock pins of two registers to a nearer leaf
+of their gated tree, which takes clock slew at TT from 59.9 ps to 53.7 ps, and
+adds 50 hold buffers, which take hold at FF from +3.0 ps to +9.0 ps, so that
+the block keeps the 4 to 6 ps of hold that the chip's flat timing can take
+away. Pins, outline and abstract are release 1.0's.
 
-stevia_zfp_eco1 is signed off: sign-off of run 14's database ended in SIGNOFF
-PASS, the project's own checks passed on it, and the release sign-off passed
-on it too. make signoff from a clean checkout of the release commit, which
-runs release 1.0 and then ECO 1, has not yet run in one piece (section 1.5).
+Release 1.1 rests on run 16, one make signoff from a clean checkout of commit
+bffa9df with no build folder. It rebuilt release 1.0 from the RTL, signed it
+off, ran ECO 1 on its final database and signed the ECO off, in 128 min 22 s.
+The release commit differs from bffa9df in documents, runs/ and
+scripts/lib_diff.py, a reading aid that make signoff does not use, so make
+signoff from a clean checkout of the release commit runs the same flow and
+checks as run 16. ECO 1 was first run and signed off as run 14, on the
+database of run 13 from which release 1.0 was handed off; run 16 repeats its
+figures to the digits given (record of run 16, sections 3 to 5).
 
-The following table gives the verdicts on the database of run 14.
+**stevia_zfp and stevia_zfp_eco1 are signed off.** The following table gives
+the verdicts of run 16.
 
 ==============================================  ========================  ===========
 Run                                             Verdict                   Run time
 ==============================================  ========================  ===========
-make eco1, release 1.0's database to final      ends clean                23 min 36 s
-make eco1 GDS and make eco1-views               abstract equal to 1.0's   7 min
-make signoff-eco1, sign-off command             29 passed, record failed  39 min
-make signoff-eco1, own checks                   4 of 4 pass               48 min
-signoff run ... stevia_zfp_eco1.toml --record   SIGNOFF PASS              29 min
-signoff run ... stevia_zfp_eco1.toml --release  SIGNOFF PASS              26 min
+make signoff, release 1.0 to its views          ends clean                80 min
+make signoff, sign-off of release 1.0           SIGNOFF PASS, 29 passed   11 min
+make signoff, own checks on release 1.0         4 of 4 pass               15 min
+make signoff, ECO 1, 1.0's database to final    ends clean                12 min 28 s
+make signoff, ECO 1 GDS and views               abstract equal to 1.0's   4 min 41 s
+make signoff, sign-off of stevia_zfp_eco1       SIGNOFF PASS, 30 passed   13 min
+make signoff, own checks on ECO 1               4 of 4 pass               26 min
+signoff run ... stevia_zfp_eco1.toml --release  SIGNOFF PASS, 30 passed   23 min
 ==============================================  ========================  ===========
 
-make signoff-eco1's sign-off failed only on record, since runs/signoff.csv had
-no row for the ECO yet. The run with --record wrote the row and passed every
-check. The release run passed 30 checks, record among them (21 of 21 figures
-within 2% of the recorded ones), with nothing left out. The own checks are the
-scan shift through every chain, the four-state reset simulation, the SLVT share
-and the idle power ratio.
+Both sign-offs passed record (21 of 21 figures within 2% of runs/signoff.csv).
+The release run passed on the ECO's database after make had ended, with
+nothing left out.
+The own checks are the scan shift through every chain, the four-state reset
+simulation, the SLVT share and the idle power ratio.
 
 1.1 ECO targets
 ---------------
 
 ECO 1 has targets of its own beside every limit of the specification, as the
-following table gives, with the figures of run 14.
+following table gives, with the figures of run 16 (equal to run 14's).
 
 ==========================================  ===================  ===============================
-ECO target                                  Target               Run 14
+ECO target                                  Target               Run 16
 ==========================================  ===================  ===============================
 Clock slew at TT                            at most 57 ps        53.714 ps
 Hold at FF, every mode                      at least +6 ps       +9.037 ps
@@ -59,21 +63,21 @@ Setup at SS, every mode                     at least +5 ps       +7.848 ps
 Nets rerouted                               at most 400          107
 Frozen ports, pins, pin order, outline,     unchanged            0 changes, no exception
 logic and placement
-ECO run time, release 1.0's database to     at most 30 min       23 min 36 s
-the ECO's final database
-Sign-off of stevia_zfp_eco1                 SIGNOFF PASS         SIGNOFF PASS, with --record
+ECO run time, release 1.0's database to     at most 30 min       12 min 28 s (run 14: 23 min
+the ECO's final database                                         36 s, on another machine)
+Sign-off of stevia_zfp_eco1                 SIGNOFF PASS         SIGNOFF PASS
 Own checks on the ECO's database            pass                 4 of 4 pass
 ==========================================  ===================  ===============================
 
 1.2 Figures
 -----------
 
-The following table gives the main figures of the sign-off of run 14 beside
-those of release 1.0. Figures that include an SRAM arc or SRAM power rest on
-the typical-only SRAM model and are estimates.
+The following table gives the main figures of the sign-off of ECO 1 beside
+those of release 1.0, both from run 16. Figures that include an SRAM arc or
+SRAM power rest on the typical-only SRAM model and are estimates.
 
 ====================================  =============================  =============================
-Figure                                Release 1.0, run 13            Release 1.1, run 14
+Figure                                Release 1.0, run 16            Release 1.1, run 16
 ====================================  =============================  =============================
 Setup at SS, func                     +7.854 ps                      +7.848 ps
 Hold at FF                            +3.028 ps                      +9.037 ps
@@ -83,7 +87,7 @@ Worst slew at SS                      306.7 ps against 320 ps        306.7 ps ag
 Static IR drop                        0.91% (6.3 mV), estimate       0.91% (6.3 mV), estimate
 Power on the workload                 43.26 mW at TT, estimate       43.27 mW at TT, estimate
 Routing, DRC, LVS                     0 router violations; DRC       0 router violations; DRC
-                                      clean on 64 of 320 windows;    clean on 201 of 320 windows;
+                                      clean on 64 of 320 windows;    clean on 249 of 320 windows;
                                       LVS clean                      LVS clean
 Cells                                 75,035 synthesized, 77,620     75,035 synthesized, 77,670
                                       placed                         placed
@@ -94,15 +98,18 @@ Cells                                 75,035 synthesized, 77,620     75,035 synt
 
 The integration notes (section 1.1) give what differs from release 1.0 for
 the chip team: the same abstract, a netlist with 50 more buffers, five input
-ports with setup arcs 23 to 27 ps larger at SS, and port delays in the func
-constraints moved by up to 1.43 ps.
+ports whose setup arcs rise by about 27 ps at SS, two outputs (wt_tuser[4]
+and [5]) whose clock-to-output arcs rise by 26 and 30 ps at SS, and port
+delays in the func constraints moved by up to 1.44 ps. The two outputs were
+missed in the first notes of release 1.1 (record of run 16, section 6).
 
 1.4 Hand-off files
 ------------------
 
 make eco1-views writes the hand-off files of the ECO into build/eco1/views. The
 following table is written by scripts/release_manifest.py from the views of
-run 14. The LEF has release 1.0's checksum.
+run 16. The LEF has release 1.0's checksum, and the LEF, the netlist and the
+shift constraints equal run 14's byte for byte.
 
 .. include:: release_files_1_1.rst
 
@@ -112,10 +119,8 @@ run 14. The LEF has release 1.0's checksum.
 The items open at release 1.0 (section 2.5) stand, except that clock slew now
 has 6.3 ps in hand and the ECO router works on a real repair. Also open:
 
-* make signoff with ECO 1 has not run in one piece from a clean checkout (the
-  record of run 14, section 1, gives why).
-* The DRC deck of sign-off reads a sample of the die's windows, and the further
-  samples of run 14 read 201 of the 320 windows (63%).
+* The DRC deck of sign-off reads a sample of the die's windows, and eleven
+  samples of run 16's ECO GDS read 249 of the 320 windows (78%).
 * ECO 1's held route keeps fixed clock nets at single spacing to its new
   wires, where the tree gave them double spacing (back-end datasheet, section
   8.2).

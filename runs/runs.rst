@@ -86,6 +86,15 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 14   960f8ec  8f97cd4  routed ECO    +7.8   0       +9.0   --        0       --       ECO 1 on run 13, 50 buffers, 107 nets, 24 min
 14   960f8ec  8f97cd4  sign-off      +7.8   0       +9.0   --        0       10,659   standard cells, SIGNOFF PASS with --record
 15   04d9ac9  8f97cd4  detail route  --     --      --     --        --      --       stopped by the kernel, memory, 106 min
+16   bffa9df  8f97cd4  placement     +21.1  0       --     --        --      --       ideal clocks
+16   bffa9df  8f97cd4  clock tree    -7.2   -7.2    +7.3   --        --      --       2,556 hold bufs
+16   bffa9df  8f97cd4  global route  +12.4  0       +6.7   0         --      --       721,924 um wire
+16   bffa9df  8f97cd4  detail route  --     --      --     --        0       --       seven passes, 47 min
+16   bffa9df  8f97cd4  routed ECO    +7.9   0       +3.0   --        --      --       nothing to repair
+16   bffa9df  8f97cd4  final         +7.9   0       +3.0   --        0       --       flow extraction
+16   bffa9df  8f97cd4  sign-off      +7.9   0       +3.0   --        0       10,655   standard cells, SIGNOFF PASS
+16   bffa9df  8f97cd4  routed ECO    +7.8   0       +9.0   --        0       --       ECO 1, 50 buffers, 107 nets, 12 min
+16   bffa9df  8f97cd4  sign-off      +7.8   0       +9.0   --        0       10,659   standard cells, SIGNOFF PASS
 ===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -132,17 +141,23 @@ script in a scratch folder (final stage of a1aaca1, then sign-off's slack,
 electrical and clocks checks alone). Both are described in the record of run 11.
 
 Run 13 is one make signoff from a clean checkout of 9fc2c8f, with nothing
-built by hand, and is the run that release 1.0 rests on.
-
-Runs 14a, 14t and 14 ran ECO 1 (make eco1, make eco1-views and make
-signoff-eco1) on run 13's final database, and run 14 is the run that release
-1.1 rests on. Their routed ECO rows give the slack of the ECO's final stage on
-the flow's extraction, and the DRC column of 14a's sign-off row the deck's
-markers outside the stock classes. Run 15 was a make signoff of release 1.0
-from a clean checkout and was stopped in detailed route. All four are described
-in the record of run 14. Its figures equal
+built by hand, and is the run that release 1.0 rests on. Its figures equal
 those of run 12 to the last digit shown, and its detailed route differs from
 run 12's by one violation after the first pass.
+
+Runs 14a, 14t and 14 ran ECO 1 (make eco1, make eco1-views and make
+signoff-eco1) on run 13's final database. Their routed ECO rows give the slack
+of the ECO's final stage on the flow's extraction, and the DRC column of 14a's
+sign-off row the deck's markers outside the stock classes. Run 15 was a make
+signoff of release 1.0 from a clean checkout and was stopped in detailed
+route. All four are described in the record of run 14.
+
+Run 16 is one make signoff from a clean checkout of bffa9df, on another
+machine of the same kind: release 1.0 rebuilt and signed off, then ECO 1 on
+its database and the ECO's sign-off, with nothing built by hand. It is the run
+that release 1.1 rests on. Its release 1.0 rows equal run 13's and its ECO rows
+run 14's to the digits shown; its first routed ECO row is release 1.0's stage
+and its second is ECO 1.
 
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
@@ -181,4 +196,8 @@ The runs that decided something have a record of their own:
   SIGNOFF PASS, the hand-off constraints timed against the block's own, and
   the release sign-off.
 * 14_eco1.rst: ECO 1 on release 1.0 for clock slew and hold margin, the route
-  of only the changed nets among fixed wiring, and release 1.1.
+  of only the changed nets among fixed wiring, and the first sign-off of the
+  ECO.
+* 16_release_1_1.rst: the release 1.1 run, one make signoff from a clean
+  checkout through release 1.0 and ECO 1 to SIGNOFF PASS on both, the release
+  sign-off, the ECO's changes to the timing models and further DRC samples.

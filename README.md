@@ -11,7 +11,7 @@ ports.
 ![Routed layout of stevia_zfp](doc/images/layout.png)
 
 The picture is drawn by `make layout-picture PICTURE_DB=build/eco1/6_final.odb
-PICTURE_RUN="run 14"` from the final database of run 14, release 1.1.
+PICTURE_RUN="run 16"` from the final database of run 16, release 1.1.
 Standard cells are coloured by unit, the four SRAMs are outlined and named
 along the north edge, and the M7 supply straps are drawn in red over the
 lighter M5 and M6 straps. `make marker-picture` draws the detailed
@@ -23,22 +23,26 @@ for run 13 shows none.
 Release 1.1 is release 1.0 with ECO 1, a routed timing ECO on release 1.0's
 final database that moves two clock pins to a nearer leaf of their gated tree
 and adds 50 hold buffers, with no other cell moved and no pin or outline
-changed. **stevia_zfp_eco1 is signed off.** Run 14 ran ECO 1 by make on the
-database of run 13, from which release 1.0 was handed off, in 23 min 36 s.
-`signoff run signoff/stevia_zfp_eco1.toml --record` on its database ended in
-SIGNOFF PASS (29 passed), the project's own checks passed on it, and
-`signoff run signoff/stevia_zfp_eco1.toml --release` passed on it too (30
-passed, record included). `make signoff` with the ECO has not yet run in one
-piece from a clean checkout (see Open items). The release notes
-(doc/release.rst, section 1) give the hand-off files with their checksums, and
-the integration notes (doc/integration.rst, section 1.1) what the chip team
-receives that differs from release 1.0.
+changed. **stevia_zfp and stevia_zfp_eco1 are signed off.** Release 1.1 rests
+on run 16, one `make signoff` from a clean checkout of commit bffa9df with no
+build folder, which rebuilt release 1.0 from the RTL, ended in SIGNOFF PASS on
+stevia_zfp (29 passed), ran ECO 1 on its final database in 12 min 28 s, and
+ended in SIGNOFF PASS on stevia_zfp_eco1 (30 passed), with the project's own
+checks passing on both databases, in 128 min 22 s as a whole. `signoff run
+signoff/stevia_zfp_eco1.toml --release` on run 16's ECO database
+also ended in SIGNOFF PASS (30 passed, nothing left out).
+The release notes (doc/release.rst, section 1) give the verdicts and the
+hand-off files with their checksums, and the integration notes
+(doc/integration.rst, section 1.1) what the chip team receives that differs
+from release 1.0.
 
 The following table compares the specification's targets with the figures of
-run 14 (ECO 1 on run 13's database, commit 960f8ec). Figures that include an
-SRAM arc or SRAM power rest on the typical-only SRAM model and are estimates.
+run 16 (make signoff of commit bffa9df, ECO 1's database). They equal those of
+run 14, ECO 1's first run on run 13's database, to the digits given. Figures
+that include an SRAM arc or SRAM power rest on the typical-only SRAM model and
+are estimates.
 
-| Target | Specification | Run 14 | Check |
+| Target | Specification | Run 16 | Check |
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1,017 ps | WNS +7.8 ps (u_sequencer/capture_left[1] to u_regfile/entry[12][2]) | sign-off slack |
 | Control clock | 2,034 ps | met | sign-off slack |
@@ -57,7 +61,7 @@ SRAM arc or SRAM power rest on the typical-only SRAM model and are estimates.
 | Idle standard-cell power | at most 15% of load | 4.30% (22.401 mW load, 0.963 mW idle, extracted) | `scripts/power_ratio.py` |
 | SLVT share | at most 32% | 0.74% | `scripts/vt_share.py` |
 | Static IR drop | 3% per rail | 0.91% (6.3 mV), 3 mW per SRAM, an estimate | sign-off ir |
-| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes in 201 of the 320 windows (five samples); 0 shorts, 0 opens | sign-off routing, drc, lvs |
+| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes in 249 of the 320 windows (eleven samples); 0 shorts, 0 opens | sign-off routing, drc, lvs |
 | Grid, placement, macros | clean | pass | sign-off grid, placement, macros |
 | Equivalence, crossings, structure, RTL comparison | clean | pass | sign-off equiv, crossings, structure, rtl |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 caught | sign-off coverage, mutants |
@@ -65,22 +69,23 @@ SRAM arc or SRAM power rest on the typical-only SRAM model and are estimates.
 | Four-state reset | no unknown control output | pass, 0 unknown samples | `scripts/xcheck.py` |
 
 ECO 1 has targets of its own beside the specification's, which the following
-table compares with run 14.
+table compares with run 16.
 
-| ECO target | Target | Run 14 | Release 1.0 (run 13) |
+| ECO target | Target | Run 16 | Release 1.0 (run 16) |
 |---|---|---|---|
 | Clock slew at TT | at most 57 ps | 53.714 ps (g_lane[3].u_lane/last7) | 59.865 ps (u_stream_in/beat_index[2]) |
 | Hold at FF, every mode | at least +6 ps | +9.037 ps (u_mem/u_mat0.u_ram/wd_in[105]) | +3.028 ps |
 | Setup at SS, every mode | at least +5 ps | +7.848 ps | +7.854 ps |
 | Nets rerouted | at most 400 | 107 | -- |
 | Frozen ports, pins, pin order, outline, logic, placement | unchanged | 0 changes, no exception; 50 cells added, none resized, moved or removed | -- |
-| ECO run time, release 1.0 database to the ECO's final database | at most 30 minutes at the pinned threads | 23 min 36 s (8 threads, router 14) | -- |
-| Sign-off of stevia_zfp_eco1 | SIGNOFF PASS | SIGNOFF PASS, 29 passed (the run with --record) | -- |
+| ECO run time, release 1.0 database to the ECO's final database | at most 30 minutes at the pinned threads | 12 min 28 s (8 threads, router 14; run 14: 23 min 36 s on another machine) | -- |
+| Sign-off of stevia_zfp_eco1 | SIGNOFF PASS | SIGNOFF PASS, 30 passed | -- |
 | Scan shift, four-state reset, idle power ratio, SLVT share on the ECO's database | pass | all four pass: 8 chains and 8,911 flops, 0 unknown samples, 4.30%, 0.74% | -- |
 
 The record of run 14 (runs/14_eco1.rst) gives the causes, the repair, the
-route and the figures before and after, and runs/runs.rst the table of every
-run. The RTL is frozen at commit cac014e, with one later change (commit
+route and the figures before and after, the record of run 16
+(runs/16_release_1_1.rst) the release run, and runs/runs.rst the table of
+every run. The RTL is frozen at commit cac014e, with one later change (commit
 8f97cd4, a one-bit matrix select in the write-back, from the RTL comparison of
 run 6). The outline was fixed at freeze for 54% utilization at 1.3:1 (core
 194.022 x 149.04 um, die 198.342 x 153.36 um).
@@ -99,20 +104,18 @@ verdicts, figures and hand-off files.
 `signoff/pending` holds no row. The following items are open, and none of
 them is a target of the specification.
 
-- `make signoff` with ECO 1 has not run in one piece from a clean checkout.
-  Run 15, its release 1.0 part from a clean checkout of 04d9ac9, was stopped
-  by the kernel for lack of memory in detailed route, with other runs beside
-  it, and ECO 1 ran instead on run 13's database, from which release 1.0 was
-  handed off (record of run 14, section 1).
 - DRC: sign-off runs the flow's KLayout deck on a sample of the die, 64 of its
-  320 windows of about 10 um, drawn by a seed. On run 14's GDS, sign-off's own
-  sample and four more (seeds 1 to 4, each a `signoff run
+  320 windows of about 10 um, drawn by a seed. On run 16's ECO GDS, sign-off's
+  own sample and further ones (each a `signoff run
   signoff/stevia_zfp_eco1.toml --only drc --seed N` with its own --out) read
-  201 windows (63%) and found no marker outside the stock classes
-  (`scripts/drc_windows.py`). The other 119 windows were not checked.
-- CI takes about 28 to 32 minutes against the aim of 20 (30 min 53 s on
-  59a2ed6 beside run 14's sign-off), most of it in synthesis and global
-  placement (see Commands).
+  249 windows (78%) in eleven samples, seeds 0 to 10, and found no marker
+  outside the stock classes (`scripts/drc_windows.py`, record of run 16,
+  section 7). The other 71 windows were not checked.
+- CI meets the aim of 20 minutes on the machine of run 16 (13 min 4 s on a
+  clean clone of bffa9df with nothing else running) but took 28 to 32 minutes
+  on the machine of runs 13 and 14, most of it in synthesis and global
+  placement (see Commands). The flow was not made faster, so the margin rests
+  on the machine.
 - Scan chains stitched by clock leaf are 46 mm long together, against 18 mm by
   location alone (back-end datasheet). Stitching by location would need a hold
   buffer on most scan inputs.
@@ -168,15 +171,17 @@ and in parallel synthesis, floorplan and placement at 1,017 ps. Once the
 placement is written, its timing in both modes, the floorplan check and
 `signoff --early` run side by side.
 
-CI does not yet meet the specification's aim of 20 minutes. On a clean clone
-of commit 59a2ed6 it passed in 30 min 53 s beside run 14's sign-off and DRC
-samples, on one of 2e48087 in 31 min 55 s beside run 14a's, and on one of
-8c97408 in 28 min 27 s with little else running. The function checks take
-about 10 minutes of that (mutants 454 s), so the flow sets the time. Synthesis
-takes about 5 minutes on one thread, and the timing- and routability-driven
-global placement about 20 minutes at eight threads, most of it in the placer's
-two whole-design repairs, which run on one thread. Reaching 20 minutes needs a
-faster global placement of the same result; no check is dropped to get there.
+On a clean clone of commit bffa9df, with nothing else running on the machine
+of run 16, CI passed in 13 min 4 s, within the specification's aim of 20
+minutes. On the machine of runs 13 and 14 it took 28 to 32 minutes (30 min
+53 s on a clean clone of 59a2ed6 beside run 14's sign-off, 28 min 27 s on one
+of 8c97408 with little else running). The function checks take 4 to 10
+minutes of that (mutants 221 s on the machine of run 16 and 454 s before), so
+the flow sets the time: synthesis on one thread, and the timing- and
+routability-driven global placement at eight threads, most of it in the
+placer's two whole-design repairs, which run on one thread. A faster global
+placement of the same result would give CI a margin that does not rest on
+the machine; no check is dropped to get there.
 
 The sign-off command rebuilds release 1.0 from a clean checkout to GDS and the
 views, runs `make signoff-checks` on it (the whole sign-off and the own checks
@@ -185,11 +190,12 @@ that off with `make signoff-eco1`:
 
     make signoff
 
-Release 1.0's part took 3 hours 36 minutes in run 13 and holds up to 31 GB
-during detailed routing, so it runs outside CI. ECO 1 took 23 min 36 s in run
-14, with 7 minutes more for its GDS and views, and its sign-off 39 minutes,
-with the own checks beside it for 48. make signoff as a whole, with the ECO,
-has not yet run in one piece (record of run 14, section 8).
+In run 16 the whole of it took 128 min 22 s: release 1.0 to its views 80
+minutes, its sign-off with the own checks 15 minutes, ECO 1 12 min 28 s, its
+GDS and views 4 min 41 s, and its sign-off with the own checks 26 minutes. The
+same release 1.0 part had taken 3 hours 36 minutes in run 13 on another
+machine. The detailed router holds up to 29 GB, so make signoff runs outside
+CI.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`,
 `make eco` (the repair round on the routed database ahead of the final stage,
