@@ -362,21 +362,23 @@ In func mode, for example, the channel inputs carry -max 844.305 ps and -min
 rule checks the text of each file, and fails it on a command other than SDC, a
 variable or tool path, a reference pin, or a signal port without both bounds.
 
-make views-slack times the database of run 13 (release 1.0) with the block's
-constraints and with the hand-off file of each mode, one file and one corner a session, and
-compares the slack of every port. Setup slack at SS and hold slack at FF agree
-port by port within 0.01 ps in both modes, as the following table gives. The
-comparison fails on a copy of the func file whose first late input delay was
-changed.
+make views-slack times the database of release 1.0 with the block's
+constraints and with the hand-off file of each mode, one file and one corner a
+session, and compares the slack of every port. make eco1-views-slack does the
+same for release 1.1's files on the ECO's database. Setup slack at SS and hold
+slack at FF agree port by port within 0.01 ps in both modes and both releases,
+as the following table gives (release 1.0 from runs 13 and 16 alike, release
+1.1 from run 16). The comparison fails on a copy of release 1.0's func file
+whose first late input delay was changed.
 
-=======  =====================  ==============  ===============  ================
-Mode     Check                  Ports compared  Untimed in both  Largest change
-=======  =====================  ==============  ===============  ================
-func     setup at SS            407             13               0.0006 ps
-func     hold at FF             405             15               0.0003 ps
-shift    setup at SS            93              327              0.0020 ps
-shift    hold at FF             91              329              0.0003 ps
-=======  =====================  ==============  ===============  ================
+=======  =====================  ==============  ===============  ===============  ===============
+Mode     Check                  Ports compared  Untimed in both  Largest, 1.0     Largest, 1.1
+=======  =====================  ==============  ===============  ===============  ===============
+func     setup at SS            407             13               0.0006 ps        0.0002 ps
+func     hold at FF             405             15               0.0003 ps        0.0003 ps
+shift    setup at SS            93              327              0.0020 ps        0.0010 ps
+shift    hold at FF             91              329              0.0003 ps        0.0004 ps
+=======  =====================  ==============  ===============  ===============  ===============
 
 In shift mode scan_en holds every scan flip-flop on its scan input, so the
 functional inputs reach no register. OpenSTA also passes no clock edge through

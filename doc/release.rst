@@ -19,10 +19,11 @@ away. Pins, outline and abstract are release 1.0's.
 Release 1.1 rests on run 16, one make signoff from a clean checkout of commit
 bffa9df with no build folder. It rebuilt release 1.0 from the RTL, signed it
 off, ran ECO 1 on its final database and signed the ECO off, in 128 min 22 s.
-The release commit differs from bffa9df in documents, runs/ and
-scripts/lib_diff.py, a reading aid that make signoff does not use, so make
-signoff from a clean checkout of the release commit runs the same flow and
-checks as run 16. ECO 1 was first run and signed off as run 14, on the
+The release commit differs from bffa9df in documents, runs/, and two
+additions that make signoff does not use: scripts/lib_diff.py, a reading aid,
+and the make eco1-views-slack rule in eco/eco1.mk. make signoff from a clean
+checkout of the release commit therefore runs the same flow and checks as run
+16. ECO 1 was first run and signed off as run 14, on the
 database of run 13 from which release 1.0 was handed off; run 16 repeats its
 figures to the digits given (record of run 16, sections 3 to 5).
 

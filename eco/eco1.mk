@@ -22,7 +22,7 @@ ECO_THREADS    ?= $(ROUTE_THREADS)
 ECO1_VARS      := ECO_CLOCK_SLEW_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ROUTING_LAYERS CLOCK_LAYERS \
                   ECO_THREADS $(BACKEND_VARS)
 
-.PHONY: eco1 eco1-bad eco1-views eco1-views-check eco1-checks signoff-eco1
+.PHONY: eco1 eco1-bad eco1-views eco1-views-check eco1-views-slack eco1-checks signoff-eco1
 
 eco1: $(E)/6_final.odb $(E)/6_final.gds
 
@@ -124,6 +124,23 @@ eco1-views-check: $(EV)/stevia_zfp_slow.lib $(EV)/stevia_zfp_fast.lib $(EV)/stev
 	$(PYTHON_EXE) flow/views_check.py liberty $(EV)/stevia_zfp_slow.lib $(EV)/stevia_zfp_fast.lib $(EV)/stevia_zfp_func.sdc
 	cmp $(V)/stevia_zfp.lef $(EV)/stevia_zfp.lef
 	@echo "eco1: abstract equal to release 1.0's"
+
+# The ECO's hand-off constraints timed against the block's own, as make views-slack does
+# for release 1.0's, on the ECO's database and parasitics.
+ECO_SLACK_TABLES := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach source,block handoff,$(EW)/slack_$(mode)_$(corner)_$(source).txt)))
+
+$(EW)/slack_%.txt: $(E)/6_final.odb $(EV)/stevia_zfp.spef $(EV)/stevia_zfp_func.sdc $(EV)/stevia_zfp_shift.sdc flow/views_slack.tcl
+	set -- $(subst _, ,$*); \
+	if [ $$3 = block ]; then sdc=$(SDC_FILE); else sdc=$(EV)/stevia_zfp_$$1.sdc; fi; \
+	SIGNOFF_MODE=$$1 VIEW_CORNER=$$2 VIEW_SDC=$$sdc IN_DB=$< IN_SPEF=$(EV)/stevia_zfp.spef OUT_SLACK=$@.tmp \
+	  $(OPENROAD) -log $(EL)/slack_$*.log flow/views_slack.tcl > /dev/null
+	mv $@.tmp $@
+
+eco1-views-slack: $(ECO_SLACK_TABLES) flow/views_slack.py
+	for mode in func shift; do \
+	  $(PYTHON_EXE) flow/views_slack.py setup $(EW)/slack_$${mode}_slow_block.txt $(EW)/slack_$${mode}_slow_handoff.txt || exit 1; \
+	  $(PYTHON_EXE) flow/views_slack.py hold $(EW)/slack_$${mode}_fast_block.txt $(EW)/slack_$${mode}_fast_handoff.txt || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -252,7 +252,35 @@ time.
 8. What was not run
 ===================
 
-* make views-slack and make eco1-bad were not run on run 16's databases.
+* make views-slack ran on run 16's release 1.0 database after the release
+  sign-off and passed in 5 minutes::
+
+    ok    build/flow/views/slack_func_slow_handoff.txt: setup slack of 407 ports within 0.0006 ps of the block's constraints, largest at scan_in[6] (13 untimed in both)
+    ok    build/flow/views/slack_func_fast_handoff.txt: hold slack of 405 ports within 0.0003 ps of the block's constraints, largest at ctl_irq (15 untimed in both)
+    ok    build/flow/views/slack_shift_slow_handoff.txt: setup slack of 93 ports within 0.0020 ps of the block's constraints, largest at ctl_rdata[0] (327 untimed in both)
+    ok    build/flow/views/slack_shift_fast_handoff.txt: hold slack of 91 ports within 0.0003 ps of the block's constraints, largest at ctl_araddr[0] (329 untimed in both)
+
+* make views-slack had no rule for the ECO's views, so make eco1-views-slack
+  was added to eco/eco1.mk after run 16 (the same recipe on the ECO's
+  database, parasitics and constraints). It ran on run 16's ECO database and
+  passed in 4 min 54 s::
+
+    ok    build/eco1/work/slack_func_slow_handoff.txt: setup slack of 407 ports within 0.0002 ps of the block's constraints, largest at ch_tdata[55] (13 untimed in both)
+    ok    build/eco1/work/slack_func_fast_handoff.txt: hold slack of 405 ports within 0.0003 ps of the block's constraints, largest at scan_out[0] (15 untimed in both)
+    ok    build/eco1/work/slack_shift_slow_handoff.txt: setup slack of 93 ports within 0.0010 ps of the block's constraints, largest at ctl_arready (327 untimed in both)
+    ok    build/eco1/work/slack_shift_fast_handoff.txt: hold slack of 91 ports within 0.0004 ps of the block's constraints, largest at ch_tuser[15] (329 untimed in both)
+
+  Its comparison script is release 1.0's, which make views-slack-bad shows
+  failing on a wrong input delay. That bad input was not run on the ECO's
+  files. The rule repeats release 1.0's recipe with the ECO's folders,
+  because flow/backend.mk stays as released.
+* make eco1-bad ran on run 16's ECO database after the release sign-off. The
+  wiring step failed, as it must, on the edited DEF whose first M2 point of a
+  fixed net was moved by 36 nm::
+
+    wire_in: 107 of 107 nets wired
+    wire_in: 1 nets differ from their source, such as _00_
+
 * The cause of the byte differences in the GDS, SPEF and Liberty models, from
   run 13 and from run 14, was not traced.
 * Hold at FF and clock slew in the chip's flat timing were not run.

@@ -138,6 +138,9 @@ Known weaknesses, each also in the documents named:
 - ECO 1's held route keeps fixed clock nets at single spacing to its new
   wires, where the tree gave them double spacing (back-end datasheet,
   section 8.2).
+- eco/eco1.mk repeats the view and views-slack recipes of flow/backend.mk with
+  the ECO's folders, and eco/eco1.tcl repeats 14 lines of flow/eco.tcl,
+  because release 1.0's files stay as they are (records of runs 14 and 16).
 
 ## Repository
 
@@ -204,7 +207,8 @@ which release 1.0's build runs unless ECO=0 is given),
 back by `make views-check`), `make views-slack` (the hand-off constraints timed
 against the block's own, port by port), `make eco1` (ECO 1 on a built release
 1.0, into build/eco1), `make eco1-views` (its views, with the abstract held to
-release 1.0's byte for byte), `make eco1-bad` (the ECO's wiring check on a bad
+release 1.0's byte for byte), `make eco1-views-slack` (the ECO's hand-off
+constraints timed against the block's own), `make eco1-bad` (the ECO's wiring check on a bad
 input), `make signoff-eco1`, `make checks` (the project's own checks
 on the final database), `make check-units` and `make check-gates` (unit benches
 and the idle clock-gate check), `make layout-picture` and `make
