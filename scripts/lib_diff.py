@@ -15,30 +15,21 @@ in the other, or a table of another size, stops the script.
 import re
 import sys
 
-TOKENS = re.compile(
-    r'\bpin\s*\(\s*"?([^")]+)"?\s*\)'
-    r'|\btiming_type\s*:\s*"?(\w+)"?'
-    r'|\brelated_pin\s*:\s*"?([^";]+)"?'
-    r'|\bvalues\s*\(\s*"([^)]+)\)'
-)
+# Pin and timing groups as the view writer lays them out (flow/views_check.py reads them alike)
+PIN = re.compile(r'^    pin\("([^"]+)"\) \{\n(.*?)^    \}', re.M | re.S)
+TIMING = re.compile(r"timing\(\) \{(.*?)\n      \}", re.S)
 
 
 def tables(path):
-    """Map (pin, related pin, timing type, table index) to the table's values."""
+    """Map (pin, related pin, timing type, group, table) to the table's values."""
     result = {}
-    pin, group = None, {}
-    for match in TOKENS.finditer(open(path).read()):
-        name, kind, related, values = match.groups()
-        if name:
-            pin, group = name, {}
-        elif related:
-            group["related"] = related
-        elif kind:
-            group["kind"], group["index"] = kind, 0
-        elif values and "kind" in group:
-            key = (pin, group.get("related"), group["kind"], group["index"])
-            group["index"] += 1
-            result[key] = [float(v) for v in re.findall(r"-?[0-9.eE+-]+", values)]
+    for pin, body in PIN.findall(open(path).read()):
+        for group, text in enumerate(TIMING.findall(body)):
+            related = re.search(r'related_pin : "(\S+)";', text)
+            kind = re.search(r"timing_type : (\w+);", text)
+            for table, values in enumerate(re.findall(r"values\(([^)]*)\)", text)):
+                key = (pin, related and related.group(1), kind and kind.group(1), group, table)
+                result[key] = [float(v) for v in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", values)]
     return result
 
 
