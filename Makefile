@@ -17,6 +17,7 @@ export SDC_FILE := flow/constraints/stevia_zfp.sdc
 include flow/settings.mk
 include flow/backend.mk
 include eco/eco1.mk
+include flow/lp.mk
 
 OPENROAD       := openroad -no_init -no_splash -exit -threads $(THREADS)
 ODB_PYTHON     := openroad -python -no_splash -exit
@@ -44,6 +45,11 @@ ci:
 	passed=$$(( (flow_status == 0) + (function_status == 0) )); \
 	echo "ci: $$passed passed, $$(( 2 - passed )) failed"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+# make signoff rebuilds release 1.1, that is release 1.0 and its ECO 1, and signs it off.
+# make signoff-1.2 builds and signs off the low-power layout of release 1.2 (flow/lp.mk).
+.PHONY: signoff
+signoff: signoff-1.1
 
 ci-function:
 	signoff run signoff/stevia_zfp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
@@ -218,6 +224,36 @@ SLEW_DB     ?= $(B)/6_final.odb
 clock-slew-tt:
 	IN_DB=$(SLEW_DB) $(if $(SLEW_SPEF),IN_SPEF=$(SLEW_SPEF)) $(OPENROAD) scripts/clock_slew_tt.tcl \
 	  | grep -v '^\[WARNING' | tee $(REPORTS)/clock_slew_tt.txt
+
+# Reading aids for trial trees, none of them a check. clock-branches gives the register
+# arrival by outermost clock gate on placement estimates (BRANCH_DB). power-estimate gives
+# the workload power of POWER_DB with the pin activity of an earlier sign-off run
+# (POWER_ACTIVITY, its activity/activity.tcl), on POWER_SPEF if given. clock-causes gives
+# the clock power by level and cell type, the insertion by gate, the balancing buffers and
+# the hold buffers of a routed database (CAUSES_DB, CAUSES_SPEF) with sign-off's power table
+# of the same database (CAUSES_POWER, its power/instances.tsv).
+BRANCH_DB      ?= $(B)/4_cts.odb
+POWER_DB       ?= $(B)/4_cts.odb
+CAUSES_DB      ?= $(B)/6_final.odb
+CAUSES_SPEF    ?= $(B)/6_final.spef
+
+.PHONY: clock-branches power-estimate clock-causes
+
+clock-branches:
+	@mkdir -p $(REPORTS)
+	IN_DB=$(BRANCH_DB) $(OPENROAD) scripts/clock_branches.tcl | grep -v '^\[WARNING' | tee $(REPORTS)/clock_branches.txt
+
+power-estimate:
+	$(if $(POWER_ACTIVITY),,$(error power-estimate needs POWER_ACTIVITY))
+	@mkdir -p $(REPORTS)
+	IN_DB=$(POWER_DB) IN_ACTIVITY=$(POWER_ACTIVITY) $(if $(POWER_SPEF),IN_SPEF=$(POWER_SPEF)) \
+	  $(OPENROAD) scripts/power_estimate.tcl | grep -v '^\[WARNING' | tee $(REPORTS)/power_estimate.txt
+
+clock-causes:
+	$(if $(CAUSES_POWER),,$(error clock-causes needs CAUSES_POWER))
+	@mkdir -p $(REPORTS)
+	IN_DB=$(CAUSES_DB) IN_SPEF=$(CAUSES_SPEF) POWER_TSV=$(CAUSES_POWER) \
+	  $(OPENROAD) scripts/clock_causes.tcl | tee $(REPORTS)/clock_causes.txt
 
 # The databases are read as they stand, so drawing a picture never restarts the flow.
 # PICTURE_RUN names the run in the titles, for example PICTURE_RUN="run 6".

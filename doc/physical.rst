@@ -269,6 +269,74 @@ Logic and wires                   899
 
 About 25 stages of ASAP7 logic fit in this budget at the slow corner.
 
+6.5 Clock trees of release 1.2
+------------------------------
+
+Release 1.2 keeps the netlist, floorplan and placement of release 1.1 and
+builds its clock trees for power. Release 1.1's tree stays as it was built and
+is described in section 2 of the back-end datasheet.
+
+Both trees are rooted at their south-edge ports. A BUFx16f beside the clk_core
+port drives the wire to the root buffer, so that the chip's driver (BUFx4 in the
+constraints) sees only a short wire. The root tree reaches the 15 coarse gates,
+the ungated registers and the 6 fine gates of ungated units. Each coarse gate
+drives a tree to its fine gates and to its own registers, and each fine gate a
+tree to its registers. The tree builder moves each gate to the root of the tree
+that it drives, so a gate sits at its registers and its enable takes the long
+wire. Leaf clusters stay at 16 sinks within 30 um, which holds the clock slew
+limit.
+
+The following table gives the levels of a register behind a coarse and a fine
+gate, the deepest kind, with the delay of each level at the slow corner on
+placement estimates (trial tree of run 17).
+
+=============================  ===============================  ==============
+Level                          Cell                             Delay (ps)
+=============================  ===============================  ==============
+Port and its wire              chip's BUFx4, BUFx16f at port    50
+Root tree, two levels and      BUFx12f                          100
+a leaf
+Coarse gate                    ICGx4                            25
+Gate tree, one or two levels   BUFx12f, BUFx6f                  50
+Fine gate                      ICGx4                            25
+Fine gate tree, two to four    BUFx12f, BUFx6f                  60 to 110
+levels
+Register clock pin, mean                                        about 375
+=============================  ===============================  ==============
+
+Every gate, coarse or fine, is an ICGx4 (LVT). The RTL's gates are ICGx1 (RVT)
+and synthesis gives ICGx1 (LVT), which drive their tree's root buffer with 50 to
+70 ps of slew and add 50 ps each at the slow corner. The SRAM gates stay ICGx4
+beside the macro's clock pin.
+
+The tree builder balances every branch to the latest one. Branches that must
+wait for the deepest (the ungated registers, the SRAM gates and the fine gates
+on the root tree) do so through chains. Inside each chain the buffers give way
+to HB1xp67 delay cells, about 31 ps each at the slow corner against 15 ps for a
+BUFx12f, and the chain is shortened to its former delay. The last buffer of a
+chain stays, since it drives the next level. After that every clock buffer takes
+the smallest of BUFx4, BUFx6f, BUFx8 and BUFx10 that keeps its own delay within
+2 ps and its output slew within 5 ps of the builder's choice, so the balance
+holds. clk_ctrl is matched to the mean arrival of clk_core by the BUFx4 chain
+at its port, as before, which is 9 to 10 buffers at the shallower mean.
+
+The expected arrival follows from the table. The clk_core mean on placement
+estimates is about 375 ps at SS, and sign-off's extraction read run 16's mean
+9% below its placement estimate (400.9 against 440.6 ps), which gives about
+340 ps at sign-off. That is above the 300 ps of the release's target by 40 ps.
+The remaining ways to reach it cost power: SLVT tree buffers took the mean to
+325 ps on placement estimates, and raised the clock network's power by 12% in
+the same trial.
+
+The clock network's power is set by the buffers that toggle at every edge.
+In release 1.1 the 181 chain buffers drew 1.19 mW and the 330 root and branch
+buffers 1.48 mW of the 5.81 mW (record of run 17). With delay cells and smaller
+buffers the trial tree drew 4.71 mW on placement estimates, against 5.96 mW for
+release 1.1's tree on the same estimates, 21% less.
+
+Scan chains are stitched once the tree is built, with the flops of one branch
+kept together (section 7).
+
 7. Scan
 =======
 

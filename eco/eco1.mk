@@ -22,7 +22,7 @@ ECO_THREADS    ?= $(ROUTE_THREADS)
 ECO1_VARS      := ECO_CLOCK_SLEW_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ROUTING_LAYERS CLOCK_LAYERS \
                   ECO_THREADS $(BACKEND_VARS)
 
-.PHONY: eco1 eco1-bad eco1-views eco1-views-check eco1-views-slack eco1-checks signoff-eco1
+.PHONY: eco1 eco1-bad eco1-views eco1-views-check eco1-views-slack eco1-checks signoff-eco1 signoff-1.1
 
 eco1: $(E)/6_final.odb $(E)/6_final.gds
 
@@ -160,8 +160,8 @@ signoff-eco1:
 
 # Release 1.0 is built and signed off from a clean tree, then ECO 1 runs on its database
 # and is signed off in turn. A miss in either sign-off fails the target, and the ECO still
-# runs after a miss in release 1.0's. This recipe takes the place of the back-end fragment's.
-signoff:
+# runs after a miss in release 1.0's.
+signoff-1.1:
 	$(MAKE) $(SELF) clean-flow
 	rm -rf $(V) $(E)
 	$(MAKE) $(SELF) views

@@ -12,13 +12,14 @@ BACKEND_GOAL   := $(.DEFAULT_GOAL)
 SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
 CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl flow/constant_nets.tcl
 BACKEND_VARS   := CELL_PADDING DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
+TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES STITCH_BY_ARRIVAL POWER_RECOVERY
 
 # The ECO stage repairs the routed database on extracted parasitics ahead of the final
 # stage; ECO=0 leaves it out.
 ECO            ?= 1
 FINAL_INPUT    := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 
-.PHONY: cts grt route eco final gds views views-slack views-slack-bad signoff signoff-checks
+.PHONY: cts grt route eco final gds views views-slack views-slack-bad signoff-1.0 signoff-checks
 
 cts:   $(B)/4_cts.odb
 grt:   $(B)/5_1_grt.odb
@@ -33,16 +34,16 @@ views: $(V)/stevia_zfp.gds $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib \
 # ----------------------------------------------------------------------------
 
 $(B)/stamps/cts.sha: $(B)/3_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/clock_split.tcl flow/leaf_buffers.tcl flow/scan_stitch.py flow/port_clock.tcl flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS PORT_BOUND_PS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/tree_power.tcl flow/clock_split.tcl flow/leaf_buffers.tcl flow/scan_stitch.py flow/port_clock.tcl flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS PORT_BOUND_PS $(TREE_VARS))
 
 $(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS))
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS) HOLD_CELLS)
 
 $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_THREADS)
 
 $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.py,$(BACKEND_VARS) ROUTE_THREADS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.py,$(BACKEND_VARS) ROUTE_THREADS HOLD_CELLS)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/final.tcl,$(BACKEND_VARS))
@@ -56,7 +57,11 @@ $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 $(B)/4_cts.odb: $(B)/stamps/cts.sha
 	IN_DB=$(B)/3_place.odb OUT_DB=$(B)/4_1_tree.odb \
 	  $(OPENROAD) -log $(LOGS)/4_1_tree.log flow/cts.tcl
-	IN_DB=$(B)/4_1_tree.odb OUT_DB=$(B)/4_2_scan.odb STITCH_BY_LEAF=1 STITCH_REPORT=scan_chains_tree.txt \
+	$(if $(DELAY_CELL)$(CLOCK_SIZES)$(STITCH_BY_ARRIVAL),IN_DB=$(B)/4_1_tree.odb OUT_DB=$(B)/4_1_power.odb \
+	  $(if $(STITCH_BY_ARRIVAL),OUT_ARRIVALS=$(B)/4_1_arrivals.tsv) \
+	  $(OPENROAD) -log $(LOGS)/4_1_power.log flow/tree_power.tcl,cp $(B)/4_1_tree.odb $(B)/4_1_power.odb)
+	IN_DB=$(B)/4_1_power.odb OUT_DB=$(B)/4_2_scan.odb STITCH_REPORT=scan_chains_tree.txt \
+	  $(if $(STITCH_BY_ARRIVAL),STITCH_ARRIVALS=$(B)/4_1_arrivals.tsv,STITCH_BY_LEAF=1) \
 	  $(ODB_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/4_2_scan.log
 	IN_DB=$(B)/4_2_scan.odb OUT_DB=$(B)/4_3_ports.odb \
 	  $(OPENROAD) -log $(LOGS)/4_3_ports.log flow/port_clock.tcl
@@ -217,8 +222,8 @@ views-slack-bad: $(W)/slack_func_slow_block.txt
 # ----------------------------------------------------------------------------
 
 # The sign-off command and the project's checks both run, side by side on the final
-# database, and either failing fails the target.
-signoff:
+# database, and either failing fails the target. Release 1.0 alone, without its ECO.
+signoff-1.0:
 	$(MAKE) $(SELF) clean-flow
 	rm -rf $(V)
 	$(MAKE) $(SELF) views ECO=$(ECO)

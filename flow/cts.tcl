@@ -46,6 +46,16 @@ foreach macro [$block getInsts] {
     puts [format "cts: %s placed at (%.2f, %.2f) beside %s/clk" [$gate getName] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$macro getName]]
 }
+
+# CLOCK_GATE_MASTER gives every other gate a stronger cell.
+if {[info exists ::env(CLOCK_GATE_MASTER)]} {
+    set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_MASTER)]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $sram_gate_master} {
+            $inst swapMaster $gate_master
+        }
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -66,13 +76,42 @@ set_wire_rc -clock -layer M5
 # still hangs some registers on nets wider than the cluster, whose far pins can miss the 60 ps
 # clock slew at TT (back-end datasheet, section 2.1).
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cluster_size 16
+set cluster_diameter 30
+set tree_options {}
+if {[info exists ::env(CTS_BUFFERS)]} {
+    set clock_buffers $::env(CTS_BUFFERS)
+}
+if {[info exists ::env(CTS_CLUSTER)]} {
+    lassign $::env(CTS_CLUSTER) cluster_size cluster_diameter
+}
+if {[info exists ::env(CTS_OPTIONS)]} {
+    lappend tree_options {*}$::env(CTS_OPTIONS)
+}
+if {[info exists ::env(CTS_BUFFERS)]} {
+    unset_dont_use $clock_buffers
+}
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
+    -root_buf [lindex $clock_buffers end] \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
-    -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 30 \
-    -repair_clock_nets
+    -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter \
+    -repair_clock_nets {*}$tree_options
+if {[info exists ::env(CTS_BUFFERS)]} {
+    set_dont_use $::env(REPAIR_CELLS)
+}
+
+# CLOCK_PORT_BUFFER puts a buffer beside the clk_core port, so that the port's driver sees
+# a short wire and the buffer drives the long one to the root of the tree.
+if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
+    set port_box [[[ord::get_db_block] findBTerm clk_core] getBBox]
+    set port_location [list [ord::dbu_to_microns [$port_box xCenter]] [expr {[ord::dbu_to_microns [$port_box yMax]] + 2.0}]]
+    unset_dont_use $::env(CLOCK_PORT_BUFFER)
+    insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net [get_nets clk_core] -location $port_location \
+        -buffer_name core_port_buffer -net_name core_port_net
+    set_dont_use $::env(REPAIR_CELLS)
+}
 
 detailed_placement
 estimate_parasitics -placement

@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/summary.tcl
 source flow/constant_nets.tcl
+
+# HOLD_CELLS frees delay cells for the session, since the resizer takes its buffer list
+# once. Hold repair then uses them, each worth several buffers.
+if {[info exists ::env(HOLD_CELLS)]} {
+    unset_dont_use $::env(HOLD_CELLS)
+}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -50,6 +56,13 @@ set_dont_use $::env(REPAIR_CELLS)
 # Hold is repaired at both corners with 10 ps beyond the SDC's 8 ps uncertainty, because
 # flat timing at the chip's top reads hold inside a block a few ps worse than alone.
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+# POWER_RECOVERY downsizes cells on paths with more setup slack than the repair's margin,
+# in the given percentage of those paths, and the hold repair then runs again.
+if {[info exists ::env(POWER_RECOVERY)]} {
+    repair_timing -setup -setup_margin 5 -recover_power $::env(POWER_RECOVERY)
+    repair_timing -hold -hold_margin 10 -allow_setup_violations
+}
 
 detailed_placement
 optimize_mirroring

@@ -7,6 +7,12 @@ source flow/corners.tcl
 source flow/summary.tcl
 source flow/constant_nets.tcl
 
+# HOLD_CELLS frees delay cells for the session, since the resizer takes its buffer list
+# once. Hold repair then uses them, each worth several buffers.
+if {[info exists ::env(HOLD_CELLS)]} {
+    unset_dont_use $::env(HOLD_CELLS)
+}
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------

@@ -82,6 +82,53 @@ def u_path(items, place):
 by_leaf = os.environ.get("STITCH_BY_LEAF") == "1"
 
 
+# STITCH_ARRIVALS names a table of each flop's clock arrival at the fast corner, written
+# once the tree is built. Each strip's chain then goes to the nearest flop that is clocked
+# no more than 3 ps later than the one before it, within 15 um, and to the nearest flop of
+# all where none is. A shift path whose capture flop is clocked later than its launch flop
+# needs hold buffers, and on run 17's tree this rule left 91 of 8,911 scan hops more than
+# 5 ps late, against 866 by location, for a shorter chain.
+arrival_file = os.environ.get("STITCH_ARRIVALS")
+arrivals = {}
+if arrival_file:
+    for line in open(arrival_file):
+        name, time = line.rstrip("\n").split("\t")
+        arrivals[name] = float(time)
+if arrival_file and by_leaf:
+    sys.exit("scan_stitch: STITCH_ARRIVALS and STITCH_BY_LEAF exclude each other")
+tolerance_ps = 3.0
+reach = 15 * dbu
+
+
+def arrival(inst):
+    name = inst.getName().replace("\\", "")
+    if name not in arrivals:
+        sys.exit(f"scan_stitch: no clock arrival for {name} in {arrival_file}")
+    return arrivals[name]
+
+
+def arrival_order(flops):
+    left = [(inst, *inst.getLocation(), arrival(inst)) for inst in flops]
+    west = min(item[1] for item in left)
+    current = min(left, key=lambda item: item[2] + abs(item[1] - west))
+    left.remove(current)
+    ordered = [current]
+    while left:
+        _, x, y, time = current
+        nearest = min(left, key=lambda item: abs(item[1] - x) + abs(item[2] - y))
+        allowed = [item for item in left if item[3] <= time + tolerance_ps]
+        if allowed:
+            best = min(allowed, key=lambda item: abs(item[1] - x) + abs(item[2] - y))
+            if abs(best[1] - x) + abs(best[2] - y) <= reach:
+                nearest = best
+        current = nearest
+        left.remove(current)
+        ordered.append(current)
+    late = sum(1 for a, b in zip(ordered, ordered[1:]) if b[3] - a[3] > 5.0)
+    print(f"scan_stitch: {len(ordered)} flops by arrival, {late} hops more than 5 ps late")
+    return [item[0] for item in ordered]
+
+
 def groups_of(flops):
     if not by_leaf:
         return [[inst] for inst in flops]
@@ -92,6 +139,8 @@ def groups_of(flops):
 
 
 def chain_order(groups):
+    if arrival_file:
+        return arrival_order([inst for group in groups for inst in group])
     ordered = []
     for group in u_path(groups, centre):
         ordered += u_path(group, lambda inst: inst.getLocation()) if len(group) > 1 else group
@@ -116,7 +165,7 @@ chains.append(("clk_ctrl", chain_order(groups_of(domains["clk_ctrl"]))))
 
 # After repair, the port buffers stay between the ports and the chains.
 def port_buffer(net, output):
-    if net is None or not by_leaf:
+    if net is None or not (by_leaf or arrival_file):
         return None
     for term in net.getITerms():
         cell = term.getInst()

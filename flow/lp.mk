@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# lp.mk: release 1.2, the low-power layout of the frozen RTL
+# ----------------------------------------------------------------------------
+
+# The same stages as release 1.1, in a build folder of their own and with the settings below
+# on the command line. Each setting's default in the flow scripts keeps release 1.1's result.
+LP_B           := build/lp
+LP_V           := build/lp/handoff
+
+# ----------------------------------------------------------------------------
+# Clock tree, scan and repair
+# ----------------------------------------------------------------------------
+
+# Gates and the port buffer of the clock plan (section 6.5 of the physical implementation)
+LP_GATE        := ICGx4_ASAP7_75t_L
+LP_PORT_BUFFER := BUFx16f_ASAP7_75t_L
+
+# Balancing chains in delay cells, then every clock buffer at the smallest size that keeps
+# its delay and slew
+LP_DELAY_CELL  := HB1xp67_ASAP7_75t_L
+LP_SIZES       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+
+# Hold repair with delay cells of both threshold voltages
+LP_HOLD_CELLS  := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
+
+LP_SETTINGS    := CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
+                  DELAY_CELL=$(LP_DELAY_CELL) 'CLOCK_SIZES=$(LP_SIZES)' \
+                  'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_BY_ARRIVAL=1
+
+LP_MAKE        = $(MAKE) $(SELF) B=$(LP_B) V=$(LP_V) $(LP_SETTINGS)
+
+export CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES STITCH_BY_ARRIVAL POWER_RECOVERY
+
+.PHONY: lp-place lp-cts lp-grt lp-route lp-final lp-views lp-checks signoff-lp signoff-1.2
+
+# lp-STAGE builds STAGE of the release 1.2 flow, for example make lp-cts.
+lp-place lp-cts lp-grt lp-route lp-final lp-views:
+	$(LP_MAKE) $(patsubst lp-%,%,$@) $(if $(filter lp-place,$@),timing check-floorplan)
+
+lp-checks:
+	$(LP_MAKE) checks CHECK_DB=$(LP_B)/6_final.odb
+
+signoff-lp:
+	status=0; \
+	CHECKS_BUILD=$(LP_B)/checks env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(PYTHON_EXE) scripts/run_checks.py $(LP_B)/6_final.odb \
+	  > $(LP_B)/logs/run_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/stevia_zfp_lp.toml 2>&1 | tee $(LP_B)/logs/signoff.log || status=1; \
+	wait $$checks || status=1; \
+	cat $(LP_B)/logs/run_checks.log; \
+	exit $$status
+
+# Release 1.2 from a clean tree: the views, then the sign-off and the project's checks.
+signoff-1.2:
+	rm -rf $(LP_B)
+	$(LP_MAKE) views
+	$(MAKE) $(SELF) signoff-lp
