@@ -12,7 +12,7 @@ BACKEND_GOAL   := $(.DEFAULT_GOAL)
 SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
 CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl flow/constant_nets.tcl
 BACKEND_VARS   := CELL_PADDING DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
-TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES STITCH_BY_ARRIVAL POWER_RECOVERY
+TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES STITCH_TOUR POWER_RECOVERY
 
 # The ECO stage repairs the routed database on extracted parasitics ahead of the final
 # stage; ECO=0 leaves it out.
@@ -57,11 +57,9 @@ $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 $(B)/4_cts.odb: $(B)/stamps/cts.sha
 	IN_DB=$(B)/3_place.odb OUT_DB=$(B)/4_1_tree.odb \
 	  $(OPENROAD) -log $(LOGS)/4_1_tree.log flow/cts.tcl
-	$(if $(DELAY_CELL)$(CLOCK_SIZES)$(STITCH_BY_ARRIVAL),IN_DB=$(B)/4_1_tree.odb OUT_DB=$(B)/4_1_power.odb \
-	  $(if $(STITCH_BY_ARRIVAL),OUT_ARRIVALS=$(B)/4_1_arrivals.tsv) \
+	$(if $(DELAY_CELL)$(CLOCK_SIZES),IN_DB=$(B)/4_1_tree.odb OUT_DB=$(B)/4_1_power.odb \
 	  $(OPENROAD) -log $(LOGS)/4_1_power.log flow/tree_power.tcl,cp $(B)/4_1_tree.odb $(B)/4_1_power.odb)
-	IN_DB=$(B)/4_1_power.odb OUT_DB=$(B)/4_2_scan.odb STITCH_REPORT=scan_chains_tree.txt \
-	  $(if $(STITCH_BY_ARRIVAL),STITCH_ARRIVALS=$(B)/4_1_arrivals.tsv,STITCH_BY_LEAF=1) \
+	IN_DB=$(B)/4_1_power.odb OUT_DB=$(B)/4_2_scan.odb STITCH_BY_LEAF=1 STITCH_REPORT=scan_chains_tree.txt \
 	  $(ODB_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/4_2_scan.log
 	IN_DB=$(B)/4_2_scan.odb OUT_DB=$(B)/4_3_ports.odb \
 	  $(OPENROAD) -log $(LOGS)/4_3_ports.log flow/port_clock.tcl

@@ -82,51 +82,135 @@ def u_path(items, place):
 by_leaf = os.environ.get("STITCH_BY_LEAF") == "1"
 
 
-# STITCH_ARRIVALS names a table of each flop's clock arrival at the fast corner, written
-# once the tree is built. Each strip's chain then goes to the nearest flop that is clocked
-# no more than 3 ps later than the one before it, within 15 um, and to the nearest flop of
-# all where none is. A shift path whose capture flop is clocked later than its launch flop
-# needs hold buffers, and on run 17's tree this rule left 91 of 8,911 scan hops more than
-# 5 ps late, against 866 by location, for a shorter chain.
-arrival_file = os.environ.get("STITCH_ARRIVALS")
-arrivals = {}
-if arrival_file:
-    for line in open(arrival_file):
-        name, time = line.rstrip("\n").split("\t")
-        arrivals[name] = float(time)
-if arrival_file and by_leaf:
-    sys.exit("scan_stitch: STITCH_ARRIVALS and STITCH_BY_LEAF exclude each other")
-tolerance_ps = 3.0
-reach = 15 * dbu
+# STITCH_TOUR=nearest keeps each leaf together as above, but visits the leaves of a strip
+# nearest first from where the chain stands and the flops of each leaf nearest first. The
+# path is then shortened by reversing stretches and moving whole leaves, and last by
+# reversals anywhere that add no hop between leaves. On a trial tree of run 17 the chains
+# came to 29.8 mm against 46.5 mm for the serpentine within leaves, with the same 968 hops
+# between leaves.
+nearest_tour = os.environ.get("STITCH_TOUR") == "nearest"
 
 
-def arrival(inst):
-    name = inst.getName().replace("\\", "")
-    if name not in arrivals:
-        sys.exit(f"scan_stitch: no clock arrival for {name} in {arrival_file}")
-    return arrivals[name]
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def arrival_order(flops):
-    left = [(inst, *inst.getLocation(), arrival(inst)) for inst in flops]
-    west = min(item[1] for item in left)
-    current = min(left, key=lambda item: item[2] + abs(item[1] - west))
-    left.remove(current)
-    ordered = [current]
+# Reversing path[i + 1:j + 1] where that shortens the path. With whole=True, i and j are
+# only the last flops of their leaves, so that every leaf stays together.
+def untangle(path, whole=False):
+    improved = True
+    while improved:
+        improved = False
+        if whole:
+            ends = [k for k in range(len(path) - 1) if path[k][3] != path[k + 1][3]] + [len(path) - 1]
+        else:
+            ends = range(len(path))
+        for i in ends:
+            for j in ends:
+                if j < i + 2:
+                    continue
+                before = distance(path[i], path[i + 1])
+                after = distance(path[i], path[j])
+                if j + 1 < len(path):
+                    before += distance(path[j], path[j + 1])
+                    after += distance(path[i + 1], path[j + 1])
+                if after < before:
+                    path[i + 1:j + 1] = reversed(path[i + 1:j + 1])
+                    improved = True
+                    break
+            if improved:
+                break
+    return path
+
+
+# Moving one leaf, either way round, to the place between two others where that shortens
+# the path, until no move does
+def relocate(blocks):
+    def gap(a, b):
+        return distance(a[-1], b[0]) if a is not None and b is not None else 0
+
+    improved = True
+    while improved:
+        improved = False
+        for index in range(1, len(blocks)):
+            block = blocks[index]
+            before = blocks[index - 1]
+            after = blocks[index + 1] if index + 1 < len(blocks) else None
+            saving = gap(before, block) + gap(block, after) - gap(before, after)
+            rest = blocks[:index] + blocks[index + 1:]
+            best = None
+            for place in range(1, len(rest) + 1):
+                left = rest[place - 1]
+                right = rest[place] if place < len(rest) else None
+                for candidate in (block, block[::-1]):
+                    cost = gap(left, candidate) + gap(candidate, right) - gap(left, right)
+                    if cost < saving - 1 and (best is None or cost < best[0]):
+                        best = (cost, place, candidate)
+            if best is not None:
+                rest.insert(best[1], best[2])
+                blocks[:] = rest
+                improved = True
+                break
+    return blocks
+
+
+def nearest_order(groups):
+    left = [[(*inst.getLocation(), inst, index) for inst in group] for index, group in enumerate(groups)]
+    west = min(item[0] for group in left for item in group)
+    current = min((item for group in left for item in group), key=lambda item: item[1] + abs(item[0] - west))
+    ordered = []
     while left:
-        _, x, y, time = current
-        nearest = min(left, key=lambda item: abs(item[1] - x) + abs(item[2] - y))
-        allowed = [item for item in left if item[3] <= time + tolerance_ps]
-        if allowed:
-            best = min(allowed, key=lambda item: abs(item[1] - x) + abs(item[2] - y))
-            if abs(best[1] - x) + abs(best[2] - y) <= reach:
-                nearest = best
-        current = nearest
-        left.remove(current)
-        ordered.append(current)
-    late = sum(1 for a, b in zip(ordered, ordered[1:]) if b[3] - a[3] > 5.0)
-    print(f"scan_stitch: {len(ordered)} flops by arrival, {late} hops more than 5 ps late")
-    return [item[0] for item in ordered]
+        group = min(left, key=lambda group: min(distance(item, current) for item in group))
+        left.remove(group)
+        rest = list(group)
+        tour = []
+        step = min(rest, key=lambda item: distance(item, current))
+        while rest:
+            rest.remove(step)
+            tour.append(step)
+            if rest:
+                step = min(rest, key=lambda item: distance(item, tour[-1]))
+        if ordered:
+            tour = untangle([current] + tour)[1:]
+        else:
+            tour = untangle(tour)
+        ordered += tour
+        current = ordered[-1]
+    ordered = untangle(ordered, whole=True)
+    blocks = []
+    for item in ordered:
+        if blocks and blocks[-1][-1][3] == item[3]:
+            blocks[-1].append(item)
+        else:
+            blocks.append([item])
+    ordered = [item for block in relocate(blocks) for item in block]
+    return [item[2] for item in untangle_same_leaves(ordered)]
+
+
+# Reversals anywhere that shorten the path without adding a hop between leaves
+def untangle_same_leaves(path):
+    def crossing(a, b):
+        return a[3] != b[3]
+
+    improved = True
+    while improved:
+        improved = False
+        for i in range(len(path) - 2):
+            a, b = path[i], path[i + 1]
+            for j in range(i + 2, len(path)):
+                c = path[j]
+                d = path[j + 1] if j + 1 < len(path) else None
+                before = distance(a, b) + (distance(c, d) if d else 0)
+                after = distance(a, c) + (distance(b, d) if d else 0)
+                if after >= before:
+                    continue
+                old_cross = crossing(a, b) + (crossing(c, d) if d else 0)
+                new_cross = crossing(a, c) + (crossing(b, d) if d else 0)
+                if new_cross <= old_cross:
+                    path[i + 1:j + 1] = reversed(path[i + 1:j + 1])
+                    improved = True
+                    a, b = path[i], path[i + 1]
+    return path
 
 
 def groups_of(flops):
@@ -139,8 +223,8 @@ def groups_of(flops):
 
 
 def chain_order(groups):
-    if arrival_file:
-        return arrival_order([inst for group in groups for inst in group])
+    if nearest_tour and by_leaf:
+        return nearest_order(groups)
     ordered = []
     for group in u_path(groups, centre):
         ordered += u_path(group, lambda inst: inst.getLocation()) if len(group) > 1 else group
@@ -165,7 +249,7 @@ chains.append(("clk_ctrl", chain_order(groups_of(domains["clk_ctrl"]))))
 
 # After repair, the port buffers stay between the ports and the chains.
 def port_buffer(net, output):
-    if net is None or not (by_leaf or arrival_file):
+    if net is None or not by_leaf:
         return None
     for term in net.getITerms():
         cell = term.getInst()

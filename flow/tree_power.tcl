@@ -200,18 +200,5 @@ if {[info exists ::env(CLOCK_SIZES)]} {
 
 detailed_placement
 
-# Clock arrival of every register at the fast corner, for the scan stitch
-if {[info exists ::env(OUT_ARRIVALS)]} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set table [open $::env(OUT_ARRIVALS) w]
-    foreach pin [sta::all_registers -clock_pins] {
-        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-            puts $table [format "%s\t%.3f" [get_full_name [get_cells -of_objects $pin]] [expr {[dict get $corners fast] * 1e12}]]
-        }
-    }
-    close $table
-}
-
 global_connect
 write_db $::env(OUT_DB)
