@@ -15,8 +15,9 @@ LP_V           := build/lp/handoff
 LP_GATE        := ICGx4_ASAP7_75t_L
 LP_PORT_BUFFER := BUFx16f_ASAP7_75t_L
 
-# Balancing chains in delay cells, then every clock buffer at the smallest size that keeps
-# its delay and slew
+# No dummy loads on the leaves (643 cells and 0.27 mW in release 1.1's tree). Balancing
+# chains in delay cells, then every clock buffer at the smallest size that keeps its delay
+# and slew.
 LP_DELAY_CELL  := HB1xp67_ASAP7_75t_L
 LP_SIZES       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
 
@@ -24,14 +25,14 @@ LP_SIZES       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_
 LP_HOLD_CELLS  := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 
 LP_SETTINGS    := CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
-                  DELAY_CELL=$(LP_DELAY_CELL) 'CLOCK_SIZES=$(LP_SIZES)' \
+                  CTS_OPTIONS=-dont_use_dummy_load DELAY_CELL=$(LP_DELAY_CELL) 'CLOCK_SIZES=$(LP_SIZES)' \
                   'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest
 
 LP_MAKE        = $(MAKE) $(SELF) B=$(LP_B) V=$(LP_V) $(LP_SETTINGS)
 
 export CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES STITCH_TOUR POWER_RECOVERY
 
-.PHONY: lp-place lp-cts lp-grt lp-route lp-final lp-views lp-checks signoff-lp signoff-1.2
+.PHONY: lp-place lp-cts lp-grt lp-route lp-final lp-views lp-checks signoff-lp signoff-1.2 layout-targets-bad
 
 # lp-STAGE builds STAGE of the release 1.2 flow, for example make lp-cts.
 lp-place lp-cts lp-grt lp-route lp-final lp-views:
@@ -40,14 +41,23 @@ lp-place lp-cts lp-grt lp-route lp-final lp-views:
 lp-checks:
 	$(LP_MAKE) checks CHECK_DB=$(LP_B)/6_final.odb
 
+# The sign-off command, the project's checks and the release's own layout targets (hold
+# buffers and scan wire, scripts/layout_targets.py) run side by side on the final database.
 signoff-lp:
 	status=0; \
 	CHECKS_BUILD=$(LP_B)/checks env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(PYTHON_EXE) scripts/run_checks.py $(LP_B)/6_final.odb \
 	  > $(LP_B)/logs/run_checks.log 2>&1 & checks=$$!; \
+	CHECKS_BUILD=$(LP_B)/checks $(PYTHON_EXE) scripts/layout_targets.py $(LP_B)/6_final.odb \
+	  > $(LP_B)/logs/layout_targets.log 2>&1 & targets=$$!; \
 	signoff run signoff/stevia_zfp_lp.toml 2>&1 | tee $(LP_B)/logs/signoff.log || status=1; \
 	wait $$checks || status=1; \
-	cat $(LP_B)/logs/run_checks.log; \
+	wait $$targets || status=1; \
+	cat $(LP_B)/logs/run_checks.log $(LP_B)/logs/layout_targets.log; \
 	exit $$status
+
+# The layout targets' check must fail on release 1.1's final database.
+layout-targets-bad:
+	! CHECKS_BUILD=$(LP_B)/checks $(PYTHON_EXE) scripts/layout_targets.py $(E)/6_final.odb
 
 # Release 1.2 from a clean tree: the views, then the sign-off and the project's checks.
 signoff-1.2:

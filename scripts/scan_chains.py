@@ -102,8 +102,11 @@ for index in range(chain_count):
             stop(f"chain {index}: {inst.getName()} QN unconnected")
     if len(clocks) != 1 or None in clocks:
         stop(f"chain {index} flops on clocks {sorted(map(str, clocks))}")
+    places = [block.findInst(name).getLocation() for name in flops]
+    wire = sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(places, places[1:]))
     chains.append({"index": index, "clock": clocks.pop(), "length": len(flops),
-                   "inverting": parity, "flops": flops})
+                   "inverting": parity, "flops": flops,
+                   "wire_mm": wire / block.getDbUnitsPerMicron() / 1000})
     print(f"scan_chains: chain {index}  {chains[-1]['clock']:8s}  {len(flops):5d} flops  "
           f"{'inverting' if parity else 'true'}")
 
