@@ -30,7 +30,8 @@ LP_SETTINGS    := CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFE
 
 LP_MAKE        = $(MAKE) $(SELF) B=$(LP_B) V=$(LP_V) $(LP_SETTINGS)
 
-export CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES STITCH_TOUR POWER_RECOVERY
+# The settings reach the flow scripts through the environment, since make exports every
+# variable set on its command line. An exported but unset one would reach them empty.
 
 .PHONY: lp-place lp-cts lp-grt lp-route lp-final lp-views lp-checks signoff-lp signoff-1.2 layout-targets-bad
 
