@@ -273,22 +273,23 @@ About 25 stages of ASAP7 logic fit in this budget at the slow corner.
 ------------------------------
 
 Release 1.2 keeps the netlist, floorplan and placement of release 1.1 and
-builds its clock trees for power. Release 1.1's tree stays as it was built and
-is described in section 2 of the back-end datasheet.
+builds its clock trees for power. Its 162 gates become ICGx4 cells, and the
+tree builder moves each gate to the root of the tree that it drives. Release
+1.1's tree stays as it was built and is described in section 2 of the back-end
+datasheet.
 
 Both trees are rooted at their south-edge ports. A BUFx16f beside the clk_core
 port drives the wire to the root buffer, so that the chip's driver (BUFx4 in the
 constraints) sees only a short wire. The root tree reaches the 15 coarse gates,
 the ungated registers and the 6 fine gates of ungated units. Each coarse gate
 drives a tree to its fine gates and to its own registers, and each fine gate a
-tree to its registers. The tree builder moves each gate to the root of the tree
-that it drives, so a gate sits at its registers and its enable takes the long
-wire. Leaf clusters stay at 16 sinks within 30 um, which holds the clock slew
-limit.
+tree to its registers. A gate therefore sits at its registers, and its enable
+takes the long wire. Leaf clusters stay at 16 sinks within 30 um, which holds the
+clock slew limit, and the leaves carry no dummy loads.
 
 The following table gives the levels of a register behind a coarse and a fine
 gate, the deepest kind, with the delay of each level at the slow corner on
-placement estimates (trial tree of run 17).
+placement estimates (trial tree G of the record of run 17).
 
 =============================  ===============================  ==============
 Level                          Cell                             Delay (ps)
@@ -299,43 +300,44 @@ a leaf
 Coarse gate                    ICGx4                            25
 Gate tree, one or two levels   BUFx12f, BUFx6f                  50
 Fine gate                      ICGx4                            25
-Fine gate tree, two to four    BUFx12f, BUFx6f                  60 to 110
+Fine gate tree, two to four    BUFx12f, BUFx6f                  60 to 125
 levels
-Register clock pin, mean                                        about 375
+Latest registers                                                about 375
 =============================  ===============================  ==============
 
-Every gate, coarse or fine, is an ICGx4 (LVT). The RTL's gates are ICGx1 (RVT)
-and synthesis gives ICGx1 (LVT), which drive their tree's root buffer with 50 to
-70 ps of slew and add 50 ps each at the slow corner. The SRAM gates stay ICGx4
-beside the macro's clock pin.
+The tree builder balances every branch to the latest one, which is a lane's
+fine gate of 256 registers with four levels below it. Its registers set the
+mean of about 375 ps. The RTL's gates are ICGx1 (RVT) and synthesis gives ICGx1
+(LVT), which drive their tree's first buffer with 50 to 70 ps of slew and take
+50 ps at the slow corner. The SRAM gates stay ICGx4 beside the macro's clock
+pin.
 
-The tree builder balances every branch to the latest one. Branches that must
-wait for the deepest (the ungated registers, the SRAM gates and the fine gates
-on the root tree) do so through chains. Inside each chain the buffers give way
-to HB1xp67 delay cells, about 31 ps each at the slow corner against 15 ps for a
-BUFx12f, and the chain is shortened to its former delay. The last buffer of a
-chain stays, since it drives the next level. After that every clock buffer takes
-the smallest of BUFx4, BUFx6f, BUFx8 and BUFx10 that keeps its own delay within
-2 ps and its output slew within 5 ps of the builder's choice, so the balance
-holds. clk_ctrl is matched to the mean arrival of clk_core by the BUFx4 chain
-at its port, as before, which is 9 to 10 buffers at the shallower mean.
+Branches that must wait for the latest (the ungated registers, the SRAM gates
+and the fine gates on the root tree) do so through chains. Inside each chain the
+buffers give way to HB1xp67 delay cells, about 31 ps each at the slow corner
+against 15 ps for a BUFx12f, and the chain is shortened to its former delay.
+The last buffer of a chain stays, since it drives the next level, and a chain
+still more than 7 ps slow returns delay cells to the buffer one at a time. Then
+every clock buffer takes the smallest of BUFx4, BUFx6f, BUFx8 and BUFx10 that
+keeps its own delay within 1 ps and its output slew within 5 ps of the
+builder's choice, and under 60 ps, at the slow corner. clk_ctrl is matched to
+the mean arrival of clk_core by the BUFx4 chain at its port, as before, which is
+9 to 10 buffers at the shallower mean.
 
 The expected arrival follows from the table. The clk_core mean on placement
-estimates is about 375 ps at SS, and sign-off's extraction read run 16's mean
-9% below its placement estimate (400.9 against 440.6 ps), which gives about
-340 ps at sign-off. That is above the 300 ps of the release's target by 40 ps.
-The remaining ways to reach it cost power: SLVT tree buffers took the mean to
-325 ps on placement estimates, and raised the clock network's power by 12% in
-the same trial.
+estimates is about 375 ps at SS, and sign-off's extraction read release 1.1's
+mean 9% below its placement estimate (400.9 against 440.6 ps), which gives
+about 340 ps at sign-off. That is above the release's target of 300 ps by
+40 ps. The remaining ways to reach it cost power: SLVT tree buffers took the
+mean to 325 ps on placement estimates and raised the clock network's power by
+12% (record of run 17, section 3).
 
-The clock network's power is set by the buffers that toggle at every edge.
-In release 1.1 the 181 chain buffers drew 1.19 mW and the 330 root and branch
-buffers 1.48 mW of the 5.81 mW (record of run 17). With delay cells and smaller
-buffers the trial tree drew 4.71 mW on placement estimates, against 5.96 mW for
-release 1.1's tree on the same estimates, 21% less.
-
-Scan chains are stitched once the tree is built, with the flops of one branch
-kept together (section 7).
+The clock network's power is set by the buffers that toggle at every edge. In
+release 1.1 the 181 chain buffers drew 1.19 mW, the 330 root and branch
+buffers 1.48 mW and the 643 dummy loads 0.27 mW of its 5.81 mW at sign-off.
+With delay cells, smaller buffers and no dummy loads, a trial tree drew
+4.39 mW on placement estimates, where release 1.1's tree read 5.92 mW on the
+same estimates.
 
 7. Scan
 =======
@@ -372,6 +374,14 @@ Once the clock tree is built, the same script stitches the chains again, with
 the flip-flops of each clock leaf net kept together (section 3 of the back-end
 datasheet). The chains of the routed design are therefore those of the clock
 tree stage, and the placed chains above serve only the placement's estimates.
+Flops of one leaf share their whole clock path, so a shift path between them
+answers no skew and no derate. In release 1.1 each leaf was crossed in
+serpentine bands, which gave 46.5 mm of chains. Release 1.2 visits the leaves
+of each strip nearest first from where the chain stands and each leaf's flops
+nearest first, then shortens the path by reversing stretches and moving whole
+leaves, and last by reversals anywhere that add no hop between leaves. That
+gave 29.8 mm with the same 968 hops between leaves on a trial tree (record of
+run 17, section 4).
 
 Of the 162 clock gates, 15 are the coarse gates of the RTL and 147 were inserted
 by synthesis on register enables.

@@ -33,11 +33,19 @@ LP_MAKE        = $(MAKE) $(SELF) B=$(LP_B) V=$(LP_V) $(LP_SETTINGS)
 # The settings reach the flow scripts through the environment, since make exports every
 # variable set on its command line. An exported but unset one would reach them empty.
 
-.PHONY: lp-place lp-cts lp-grt lp-route lp-final lp-views lp-checks signoff-lp signoff-1.2 layout-targets-bad
+.PHONY: lp-place lp-cts lp-grt lp-route lp-final lp-views lp-views-slack lp-lef-check lp-checks signoff-lp signoff-1.2 \
+        layout-targets-bad
 
 # lp-STAGE builds STAGE of the release 1.2 flow, for example make lp-cts.
-lp-place lp-cts lp-grt lp-route lp-final lp-views:
+lp-place lp-cts lp-grt lp-route lp-final lp-views lp-views-slack:
 	$(LP_MAKE) $(patsubst lp-%,%,$@) $(if $(filter lp-place,$@),timing check-floorplan)
+
+# The abstract must equal release 1.1's byte for byte (its checksum from the hand-off
+# files of release 1.1), so that the chip's floorplan does not change.
+RELEASE_1_1_LEF_SHA256 := c223c4291758d36ce7b0974e65a8bfa8a3aee28464eaa12edd417973a668bb09
+
+lp-lef-check: lp-views
+	echo "$(RELEASE_1_1_LEF_SHA256)  $(LP_V)/stevia_zfp.lef" | sha256sum -c
 
 lp-checks:
 	$(LP_MAKE) checks CHECK_DB=$(LP_B)/6_final.odb
@@ -63,5 +71,5 @@ layout-targets-bad:
 # Release 1.2 from a clean tree: the views, then the sign-off and the project's checks.
 signoff-1.2:
 	rm -rf $(LP_B)
-	$(LP_MAKE) views
+	$(MAKE) $(SELF) lp-lef-check
 	$(MAKE) $(SELF) signoff-lp

@@ -1,0 +1,178 @@
+=================================================================
+Run 17: the low-power clock tree of release 1.2, trials and route
+=================================================================
+
+.. ---------------------------------------------------------------------------
+.. 17_release_1_2.rst: causes, clock plan trials and the first routed layout
+.. ---------------------------------------------------------------------------
+
+1. Causes in release 1.1
+========================
+
+Release 1.2 keeps the netlist, floorplan and placement of release 1.1 and
+changes its clock trees, scan stitching and repair settings to lower the
+standard-cell power. The causes were read first on release 1.1's routed
+database (run 16, ECO 1's final database, its SPEF and sign-off's
+power/instances.tsv) with ``make clock-causes`` (scripts/clock_causes.tcl). The
+script's clock group holds the same 2,305 instances as sign-off's and gives
+5.8142 mW, sign-off's clock_power_mw to the digit.
+
+The following table gives the clock network's power at TT by cell type.
+
+=========================  =====  ========  =========  ========  =======
+Cells                      Count  Internal  Switching  Total     Share
+                                  (mW)      (mW)       (mW)
+=========================  =====  ========  =========  ========  =======
+Root and branch buffers    330    0.679     0.802      1.484     25.5%
+Leaf buffers               976    1.334     1.361      2.701     46.5%
+Balancing chain buffers    181    0.906     0.286      1.192     20.5%
+clk_ctrl delay chain       12     0.012     0.006      0.018     0.3%
+Coarse and fine gates      162    0.072     0.067      0.139     2.4%
+Dummy loads                643    0.271     0.000      0.272     4.7%
+=========================  =====  ========  =========  ========  =======
+
+The registers' own clock pins draw another 3.245 mW, which sign-off counts in
+the sequential group. The balancing chains are the tree builder's delay
+buffers (BUFx12f, 15 to 18 ps each). They bring the shallow branches to the
+latest one: 17 buffers and 288.9 ps in front of the 83 ungated clk_core
+registers, 9 to 11 in front of each lane's six ungated registers, 12 in front
+of u_stream_out's eight. They add 68.2 ps to the mean clk_core insertion of
+400.9 ps, the branch buffers 196.1 ps, the port 41.1 ps and the gates 67.3 ps.
+
+The following table gives the coarse gates at SS with routed parasitics: the
+arrival at the gate's clock pin, the registers below it and their arrival.
+Every gate is an ICGx1, and the fine gates of synthesis sit two or three
+buffers above their registers and add 62 to 132 ps.
+
+==============================  ========  =========  ===============  =====
+Gate                            At gate   Registers  Arrival (ps)     Fine
+                                (ps)                 min, mean, max   gates
+==============================  ========  =========  ===============  =====
+g_lane[3].u_lane.u_gate         131.5     622        319, 364, 386    6
+u_writeback.u_gate              140.0     1,079      356, 369, 389    15
+g_lane[0].u_lane.u_gate         142.5     622        360, 379, 406    6
+g_lane[1].u_lane.u_gate         143.0     622        338, 388, 411    6
+u_mem.u_gate                    153.2     262        383, 400, 417    2
+u_stream_out.u_gate             160.8     1,182      375, 382, 394    8
+u_eru_gate                      181.9     650        399, 409, 420    19
+g_lane[2].u_lane.u_gate         189.4     622        393, 402, 422    6
+u_sequencer.u_gate              206.5     613        410, 418, 430    3
+u_regfile.u_store_gate          235.7     2,048      417, 434, 456    64
+u_regfile.u_read_gate           285.6     128        436, 442, 453    4
+clk_core, no gate               0         83         408, 426, 439    --
+==============================  ========  =========  ===============  =====
+
+The clk_core registers spread from 318.7 to 460.7 ps at SS (142.0 ps, sign-off's
+clock_skew_ns) and from 188.5 to 280.0 ps at FF.
+
+Release 1.1's final database holds 2,697 hold buffers by the repair's naming
+rule (hold<N>, each a BUFx2 (RVT)), 0.157 mW together. The following table
+gives them by the endpoint of the worst hold path through each, at FF in func
+mode.
+
+=================  =======  =========  ======================================
+Endpoint           Buffers  Endpoints  Largest source
+=================  =======  =========  ======================================
+Functional D pin   1,489    490        ch_tdata port to u_stream_in's gate
+                                       (719 buffers, 57.1 ps of skew)
+Scan SI pin        680      423        hops between leaves
+SRAM wd_in         497      214        u_writeback to u_mat0's gate (340)
+SRAM addr_in       31       21
+=================  =======  =========  ======================================
+
+The skew that these paths answer, capture late arrival less launch early
+arrival at FF before the reconvergence credit, is 43.1 ps on average from a
+register and 53.6 ps from a port. Every hold buffer answers skew of the tree,
+and half of them skew of 40 ps or more.
+
+2. Clock plan and its review
+============================
+
+The clock plan is section 6.5 of the physical implementation. It was reviewed
+with the requirements alone, and its findings and their fixes are section 4 of
+the design review. Its main points follow from section 1: stronger gates
+(ICGx4) so that the gated subtrees lose their slow first stage, a buffer at the
+clk_core port, delay cells in place of the balancing chains, every clock buffer
+at the smallest size that keeps its delay and slew, no dummy loads, delay cells
+for hold repair, and scan chains that keep each clock leaf together with a
+shorter path through the leaves.
+
+3. Trial trees
+==============
+
+Each trial rebuilt the tree stage (tree, scan restitch, port registers, repair)
+on run 16's placed database, which run 17 later reproduced byte for byte from
+the same netlist. Arrivals are at SS on placement estimates with the M5 clock
+wire, clock power at TT from ``make power-estimate`` with run 16's sign-off
+activity (5.92 mW for release 1.1's own tree, against 5.81 mW at sign-off),
+and hold buffers are those that the tree stage's repair inserted. The
+following table gives the trials in the order in which they were run.
+
+==============================================  ===========  ============  =========  =========
+Tree                                            Mean (ps)    Range (ps)    Clock      Hold
+                                                                           (mW)       buffers
+==============================================  ===========  ============  =========  =========
+A. Release 1.1's settings                       440.6        361 to 533    5.92       2,556
+B. A without insertion delay for gated sinks    410.8        165 to 497    --         --
+C. A with ICGx4 gates                           386.8        324 to 470    --         --
+D. A with SLVT tree buffers                     389.3        329 to 481    --         --
+E. C and D                                      339.5        289 to 414    6.66       1,435
+F. E with BUFx12f and BUFx16f (SLVT) and the    324.7        285 to 394    8.19 (1)   --
+   port buffer
+G. C with the port buffer (BUFx16f, LVT)        376.3        313 to 458    5.76 (1)   --
+H. G, gates driving their tree's first level    380.0        309 to 458    5.68 (1)   --
+I. G with delay cells in the chains             --           --            5.34 (1)   --
+J. I with buffer sizes and delay cells for      381.2 (2)    --            4.69       801
+   hold
+K. J with SLVT gates and port buffer            372.0 (2)    --            4.75       537 (3)
+L. J without dummy loads, with power recovery   375.9 (2)    --            4.39       3,135 (4)
+==============================================  ===========  ============  =========  =========
+
+(1) on the tree alone, before the restitch and repair. (2) after the port
+register stage and repair, from the stage's latency report. (3) with the
+chains stitched by branch. (4) with the chains stitched by clock arrival.
+
+Stronger gates (C) and SLVT buffers (D) each took about 50 ps off the mean and
+together 100 ps (E), but SLVT raised the clock network's power by 12% (E) and
+by 42% with larger buffers (F). LVT with ICGx4 and the port buffer (G) was
+kept. Taking out the buffer after each gate (H) left the gate driving its
+tree's first level and was slower. Delay cells (I) and smaller buffers (J) took
+the clock power from 5.76 to 4.69 mW on estimates without moving the mean, and
+dropping the dummy loads (L) took it to 4.39 mW. Power recovery in the tree
+stage (repair_timing -recover_power 100 on trial J's settings) saved 0.1 mW of
+combinational power and cost 9.5 ps of setup slack, so it was not kept.
+
+The mean stays near 375 ps on placement estimates, about 340 ps at sign-off by
+release 1.1's ratio, because every branch is balanced to the deepest, a lane's
+fine gate with 256 registers and four levels below it. Only SLVT buffers
+reached the target of 300 ps, at the cost in power that the release exists to
+save (finding C1 of the design review).
+
+4. Scan stitching
+=================
+
+The following table gives the chains by stitching rule, with the hold buffers
+of the tree stage's repair, on release 1.1's tree (A) and on trial tree J.
+
+===================================================  ===========  ===========  ===========
+Rule                                                 Wire (mm)    Hold, A      Hold, J
+===================================================  ===========  ===========  ===========
+By location, after placement (release 1.1's first)   17.90        --           --
+By location, after the tree                          18.11        7,155        --
+By leaf, serpentine (release 1.1)                    46.48        2,556        801
+By outermost gate                                    23.74        5,182        3,243
+By innermost gate                                    47.71        --           --
+By branch (leaf buffer's parent)                     47.16        --           537
+By clock arrival, 3 ps tolerance                     17.83        --           3,307
+By leaf, nearest first and untangled (release 1.2)   29.80        --           --
+===================================================  ===========  ===========  ===========
+
+Keeping a leaf together is what keeps the shift paths free of skew: flops of one
+leaf share their whole clock path, so the reconvergence credit removes the
+derate. The chains by clock arrival left only 86 hops more than 5 ps late on
+the estimates, yet 3,453 endpoints needed hold repair, because a hop between
+branches pays 5% on each side of the unshared tree, 20 to 25 ps at FF. The
+serpentine of release 1.1 crosses each leaf's area twice. Visiting the leaves
+nearest first, each leaf's flops nearest first, and then reversing stretches
+and moving whole leaves where that shortens the path, gives 29.8 mm with the
+same 968 hops between leaves as release 1.1.
