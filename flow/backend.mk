@@ -12,7 +12,7 @@ BACKEND_GOAL   := $(.DEFAULT_GOAL)
 SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
 CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl flow/constant_nets.tcl
 BACKEND_VARS   := CELL_PADDING DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
-TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES STITCH_TOUR POWER_RECOVERY
+TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CHAIN_BUFFER CLOCK_SIZES STITCH_TOUR POWER_RECOVERY
 
 # The ECO stage repairs the routed database on extracted parasitics ahead of the final
 # stage; ECO=0 leaves it out.

@@ -19,13 +19,15 @@ LP_PORT_BUFFER := BUFx16f_ASAP7_75t_L
 # chains in delay cells, then every clock buffer at the smallest size that keeps its delay
 # and slew.
 LP_DELAY_CELL  := HB1xp67_ASAP7_75t_L
+LP_CHAIN_BUFFER := BUFx2_ASAP7_75t_L
 LP_SIZES       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
 
 # Hold repair with delay cells of both threshold voltages
 LP_HOLD_CELLS  := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 
 LP_SETTINGS    := CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
-                  CTS_OPTIONS=-dont_use_dummy_load DELAY_CELL=$(LP_DELAY_CELL) 'CLOCK_SIZES=$(LP_SIZES)' \
+                  CTS_OPTIONS=-dont_use_dummy_load DELAY_CELL=$(LP_DELAY_CELL) \
+                  CHAIN_BUFFER=$(LP_CHAIN_BUFFER) 'CLOCK_SIZES=$(LP_SIZES)' \
                   'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest
 
 LP_MAKE        = $(MAKE) $(SELF) B=$(LP_B) V=$(LP_V) $(LP_SETTINGS)
