@@ -64,8 +64,12 @@ set_dont_use $::env(REPAIR_CELLS)
 # The tree and global-route stages repair hold with 10 ps to spare. Here the margin only
 # covers what sign-off needs: run 11 read hold +3.8 ps at FF both here and at sign-off, and
 # its ECO at a 10 ps margin added 146 hold buffers, each one more cell for the router to fit
-# among routed wires.
-repair_timing -hold -hold_margin 2 -allow_setup_violations
+# among routed wires. ROUTED_HOLD_MARGIN_PS sets another margin.
+set hold_margin 2
+if {[info exists ::env(ROUTED_HOLD_MARGIN_PS)]} {
+    set hold_margin $::env(ROUTED_HOLD_MARGIN_PS)
+}
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # Cells that were there before are locked, so that legalization moves only new and resized ones.
 set locked {}

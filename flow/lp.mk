@@ -19,16 +19,17 @@ LP_PORT_BUFFER := BUFx16f_ASAP7_75t_L
 # chains in delay cells, then every clock buffer at the smallest size that keeps its delay
 # and slew.
 LP_DELAY_CELL  := HB1xp67_ASAP7_75t_L
-LP_CHAIN_BUFFER := BUFx2_ASAP7_75t_L
 LP_SIZES       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
 
-# Hold repair with delay cells of both threshold voltages
+# Hold repair with delay cells of both threshold voltages. On the routed database it keeps
+# 9 ps beyond the uncertainty, which run 17 read at +4.6 ps with release 1.1's 2 ps margin
+# against the release's +6 ps, and which setup (+31.6 ps) pays for.
+LP_ROUTED_HOLD := 9
 LP_HOLD_CELLS  := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 
 LP_SETTINGS    := CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
-                  CTS_OPTIONS=-dont_use_dummy_load DELAY_CELL=$(LP_DELAY_CELL) \
-                  CHAIN_BUFFER=$(LP_CHAIN_BUFFER) 'CLOCK_SIZES=$(LP_SIZES)' \
-                  'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest
+                  CTS_OPTIONS=-dont_use_dummy_load DELAY_CELL=$(LP_DELAY_CELL) 'CLOCK_SIZES=$(LP_SIZES)' \
+                  'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest ROUTED_HOLD_MARGIN_PS=$(LP_ROUTED_HOLD)
 
 LP_MAKE        = $(MAKE) $(SELF) B=$(LP_B) V=$(LP_V) $(LP_SETTINGS)
 

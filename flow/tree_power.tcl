@@ -103,14 +103,9 @@ if {[info exists ::env(DELAY_CELL)]} {
     }
     estimate_parasitics -placement
 
-    # One delay cell at a time goes back to a buffer in each chain that is still more than
-    # 7 ps slow, and the chains are measured again after each round. CHAIN_BUFFER names
-    # that buffer, by default the chain's own.
+    # One delay cell at a time goes back to the buffer in each chain that is still more than
+    # 7 ps slow, and the chains are measured again after each round.
     set restored 0
-    set return_cell ""
-    if {[info exists ::env(CHAIN_BUFFER)]} {
-        set return_cell [lindex [get_lib_cells $::env(CHAIN_BUFFER)] 0]
-    }
     set buffers [dict create]
     foreach chain $chains left $kept {
         dict set buffers $left [lrange $left 0 end-1]
@@ -121,8 +116,7 @@ if {[info exists ::env(DELAY_CELL)]} {
             set delay_cells [dict get $buffers $left]
             if {![llength $delay_cells]} continue
             if {[chain_delay [lindex $left 0] [lindex $left end]] - $target <= 7.0} continue
-            replace_cell [lindex $delay_cells 0] [expr {$return_cell ne "" ? $return_cell \
-                : [lindex [get_lib_cells -of_objects [lindex $chain end]] 0]}]
+            replace_cell [lindex $delay_cells 0] [lindex [get_lib_cells -of_objects [lindex $chain end]] 0]
             dict set buffers $left [lrange $delay_cells 1 end]
             incr restored
             incr changed
@@ -190,7 +184,7 @@ if {[info exists ::env(CLOCK_SIZES)]} {
         }
         lassign $figures delay slew
         foreach size $sizes {
-            if {[get_property $size area] >= [get_property $original area]} break
+            if {[get_name $size] eq $master} break
             replace_cell $cell $size
             lassign [concat [arc_figures $cell] 1e9 1e9] new_delay new_slew
             if {$new_delay <= $delay + 1.0 && $new_slew <= min($slew + 5.0, $slew_limit)} {
