@@ -176,3 +176,78 @@ serpentine of release 1.1 crosses each leaf's area twice. Visiting the leaves
 nearest first, each leaf's flops nearest first, and then reversing stretches
 and moving whole leaves where that shortens the path, gives 29.8 mm with the
 same 968 hops between leaves as release 1.1.
+
+5. Run 17, routed and signed off
+================================
+
+Run 17 is one ``make lp-views`` in a clean clone of commit 70557b6 (build
+folder seeded with run 16's synthesis, floorplan and global placement, which
+the run rebuilt from the floorplan on and reproduced byte for byte), followed
+by ``make signoff-lp``. The tree stage took 14 minutes, global route 4, the
+detailed route 42 min 9 s at 14 threads (clean after its passes, peak 29.2 GB),
+and the whole make 67 minutes, beside other trials on the machine. The
+following table gives the stages.
+
+============  ==========  ==========  ============  ==========================================
+Stage         Setup (ps)  Hold (ps)   Hold buffers  Notes
+============  ==========  ==========  ============  ==========================================
+Tree          +14.2       +7.3        960           mean 375.8 ps at SS, chains 29.8 mm
+Global route  +11.5       +7.9        67 more       701,925 um of wire, no overflow
+Final         +31.6       +4.6        none more     routed repair with release 1.1's 2 ps margin
+Sign-off      +31.6       +4.64       1,027         27 checks pass, goals and record fail
+============  ==========  ==========  ============  ==========================================
+
+Sign-off read the following figures against the release's goals.
+
+=================================  ==========  ==========  ==============
+Figure                             Goal        Run 17      Release 1.1
+=================================  ==========  ==========  ==============
+cell_power_mw                      <= 24.2     25.204      26.93
+clock_power_mw                     <= 4.4      4.273       5.814
+clock_arrival_clk_core_func_SS_ns  <= 0.300    0.357       0.401
+clock_skew_ns                      <= 0.100    0.10037     0.142
+setup_slack_ns                     >= 0.005    0.03165     0.00785
+hold_slack_ns                      >= 0.006    0.00464     0.00904
+clock_slew_ps                      <= 57       56.18       53.71
+=================================  ==========  ==========  ==============
+
+The own checks passed on the final database: four-state reset with no unknown
+output, SLVT share 0.66%, scan shift through 8 chains and 8,911 flops, idle
+power ratio 2.49%, and the layout targets with 1,027 hold buffers (limit
+1,348) and 29.80 mm of chains (limit 30). The record check failed, since
+runs/signoff.csv had no row for stevia_zfp_lp. Total power fell from 43.26 to
+41.53 mW, combinational power from 15.10 to 14.95 mW, sequential power from
+6.02 to 5.98 mW, and the wire from 585,510 to 567,524 um. The 415 clock nets
+that the tree gave a non-default rule keep it, and every one of them has
+wires, in the final database (``scripts/clock_rules.py``). No stage after the
+detailed route holds wiring, so the router drew every wire of those nets under
+its rule.
+
+Hold at FF missed its goal by 1.4 ps because the routed repair keeps release
+1.1's margin of 2 ps. Run 17b repeats the routed repair with 9 ps (commit
+d2fcf12), which setup's +31.6 ps pays for. Clock skew misses by 0.4 ps. The
+chains' delay cells come in steps of about 31 ps, and chains whose last delay
+cell went back to a buffer sit up to 16 ps off their former delay on the trial
+tree, which is most of the margin that the tree builder's balance had.
+
+The abstract differs from release 1.1's in 13 obstruction rectangles (the
+implant layers and M1 to M7), whose top edge is 151.367 um against 151.799 um.
+write_abstract_lef bloats each layer to the extent of its shapes, and the
+wiring near the north edge differs, so make lp-lef-check fails. Pins, their
+shapes and the outline are equal. The obstruction of release 1.1 covers every
+shape of release 1.2, but the release needs the same file, so the abstract's
+obstructions must be drawn to a fixed extent in a later run.
+
+A trial on run 17's tree returned chain cells to a BUFx2 instead of the chain's
+own buffer and gave 4.36 against 4.41 mW of clock power on placement estimates
+(trial c2). It also showed that the sizing step can make larger a cell that is
+outside its size list, which never happened in run 17 (no such cell in its
+tree). Neither change is in the flow of run 17.
+
+6. Not run
+==========
+
+The hand-off constraints of run 17 were not timed against the block's own
+(make lp-views-slack), the release sign-off (--release) was not run, and the
+DRC samples beyond sign-off's own seed are in section 7 only as far as they
+ran. release 1.1 was not rebuilt from this commit.

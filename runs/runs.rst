@@ -95,6 +95,12 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 16   bffa9df  8f97cd4  sign-off      +7.9   0       +3.0   --        0       10,655   standard cells, SIGNOFF PASS
 16   bffa9df  8f97cd4  routed ECO    +7.8   0       +9.0   --        0       --       ECO 1, 50 buffers, 107 nets, 12 min
 16   bffa9df  8f97cd4  sign-off      +7.8   0       +9.0   --        0       10,659   standard cells, SIGNOFF PASS
+17   70557b6  8f97cd4  placement     +21.1  0       --     --        --      --       release 1.2, same placement as 16
+17   70557b6  8f97cd4  clock tree    +14.2  0       +7.3   --        --      --       960 hold bufs, mean 375.8 ps
+17   70557b6  8f97cd4  global route  +11.5  0       +7.9   0         --      --       701,925 um wire
+17   70557b6  8f97cd4  detail route  --     --      --     --        0       --       42 min
+17   70557b6  8f97cd4  final         +31.6  0       +4.6   --        0       --       routed repair, 2 ps hold margin
+17   70557b6  8f97cd4  sign-off      +31.6  0       +4.6   --        0       10,409   standard cells, goals and record fail
 ===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -201,3 +207,6 @@ The runs that decided something have a record of their own:
 * 16_release_1_1.rst: the release 1.1 run, one make signoff from a clean
   checkout through release 1.0 and ECO 1 to SIGNOFF PASS on both, the release
   sign-off, the ECO's changes to the timing models and further DRC samples.
+* 17_release_1_2.rst: the causes of release 1.1's clock power, insertion and
+  hold buffers, the trial trees and scan stitching rules of release 1.2, and its
+  first routed layout and sign-off.
