@@ -95,7 +95,7 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 16   bffa9df  8f97cd4  sign-off      +7.9   0       +3.0   --        0       10,655   standard cells, SIGNOFF PASS
 16   bffa9df  8f97cd4  routed ECO    +7.8   0       +9.0   --        0       --       ECO 1, 50 buffers, 107 nets, 12 min
 16   bffa9df  8f97cd4  sign-off      +7.8   0       +9.0   --        0       10,659   standard cells, SIGNOFF PASS
-17   70557b6  8f97cd4  placement     +21.1  0       --     --        --      --       release 1.2, same placement as 16
+17   70557b6  8f97cd4  placement     --     --      --     --        --      --       global placement equal to 16
 17   70557b6  8f97cd4  clock tree    +14.2  0       +7.3   --        --      --       960 hold bufs, mean 375.8 ps
 17   70557b6  8f97cd4  global route  +11.5  0       +7.9   0         --      --       701,925 um wire
 17   70557b6  8f97cd4  detail route  --     --      --     --        0       --       42 min
