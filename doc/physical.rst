@@ -337,7 +337,9 @@ release 1.1 the 181 chain buffers drew 1.19 mW, the 330 root and branch
 buffers 1.48 mW and the 643 dummy loads 0.27 mW of its 5.81 mW at sign-off.
 With delay cells, smaller buffers and no dummy loads, a trial tree drew
 4.39 mW on placement estimates, where release 1.1's tree read 5.92 mW on the
-same estimates.
+same estimates, and run 17's routed tree drew 4.27 mW at sign-off. Its mean
+arrival at sign-off was 357 ps and its spread 100.4 ps (record of run 17,
+section 5).
 
 7. Scan
 =======

@@ -134,8 +134,23 @@ verdicts, figures and hand-off files.
 
 ## Open items
 
-`signoff/pending` holds no row. The following items are open, and none of
-them is a target of the specification.
+`signoff/pending` holds three rows, all of release 1.2 (stevia_zfp_lp): cell
+power, mean clock arrival and clock skew, each with its figure and attempts.
+Release 1.2 also has these open items.
+
+- The abstract of release 1.2 differs from release 1.1's in the extent of 13
+  obstruction rectangles (top edge 151.367 against 151.799 um), because the
+  abstract writer bloats each layer to its own shapes. Pins and outline are
+  equal. `make lp-lef-check` fails on it as it must (record of run 17,
+  section 5).
+- The sizing step of the clock tree can make larger a buffer that lies outside
+  its size list; run 17's tree had none (record of run 17, section 5).
+- The hand-off constraints of release 1.2 were not timed against the block's
+  own, the release sign-off was not run on it, and release 1.1 was not rebuilt
+  from the flow files of release 1.2.
+
+The following items are open for release 1.1, and none of them is a target of
+the specification.
 
 - DRC: sign-off runs the flow's KLayout deck on a sample of the die, 64 of its
   320 windows of about 10 um, drawn by a seed. On run 16's ECO GDS, sign-off's
@@ -222,9 +237,21 @@ the machine; no check is dropped to get there.
 The sign-off command rebuilds release 1.0 from a clean checkout to GDS and the
 views, runs `make signoff-checks` on it (the whole sign-off and the own checks
 side by side), then runs ECO 1 on its final database with its views, and signs
-that off with `make signoff-eco1`:
+that off with `make signoff-eco1`. It is release 1.1's, `make signoff-1.1`:
 
     make signoff
+
+Release 1.2 builds from a clean build/lp with `make signoff-1.2`: its views,
+the abstract held to release 1.1's checksum (`make lp-lef-check`), then
+`make signoff-lp`, which runs the sign-off of signoff/stevia_zfp_lp.toml
+beside the project's checks and the release's layout targets
+(`scripts/layout_targets.py`: hold buffers and scan wire). `make lp-STAGE`
+builds one stage of it with the release's settings (lp-place, lp-cts, lp-grt,
+lp-route, lp-final, lp-views, lp-views-slack), and `make layout-targets-bad`
+shows the layout targets failing on release 1.1's database. The reading aids
+`make clock-branches`, `make power-estimate` and `make clock-causes` give the
+arrival by gate branch, a workload power estimate before sign-off, and the
+clock power, insertion and hold buffer causes of a routed database.
 
 In run 16 the whole of it took 128 min 22 s: release 1.0 to its views 80
 minutes, its sign-off with the own checks 15 minutes, ECO 1 12 min 28 s, its
