@@ -244,10 +244,32 @@ own buffer and gave 4.36 against 4.41 mW of clock power on placement estimates
 outside its size list, which never happened in run 17 (no such cell in its
 tree). Neither change is in the flow of run 17.
 
-6. Not run
+6. DRC samples
+==============
+
+Sign-off draws its 64 DRC windows by a lottery weighted by the routed shapes in
+each window, with a floor, so windows over the four SRAMs, which carry no
+signal wires, come up about once in a hundred seeds. On release 1.1's GDS all
+but 17 windows, all over macros, are drawn by seeds 0 to 200, and seeds 0 to
+670 draw all 320. Of the 71 windows that seeds 0 to 10 never drew there, 51
+lay over a macro, 12 on a macro's edge and 8 elsewhere by chance. The earlier
+figure of 249 windows stands, with one window placed on the grid one column
+off by the former script, and scripts/drc_windows.py now places each window
+file by its shapes. For run 17's GDS the seeds were chosen for the most new
+windows each, and nine samples (seeds 0, 13, 17, 52, 141, 149, 226, 362 and
+793, each ``signoff run signoff/stevia_zfp_lp.toml --only drc --seed N`` with
+its own --out) covered 264 of the 320 windows (82%) with no marker outside the
+stock classes. The other 56 lie mostly over and beside the macros (die map in
+the output of ``scripts/drc_windows.py 20 16``). Further seeds of the chosen
+set had not ended and are not counted.
+
+7. Not run
 ==========
 
 The hand-off constraints of run 17 were not timed against the block's own
-(make lp-views-slack), the release sign-off (--release) was not run, and the
-DRC samples beyond sign-off's own seed are in section 7 only as far as they
-ran. release 1.1 was not rebuilt from this commit.
+(make lp-views-slack), the release sign-off (--release) was not run, and
+release 1.1 was not rebuilt from these flow files. Run 17b, the routed repair
+again with 9 ps of hold margin on run 17's route, was stopped in its second
+routing pass (798 violations left) before it ended, so the hold
+miss of run 17 is not yet repaired and no sign-off ran with --record, which
+leaves the record check without rows for stevia_zfp_lp.

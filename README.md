@@ -26,10 +26,10 @@ chains that keep each clock leaf together on a shorter path, and delay cells for
 hold. It builds with `make signoff-1.2` into build/lp under its own
 configuration, signoff/stevia_zfp_lp.toml, while `make signoff` still rebuilds
 release 1.1 as released. **Release 1.2 is not signed off.** Run 17, built from
-commit 70557b6 with the routed repair of d2fcf12 (record of run 17), meets the
-clock power, hold buffer, scan wire, setup and clock slew targets and misses
-three: standard-cell power, mean clock arrival and clock skew, which stand in
-signoff/pending with their attempts. Its abstract differs from release 1.1's in
+commit 70557b6 (record of run 17), meets the clock power, hold buffer, scan
+wire, setup and clock slew targets and misses four: standard-cell power, mean
+clock arrival and clock skew, which stand in signoff/pending with their
+attempts, and hold at FF, whose repair did not finish its run. Its abstract differs from release 1.1's in
 the extent of the obstructions (section 5 of the record), so it is not yet the
 drop-in abstract that the release needs.
 
@@ -46,7 +46,7 @@ only through the typical-only model, so they are estimates.
 | Hold buffers by the repair's naming rule | at most 1,348 | 1,027 (run 17 before its routed hold repair) | 2,697 |
 | Scan chain wire, all chains | at most 30 mm, scan shift passing | 29.80 mm, 8 chains shift | 46.48 mm |
 | Setup at SS, every mode | at least +5 ps | +31.6 ps | +7.8 ps |
-| Hold at FF, every mode | at least +6 ps | +4.6 ps (missed; repaired in run 17b) | +9.0 ps |
+| Hold at FF, every mode | at least +6 ps | +4.6 ps (missed) | +9.0 ps |
 | Clock slew at TT | at most 57 ps | 56.2 ps | 53.7 ps |
 | Idle power ratio, SLVT share | 15%, 32% | 2.49%, 0.66% | 4.30%, 0.74% |
 | Everything else in sign-off | pass | 27 checks pass | pass |
@@ -145,9 +145,16 @@ Release 1.2 also has these open items.
   section 5).
 - The sizing step of the clock tree can make larger a buffer that lies outside
   its size list; run 17's tree had none (record of run 17, section 5).
+- Hold at FF read +4.64 ps in run 17 against +6 ps. The routed repair now keeps
+  9 ps (commit d2fcf12), but its run (17b) was stopped before it ended.
 - The hand-off constraints of release 1.2 were not timed against the block's
-  own, the release sign-off was not run on it, and release 1.1 was not rebuilt
-  from the flow files of release 1.2.
+  own, the release sign-off was not run on it, no run wrote its record rows,
+  and release 1.1 was not rebuilt from the flow files of release 1.2.
+- DRC: on run 17's GDS nine samples covered 264 of the 320 windows (82%) with no
+  marker outside the stock classes. Sign-off weights its draw by the routed
+  shapes in each window, so windows over the SRAMs come up about once in a
+  hundred seeds; on release 1.1's GDS seeds 0 to 670 draw every window (record
+  of run 17, section 6).
 
 The following items are open for release 1.1, and none of them is a target of
 the specification.
