@@ -255,13 +255,17 @@ but 17 windows, all over macros, are drawn by seeds 0 to 200, and seeds 0 to
 lay over a macro, 12 on a macro's edge and 8 elsewhere by chance. The earlier
 figure of 249 windows stands, with one window placed on the grid one column
 off by the former script, and scripts/drc_windows.py now places each window
-file by its shapes. For run 17's GDS the seeds were chosen for the most new
-windows each, and nine samples (seeds 0, 13, 17, 52, 141, 149, 226, 362 and
-793, each ``signoff run signoff/stevia_zfp_lp.toml --only drc --seed N`` with
-its own --out) covered 264 of the 320 windows (82%) with no marker outside the
-stock classes. The other 56 lie mostly over and beside the macros (die map in
-the output of ``scripts/drc_windows.py 20 16``). Further seeds of the chosen
-set had not ended and are not counted.
+file by its shapes. For run 17's GDS the draw was computed again, since the
+weights follow the wiring. The smallest set of seeds in 0 to 1,000 that draws
+every window has 38 seeds, and seeds 0 to 819 together draw all 320. Of a
+39-seed set with seed 0, taken in order of the new windows each draws, 22
+samples ran (seeds 0, 149, 52, 793, 13, 362, 17, 141, 226, 76, 133, 250, 59,
+113, 251, 650, 63, 331, 380, 478, 18 and 80, each ``signoff run
+signoff/stevia_zfp_lp.toml --only drc --seed N`` with its own --out). Every
+window file matched the computed draw, and the samples covered 303 of the 320
+windows (95%) with no marker outside the stock classes. The other 17 windows
+each lie 58 to 100% over an SRAM and were not checked; the 17 seeds of the set
+that would draw them did not run.
 
 7. Not run
 ==========

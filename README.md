@@ -150,8 +150,8 @@ Release 1.2 also has these open items.
 - The hand-off constraints of release 1.2 were not timed against the block's
   own, the release sign-off was not run on it, no run wrote its record rows,
   and release 1.1 was not rebuilt from the flow files of release 1.2.
-- DRC: on run 17's GDS nine samples covered 264 of the 320 windows (82%) with no
-  marker outside the stock classes. Sign-off weights its draw by the routed
+- DRC: on run 17's GDS 22 samples covered 303 of the 320 windows (95%) with no
+  marker outside the stock classes. The 17 windows left lie over the SRAMs. Sign-off weights its draw by the routed
   shapes in each window, so windows over the SRAMs come up about once in a
   hundred seeds; on release 1.1's GDS seeds 0 to 670 draw every window (record
   of run 17, section 6).
