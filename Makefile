@@ -36,26 +36,29 @@ ci-flow: place timing check-floorplan
 
 # CI: the function checks run beside the flow, each in its own output folder. Once the
 # placement is written, its timing, floorplan check and early sign-off run side by side.
+# The flow part runs with the released layout's settings (release 1.2, flow/lp.mk).
 ci:
 	mkdir -p build
 	$(MAKE) ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
-	flow_status=0; $(MAKE) -j 3 ci-flow early || flow_status=$$?; \
+	flow_status=0; $(LP_MAKE) -j 3 ci-flow early EARLY_CONFIG=$(LP_CONFIG) || flow_status=$$?; \
 	function_status=0; wait $$function_pid || function_status=$$?; \
 	cat build/ci-function.log; \
 	passed=$$(( (flow_status == 0) + (function_status == 0) )); \
 	echo "ci: $$passed passed, $$(( 2 - passed )) failed"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
 
-# make signoff rebuilds release 1.1, that is release 1.0 and its ECO 1, and signs it off.
-# make signoff-1.2 builds and signs off the low-power layout of release 1.2 (flow/lp.mk).
+# make signoff builds and signs off release 1.2, the low-power layout (flow/lp.mk).
+# make signoff-1.1 rebuilds release 1.1, that is release 1.0 and its ECO 1, and signs it off.
 .PHONY: signoff
-signoff: signoff-1.1
+signoff: signoff-1.2
 
 ci-function:
 	signoff run signoff/stevia_zfp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
 
+EARLY_CONFIG   ?= signoff/stevia_zfp.toml
+
 early: $(B)/3_place.odb
-	signoff run signoff/stevia_zfp.toml --early $< --out build/signoff-early
+	signoff run $(EARLY_CONFIG) --early $< --out build/signoff-early
 
 # ----------------------------------------------------------------------------
 # Content stamps

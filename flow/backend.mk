@@ -12,7 +12,8 @@ BACKEND_GOAL   := $(.DEFAULT_GOAL)
 SELF           := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
 CORNER_SCRIPTS := flow/corners.tcl flow/summary.tcl flow/constant_nets.tcl
 BACKEND_VARS   := CELL_PADDING DONT_USE_CELLS REPAIR_CELLS ROUTING_LAYERS CLOCK_LAYERS SLOW_LIB_FILES MACRO_MASTER
-TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES STITCH_TOUR POWER_RECOVERY
+TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CELLS CLOCK_PORT_BUFFER DELAY_CELL CLOCK_SIZES \
+                  SINKS_TO_LEAVES STITCH_TOUR POWER_RECOVERY
 
 # The ECO stage repairs the routed database on extracted parasitics ahead of the final
 # stage; ECO=0 leaves it out.
@@ -37,7 +38,7 @@ $(B)/stamps/cts.sha: $(B)/3_place.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/tree_power.tcl flow/clock_split.tcl flow/leaf_buffers.tcl flow/scan_stitch.py flow/port_clock.tcl flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS PORT_BOUND_PS $(TREE_VARS))
 
 $(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS) HOLD_CELLS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS) HOLD_CELLS GRT_HOLD_MARGIN_PS)
 
 $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_THREADS)
@@ -46,7 +47,7 @@ $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.py,$(BACKEND_VARS) ROUTE_THREADS HOLD_CELLS ROUTED_HOLD_MARGIN_PS)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/final.tcl,$(BACKEND_VARS))
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/final.tcl,$(BACKEND_VARS) ABSTRACT_OBSTRUCTION)
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -57,7 +58,7 @@ $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 $(B)/4_cts.odb: $(B)/stamps/cts.sha
 	IN_DB=$(B)/3_place.odb OUT_DB=$(B)/4_1_tree.odb \
 	  $(OPENROAD) -log $(LOGS)/4_1_tree.log flow/cts.tcl
-	$(if $(DELAY_CELL)$(CLOCK_SIZES),IN_DB=$(B)/4_1_tree.odb OUT_DB=$(B)/4_1_power.odb \
+	$(if $(DELAY_CELL)$(CLOCK_SIZES)$(SINKS_TO_LEAVES),IN_DB=$(B)/4_1_tree.odb OUT_DB=$(B)/4_1_power.odb \
 	  $(OPENROAD) -log $(LOGS)/4_1_power.log flow/tree_power.tcl,cp $(B)/4_1_tree.odb $(B)/4_1_power.odb)
 	IN_DB=$(B)/4_1_power.odb OUT_DB=$(B)/4_2_scan.odb STITCH_BY_LEAF=1 STITCH_REPORT=scan_chains_tree.txt \
 	  $(ODB_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/4_2_scan.log

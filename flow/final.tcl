@@ -34,6 +34,47 @@ write_def $::env(OUT_DEF)
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUT_NETLIST)
 write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
 
+# The abstract's obstructions follow the extent of the block's shapes, which moves with the
+# wiring near the north edge (151.799 um in release 1.1, 151.367 um in run 17).
+# ABSTRACT_OBSTRUCTION (x0 y0 x1 y1 in um, as the LEF writes them) draws one rectangle on
+# every obstructed layer instead, so that a new layout keeps the chip's abstract. A shape
+# outside that rectangle stops the stage, since the abstract would then hide it.
+if {[info exists ::env(ABSTRACT_OBSTRUCTION)]} {
+    set extent $::env(ABSTRACT_OBSTRUCTION)
+    lassign $extent x0 y0 x1 y1
+    set f [open $::env(OUT_LEF)]
+    set lines [split [read -nonewline $f] "\n"]
+    close $f
+    set rewritten {}
+    set in_obs 0
+    set layers 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> a b c d]} {
+            if {$a < $x0 || $b < $y0 || $c > $x1 || $d > $y1} {
+                error "final: obstruction $a $b $c $d lies outside ABSTRACT_OBSTRUCTION $extent"
+            }
+            if {[lindex $rewritten end] eq "     RECT  $extent ;"} continue
+            set line "     RECT  $extent ;"
+        } elseif {$in_obs && [regexp {^\s*LAYER\s} $line]} {
+            incr layers
+        } elseif {$in_obs} {
+            error "final: unexpected line in the abstract's obstructions: $line"
+        }
+        lappend rewritten $line
+    }
+    if {!$layers} {
+        error "final: the abstract has no obstruction to draw to ABSTRACT_OBSTRUCTION"
+    }
+    set f [open $::env(OUT_LEF) w]
+    puts $f [join $rewritten "\n"]
+    close $f
+    puts "final: obstructions of $layers layers drawn to $extent"
+}
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------

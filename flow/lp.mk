@@ -21,17 +21,26 @@ LP_PORT_BUFFER := BUFx16f_ASAP7_75t_L
 LP_DELAY_CELL  := HB1xp67_ASAP7_75t_L
 LP_SIZES       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
 
-# Hold repair with delay cells of both threshold voltages. On the routed database it keeps
-# 9 ps beyond the uncertainty, which run 17 read at +4.6 ps with release 1.1's 2 ps margin
-# against the release's +6 ps, and which setup (+31.6 ps) pays for.
-LP_ROUTED_HOLD := 9
+# Hold repair with delay cells of both threshold voltages. Run 17 read +4.6 ps on the
+# routed database against the release's +6 ps, 3.3 ps under its global route, so global
+# route keeps 14 ps of margin and the routed repair 7 ps. A routed repair that changes a
+# cell costs a detailed route over the die (run 17b: 33 cells, 1,956 violations after its
+# first pass), so the margin is kept ahead of routing wherever it can be.
+LP_GRT_HOLD    := 14
+LP_ROUTED_HOLD := 7
 LP_HOLD_CELLS  := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 
+# Release 1.1's obstruction extent, which covers every shape of the new layout
+LP_OBSTRUCTION := 0 0 198.342 151.799
+
 LP_SETTINGS    := CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
-                  CTS_OPTIONS=-dont_use_dummy_load DELAY_CELL=$(LP_DELAY_CELL) 'CLOCK_SIZES=$(LP_SIZES)' \
-                  'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest ROUTED_HOLD_MARGIN_PS=$(LP_ROUTED_HOLD)
+                  CTS_OPTIONS=-dont_use_dummy_load SINKS_TO_LEAVES=1 DELAY_CELL=$(LP_DELAY_CELL) \
+                  'CLOCK_SIZES=$(LP_SIZES)' 'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest \
+                  GRT_HOLD_MARGIN_PS=$(LP_GRT_HOLD) ROUTED_HOLD_MARGIN_PS=$(LP_ROUTED_HOLD) \
+                  'ABSTRACT_OBSTRUCTION=$(LP_OBSTRUCTION)'
 
 LP_MAKE        = $(MAKE) $(SELF) B=$(LP_B) V=$(LP_V) $(LP_SETTINGS)
+LP_CONFIG      := signoff/stevia_zfp_lp.toml
 
 # The settings reach the flow scripts through the environment, since make exports every
 # variable set on its command line. An exported but unset one would reach them empty.
@@ -61,7 +70,7 @@ signoff-lp:
 	  > $(LP_B)/logs/run_checks.log 2>&1 & checks=$$!; \
 	CHECKS_BUILD=$(LP_B)/checks $(PYTHON_EXE) scripts/layout_targets.py $(LP_B)/6_final.odb \
 	  > $(LP_B)/logs/layout_targets.log 2>&1 & targets=$$!; \
-	signoff run signoff/stevia_zfp_lp.toml 2>&1 | tee $(LP_B)/logs/signoff.log || status=1; \
+	signoff run $(LP_CONFIG) 2>&1 | tee $(LP_B)/logs/signoff.log || status=1; \
 	wait $$checks || status=1; \
 	wait $$targets || status=1; \
 	cat $(LP_B)/logs/run_checks.log $(LP_B)/logs/layout_targets.log; \

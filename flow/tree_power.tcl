@@ -49,6 +49,102 @@ proc chain_delay {first last} {
     return [expr {[pin_arrival [cell_pin $last output]] - [pin_arrival [cell_pin $first input]]}]
 }
 
+# ----------------------------------------------------------------------------
+# Registers on inner nets of the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a few registers on a net that also drives the next level of
+# buffers, so they are clocked a level early. In run 17 three such registers arrived at
+# 296 to 311 ps at SS against 321 ps for the earliest leaf, and the first of them set the
+# clock skew. With SINKS_TO_LEAVES each one moves to the nearest leaf net below its net.
+proc clock_buffer_master {master} {
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+proc register_master {master} {
+    return [expr {[string match DFF* $master] || [string match SDF* $master]}]
+}
+
+proc leaf_nets {net} {
+    set leaves {}
+    set registers 0
+    set below {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[clock_buffer_master $master]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend below [$output getNet]
+                }
+            }
+        } elseif {[register_master $master]} {
+            incr registers
+        }
+    }
+    if {![llength $below]} {
+        return [expr {$registers ? [list $net] : {}}]
+    }
+    foreach child $below {
+        lappend leaves {*}[leaf_nets $child]
+    }
+    return $leaves
+}
+
+proc net_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    error "tree_power: net [$net getName] has no driver"
+}
+
+if {[info exists ::env(SINKS_TO_LEAVES)]} {
+    set moved 0
+    foreach cell [get_cells -hierarchical *] {
+        if {![clock_buffer_master [get_property $cell ref_name]]} continue
+        if {![sta::is_clock [cell_pin $cell output]]} continue
+        set net [[sta::sta_to_db_pin [cell_pin $cell output]] getNet]
+        set registers {}
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[clock_buffer_master $master]} {
+                incr buffered
+            } elseif {[register_master $master]} {
+                lappend registers $iterm
+            }
+        }
+        if {!$buffered || ![llength $registers]} continue
+        set leaves [leaf_nets $net]
+        if {![llength $leaves]} {
+            error "tree_power: no leaf below [$net getName]"
+        }
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            set best_distance 0
+            foreach leaf $leaves {
+                lassign [net_driver_location $leaf] lx ly
+                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            puts [format "tree_power: %s from %s to %s, %.1f um" [[$iterm getInst] getName] \
+                [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    estimate_parasitics -placement
+    puts "tree_power: $moved registers moved from inner nets to leaves"
+}
+
 if {[info exists ::env(DELAY_CELL)]} {
     # Chains, each from a buffer whose driver is no buffer of the same chain
 
