@@ -340,6 +340,10 @@ three steps, each in sessions of its own:
   hold with 2 ps (from flow commit 8e80438; 10 ps before). The tree and
   global-route stages keep 10 ps of hold margin; here the margin only meets
   sign-off, so that the router has few new cells to fit among routed wires.
+  Release 1.2 keeps 7 ps here, because its routed layout lost 3.3 ps of hold
+  from global route (record of run 17), and its routed repair routes the nets
+  of three pins (flow/eco_access_pins.txt) again from the start, because they
+  lost their access point in earlier routed repairs (record of run 18).
   Cells that were there before are locked during legalization, so only new
   and resized cells move. The nets on new, resized or moved cells lose their
   wires, and from 8e80438 so do the nets of every cell within 1 um across and

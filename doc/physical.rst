@@ -324,6 +324,14 @@ builder's choice, and under 60 ps, at the slow corner. clk_ctrl is matched to
 the mean arrival of clk_core by the BUFx4 chain at its port, as before, which is
 9 to 10 buffers at the shallower mean.
 
+The tree builder leaves a few registers on a net that also drives the next
+level of buffers, so that they are clocked a level early. Each such register is
+moved to the nearest leaf net below its net before the chains are measured. In
+run 17 three registers of lanes 1 and 3 sat on such nets and arrived 10 to 25 ps
+before the earliest leaf, and the first of them set the spread of the arrivals
+(clock skew). Moving them took the spread on placement estimates from 86.6 to
+64.6 ps.
+
 The expected arrival follows from the table. The clk_core mean on placement
 estimates is about 375 ps at SS, and sign-off's extraction read release 1.1's
 mean 9% below its placement estimate (400.9 against 440.6 ps), which gives

@@ -38,13 +38,13 @@ $(B)/stamps/cts.sha: $(B)/3_place.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cts.tcl flow/tree_power.tcl flow/clock_split.tcl flow/leaf_buffers.tcl flow/scan_stitch.py flow/port_clock.tcl flow/cts_repair.tcl,$(BACKEND_VARS) SCAN_CHAINS PORT_BOUND_PS $(TREE_VARS))
 
 $(B)/stamps/grt.sha: $(B)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS) HOLD_CELLS GRT_HOLD_MARGIN_PS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/grt.tcl,$(BACKEND_VARS) HOLD_CELLS)
 
 $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$< $(CORNER_SCRIPTS) flow/route.tcl,$(BACKEND_VARS) ROUTE_THREADS)
 
 $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.py,$(BACKEND_VARS) ROUTE_THREADS HOLD_CELLS ROUTED_HOLD_MARGIN_PS)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.py $(ECO_ACCESS_PINS),$(BACKEND_VARS) ROUTE_THREADS HOLD_CELLS ROUTED_HOLD_MARGIN_PS ECO_ACCESS_PINS)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/final.tcl,$(BACKEND_VARS) ABSTRACT_OBSTRUCTION)
@@ -86,14 +86,15 @@ eco:
 	$(MAKE) $(SELF) views ECO=1
 
 # The repair ends at global route (5_eco_grt.odb); the router then runs in sessions of its
-# own, each started again with more nets to route if a pin lost its access point.
+# own, each started again with more nets to route if a pin lost its access point. The pins
+# listed in ECO_ACCESS_PINS lose their nets' wires from the first session on.
 $(B)/5_eco.odb: $(B)/stamps/eco.sha
 	IN_DB=$(B)/5_route.odb OUT_SPEF=$(B)/5_route.spef \
 	  $(OPENROAD) -log $(LOGS)/5_eco_extract.log flow/extract.tcl
 	IN_DB=$(B)/5_route.odb IN_SPEF=$(B)/5_route.spef OUT_DB=$(B)/5_eco_grt.odb.tmp \
 	  $(OPENROAD) -log $(LOGS)/5_eco.log flow/eco.tcl
 	mv $(B)/5_eco_grt.odb.tmp $(B)/5_eco_grt.odb
-	rm -f $(B)/eco_no_access.txt
+	$(if $(ECO_ACCESS_PINS),cp $(ECO_ACCESS_PINS) $(B)/eco_no_access.txt,rm -f $(B)/eco_no_access.txt)
 	OPENROAD="$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))" \
 	IN_DB=$(B)/5_eco_grt.odb OUT_DB=$@.tmp LOG=$(LOGS)/5_eco_route.log \
 	NO_ACCESS_PINS=$(B)/eco_no_access.txt ATTEMPTS=4 $(PYTHON_EXE) flow/eco_route.py

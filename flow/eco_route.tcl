@@ -11,15 +11,28 @@ set block [ord::get_db_block]
 # Pins that lost their access point in an earlier attempt
 # ----------------------------------------------------------------------------
 
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # The router's incremental pass can stop with DRT-1231 on a pin of a net that the repair
 # did not touch and that keeps its wire (run 9: u_regfile/entry[0][31]/SE). The driver
 # (flow/eco_route.py) lists such pins, and their nets lose their wires here, so that the
-# router routes them again from their guides.
+# router routes them again from their guides. Nothing is dropped when the repair left
+# every net its wire, since the router then does not run.
 set dropped 0
-if {[info exists ::env(NO_ACCESS_PINS)] && [file exists $::env(NO_ACCESS_PINS)]} {
+set repaired [unrouted_nets $block]
+if {$repaired && [info exists ::env(NO_ACCESS_PINS)] && [file exists $::env(NO_ACCESS_PINS)]} {
     set f [open $::env(NO_ACCESS_PINS)]
     foreach name [split [read $f] "\n"] {
-        if {$name eq ""} continue
+        if {$name eq "" || [string match #* $name]} continue
         set iterm [$block findITerm $name]
         if {$iterm eq "NULL"} {
             # The router prints names with their brackets escaped.
@@ -46,17 +59,6 @@ puts "eco_route: $dropped more nets lose their wires"
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-
-proc unrouted_nets {block} {
-    set count 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr count
-        }
-    }
-    return $count
-}
 
 # Every other net keeps its wire, so the router's first pass routes only the nets without
 # one, and its later passes work only where markers remain. When the repair changed nothing

@@ -60,14 +60,7 @@ size_up_constant_drivers
 unset_dont_use $::env(REPAIR_CELLS)
 repair_timing -setup -setup_margin 15 -repair_tns 20 -skip_last_gasp
 set_dont_use $::env(REPAIR_CELLS)
-
-# GRT_HOLD_MARGIN_PS sets another hold margin. Run 17 lost 3.3 ps of hold from here to
-# the routed database (+7.9 to +4.6 ps at FF), most of it on the channel inputs' long wires.
-set hold_margin 10
-if {[info exists ::env(GRT_HOLD_MARGIN_PS)]} {
-    set hold_margin $::env(GRT_HOLD_MARGIN_PS)
-}
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 detailed_placement
 check_placement -verbose

@@ -22,12 +22,12 @@ LP_DELAY_CELL  := HB1xp67_ASAP7_75t_L
 LP_SIZES       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
 
 # Hold repair with delay cells of both threshold voltages. Run 17 read +4.6 ps on the
-# routed database against the release's +6 ps, 3.3 ps under its global route, so global
-# route keeps 14 ps of margin and the routed repair 7 ps. A routed repair that changes a
-# cell costs a detailed route over the die (run 17b: 33 cells, 1,956 violations after its
-# first pass), so the margin is kept ahead of routing wherever it can be.
-LP_GRT_HOLD    := 14
+# routed database against the release's +6 ps, so the routed repair keeps 7 ps, which 12 of
+# its endpoints lacked. At 9 ps it changed 33 cells, and the router had not settled their
+# nets after more than an hour (run 17b). Three pins lost their access point in that route,
+# the first of them also in run 9, so their nets are routed again from the start.
 LP_ROUTED_HOLD := 7
+LP_ACCESS_PINS := flow/eco_access_pins.txt
 LP_HOLD_CELLS  := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 
 # Release 1.1's obstruction extent, which covers every shape of the new layout
@@ -36,7 +36,7 @@ LP_OBSTRUCTION := 0 0 198.342 151.799
 LP_SETTINGS    := CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
                   CTS_OPTIONS=-dont_use_dummy_load SINKS_TO_LEAVES=1 DELAY_CELL=$(LP_DELAY_CELL) \
                   'CLOCK_SIZES=$(LP_SIZES)' 'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest \
-                  GRT_HOLD_MARGIN_PS=$(LP_GRT_HOLD) ROUTED_HOLD_MARGIN_PS=$(LP_ROUTED_HOLD) \
+                  ROUTED_HOLD_MARGIN_PS=$(LP_ROUTED_HOLD) ECO_ACCESS_PINS=$(LP_ACCESS_PINS) \
                   'ABSTRACT_OBSTRUCTION=$(LP_OBSTRUCTION)'
 
 LP_MAKE        = $(MAKE) $(SELF) B=$(LP_B) V=$(LP_V) $(LP_SETTINGS)
