@@ -184,7 +184,7 @@ each.
 ====  ==============================================  ========  ==============================================  ==================================
 Id    Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ==================================
-C1    The plan's own mean, 375 ps on placement        serious   None within the power target: SLVT tree         sign-off of run 17,
+C1    The plan's own mean, 375 ps on placement        serious   None within the power target: SLVT tree         sign-off of run 18,
       estimates, scaled by release 1.1's ratio of               buffers reach about 296 ps but raise the clock  clock_arrival_clk_core_func_SS_ns;
       sign-off to estimate (0.910), gives 341 ps at             network's power by 12%. The target stays open   attempts in the record of run 17
       sign-off, 41 ps over the target of 300 ps.                with its three attempts and figures, and the
@@ -194,16 +194,19 @@ C2    The level table adds to 310 to 360 ps for the   minor     The table gives 
       deepest branch, which cannot give a mean of               and the mean is the balance point of the
       375 ps when every branch is balanced to the               latest branch, which the table now names.
       latest.
-C3    Edits after the tree builder's balance are not  minor     Each buffer may now lose at most 1 ps (9 ps on  sign-off of run 17, clock_skew_ns
+C3    Edits after the tree builder's balance are not  minor     Each buffer may now lose at most 1 ps (9 ps on  sign-off of run 18, clock_skew_ns
       balanced again: delay cells come in 31 ps                 the deepest branch) and keeps its output slew   and clock_slew_ps
       steps, each resize may add 2 ps along up to 9             under 60 ps at SS. Chains are trimmed to the
       levels, and a leaf at 53 ps at TT may cross               nearest step and then returned one cell at a
       57 ps.                                                    time to the buffer while more than 7 ps slow.
-C4    The timing budget of section 6.4 leaves out     minor     None needed: sign-off times every path with     sign-off of run 17, setup and hold
+                                                                Run 17 missed the skew by 0.4 ps through three
+                                                                registers left on inner tree nets, which now
+                                                                move to a leaf (record of run 18).
+C4    The timing budget of section 6.4 leaves out     minor     None needed: sign-off times every path with     sign-off of run 18, setup and hold
       OCV on the unshared tree, about 21 to 28 ps               5% OCV and reconvergence credit on extracted    in both modes at SS, TT and FF
       between gated branches and 34 ps on crossings.            parasitics, and the repair works on the same
                                                                 derates. The budget is a pre-layout estimate.
-C5    The plan says that netlist and placement are    minor     Stated: 162 gates become ICGx4 and move to      sign-off of run 17, equiv and
+C5    The plan says that netlist and placement are    minor     Stated: 162 gates become ICGx4 and move to      sign-off of run 18, equiv and
       kept, while 162 gates change size and place               their trees, and the chains are stitched        placement
       and the scan chains are stitched again.                   again. The logic and the other cells' places
                                                                 are those of release 1.1.

@@ -9,15 +9,101 @@ STEVIA-ZFP integration notes
 1. Block
 ========
 
-stevia_zfp is one flat hard macro with four SRAMs, signed off at 983.04 MHz.
-The hand-off is release 1.1, the final database of run 16: one make signoff
-from a clean checkout of commit bffa9df, which rebuilt release 1.0 and ran
-ECO 1 on it. The hand-off views of section 8 come from run 16's ECO database.
-Figures that ECO 1 does not change are those of run 13, which run 16 repeats
-to the digits shown. Every figure below names the run that produced it, and a
-figure that rests on the typical-only SRAM model is marked as an estimate.
+stevia_zfp is one flat hard macro with four SRAMs, timed at 983.04 MHz. The
+hand-off is release 1.2, the final database of run 18: one make signoff from a
+clean checkout of commit d539615 with no build folder, which built the layout,
+its views and abstract. The hand-off views of section 8 come from run 18's
+final database. Release 1.2 is released without sign-off on two of its own
+targets, standard-cell power and the mean clock arrival of clk_core at SS, and
+the release notes (section 1) give the verdicts. Outline, pins and abstract
+are those of releases 1.0 and 1.1. Every figure below names the run that
+produced it, and a figure that rests on the typical-only SRAM model is marked
+as an estimate.
 
-1.1 Changes from release 1.0
+1.1 Changes from release 1.1
+----------------------------
+
+Release 1.2 is a new layout of the frozen RTL in release 1.1's outline, with
+the same pins and pin order. Its clock trees are built for power (ICGx4 gates,
+a BUFx16f at the clk_core port, delay cells in the balancing chains, smaller
+clock buffers and no dummy loads), and no register is left on an inner net of
+a tree. The scan chains are stitched again leaf by leaf on a shorter path, and
+hold is repaired with delay cells (physical datasheet, section 6.5). The
+following changes reach the chip team.
+
+* The LEF is byte for byte release 1.1's (section 8.2). The abstracts of
+  run 16 and run 18 have the same SHA-256 checksum,
+  c223c4291758d36ce7b0974e65a8bfa8a3aee28464eaa12edd417973a668bb09.
+* The netlist, GDS and SPEF differ: a new clock tree, a new scan chain order
+  (section 5) and new hold cells, 1,025 by the repair's naming rule against
+  release 1.1's 2,697.
+* The clock reaches the registers earlier, and clk_core's insertion range is
+  narrower, as the following table gives for run 16 (release 1.1) and run 18
+  (release 1.2). The mean arrival is sign-off's, and the insertion delays are
+  the rising values of the models' minimum and maximum clock tree paths.
+  The clk_core figures are estimates (section 8.3).
+
+  =========  ======================  ==============  ==============  ==============  ==============
+  Clock      Figure (ps)             1.1 at SS       1.2 at SS       1.1 at FF       1.2 at FF
+  =========  ======================  ==============  ==============  ==============  ==============
+  clk_core   mean arrival            400.9           359.7           239.3           216.7
+  clk_core   model insertion         274 to 437      306 to 402      171 to 272      180 to 241
+  clk_ctrl   mean arrival            432.9           365.4           252.8           212.8
+  clk_ctrl   model insertion         418 to 442      348 to 382      243 to 262      205 to 226
+  =========  ======================  ==============  ==============  ==============  ==============
+
+* All 371 pins of the timing models move by more than 0.5 ps at SS, and 343
+  of them at FF. The following table gives the moves by interface. Each figure
+  is the largest change of any value of the pin's tables between release
+  1.1's models of run 16 and release 1.2's of run 18 (scripts/lib_diff.py),
+  with the sign of that change. The two columns "Over" count the pins that
+  move by more than 0.5 ps.
+
+  ===================  ====  =========  =========  =======================================  =======================================
+  Interface            Pins  Over, SS   Over, FF   Largest at SS                            Largest at FF
+  ===================  ====  =========  =========  =======================================  =======================================
+  ch_*                 146   146        146        +84.6 ps, ch_tdata[37] setup             +51.0 ps, ch_tdata[37] setup
+  wt_*                 147   147        119        -68.5 ps, wt_tuser[5] clock-to-output    -39.5 ps, wt_tvalid clock-to-output
+  ctl_*                58    58         58         +178.5 ps, ctl_rready setup              +91.8 ps, ctl_rready setup
+  scan_*               16    16         16         -193.2 ps, scan_out[0] clock-to-output   -55.2 ps, scan_in[1] hold
+  rst_*                2     2          2          +58.4 ps, rst_ctrl_n setup               +36.7 ps, rst_core_n setup
+  clk_*                2     2          2          -76.4 ps, clk_ctrl insertion             -39.6 ps, clk_ctrl insertion
+  ===================  ====  =========  =========  =======================================  =======================================
+
+* The following table gives the direction of the moves. A pin is counted by
+  the sign of its largest change of each arc type, if that change exceeds
+  0.5 ps. Some tables move both ways, so a pin can also have values that move
+  against its count.
+
+  =================  ===============  ====  =======  =======  =======  =======
+  Ports              Arc              Pins  SS rise  SS fall  FF rise  FF fall
+  =================  ===============  ====  =======  =======  =======  =======
+  ch_* inputs        setup            145   33       112      83       62
+  ch_* inputs        hold             145   108      37       46       99
+  ch_tready          clock-to-output  1     1        0        0        1
+  wt_* outputs       clock-to-output  146   9        137      16       102
+  wt_tready          setup            1     0        1        0        1
+  wt_tready          hold             1     1        0        0        1
+  ctl_* inputs       setup            29    28       1        26       3
+  ctl_* inputs       hold             29    0        29       0        29
+  ctl_* outputs      clock-to-output  29    0        29       0        29
+  scan_in            setup            8     7        1        7        1
+  scan_in            hold             8     1        7        1        7
+  scan_out           clock-to-output  8     6        2        5        3
+  resets             setup            2     2        0        2        0
+  =================  ===============  ====  =======  =======  =======  =======
+
+  clk_ctrl arrives 67.5 ps earlier at SS, so the hold and clock-to-output
+  arcs of the control interface fall on every pin, and its setup arcs rise on
+  every pin but ctl_araddr[2] at SS (ctl_araddr[2] to [4] at FF). The other
+  interfaces move both ways.
+* The port delays of both constraint files follow the new arrivals of section
+  8.4 and move by 19.7 to 71.7 ps, the most on the -max delays of clk_ctrl.
+* Clock slew at TT is 55.6 ps against 60 ps, setup at SS +15.9 ps and hold at
+  FF +6.2 ps (run 18), against 53.7 ps, +7.8 ps and +9.0 ps in release 1.1
+  (run 16).
+
+1.2 Changes from release 1.0
 ----------------------------
 
 ECO 1 moved the clock pins of u_stream_in/beat_index[2] and [5] to a nearer
@@ -100,16 +186,16 @@ constraints add the 20 ps to the uncertainty of these paths in both directions
 (50 ps for setup and 28 ps for hold).
 
 The following table gives the mean clock arrival at the block's registers,
-from each clock port, at sign-off of run 16, equal to run 13's to the digits
-shown. The chip balances its own tree
+from each clock port, at sign-off of run 18. The chip balances its own tree
 against these insertion delays. The clk_core figures include the SRAMs' clock
 pins, whose load comes from the typical-only SRAM model, so they are estimates.
+Release 1.1's arrivals are given in section 1.1.
 
 =========  ==========  ==========  ==========
 Clock      SS (ps)     TT (ps)     FF (ps)
 =========  ==========  ==========  ==========
-clk_core   400.9       296.2       239.3
-clk_ctrl   432.9       319.5       252.8
+clk_core   359.7       268.0       216.7
+clk_ctrl   365.4       269.3       212.8
 =========  ==========  ==========  ==========
 
 4. Resets
@@ -151,20 +237,23 @@ chain inverts at each stage, and a chain of odd length returns its input
 inverted. No chain mixes the two clocks, and no chain contains a reset
 synchronizer.
 
-The following table gives the chains of the routed design of run 13, as the
-scan shift check traced them. A shift takes 1,271 cycles of clk_core.
+The following table gives the chains of the final database of run 18, as the
+scan shift check traced them (scripts/scan_chains.py). The stitched length is
+the distance from flop to flop along the chain, 29.73 mm in all against
+46.48 mm in release 1.1. A shift takes 1,271 cycles of clk_core, as in release
+1.1.
 
 =======  =========  ===========  =======  ================
 Chain    Clock      Ports        Flops    Stitched length
 =======  =========  ===========  =======  ================
-0        clk_core   scan_*[0]    1,263    7.85 mm
-1        clk_core   scan_*[1]    1,266    8.59 mm
-2        clk_core   scan_*[2]    1,271    6.81 mm
-3        clk_core   scan_*[3]    1,266    7.10 mm
-4        clk_core   scan_*[4]    1,270    5.11 mm
-5        clk_core   scan_*[5]    1,264    5.46 mm
-6        clk_core   scan_*[6]    1,268    5.36 mm
-7        clk_ctrl   scan_*[7]    43       0.21 mm
+0        clk_core   scan_*[0]    1,263    5.05 mm
+1        clk_core   scan_*[1]    1,266    5.74 mm
+2        clk_core   scan_*[2]    1,271    4.26 mm
+3        clk_core   scan_*[3]    1,267    4.44 mm
+4        clk_core   scan_*[4]    1,267    3.26 mm
+5        clk_core   scan_*[5]    1,266    3.30 mm
+6        clk_core   scan_*[6]    1,268    3.51 mm
+7        clk_ctrl   scan_*[7]    43       0.19 mm
 =======  =========  ===========  =======  ================
 
 The four reset synchronizer flip-flops are not scanned, so 8,911 of the 8,915
@@ -188,8 +277,11 @@ every port        shift      3.0                3.0                 tester path
 ================  =========  =================  ==================  ==============================
 
 Every input is characterized as driven by BUFx4_ASAP7_75t_R, and every output
-drives 5 fF. The port registers stand within 37.8 ps of the mean clock arrival
-at SS in run 16, against a limit of 5% of the core period (50.85 ps).
+drives 5 fF. The port registers stand within 25.4 ps of the mean clock arrival
+at SS in run 18 (331 registers of clk_core, and 18.2 ps for the 37 of
+clk_ctrl), against a limit of 5% of the clock's period (50.85 ps for clk_core
+and 101.7 ps for clk_ctrl). The largest spread at any corner is 29.4 ps, for
+clk_core at FF.
 
 7. Power
 ========
@@ -216,10 +308,10 @@ south edge, then every 40 um), which gives 80 feed points on each rail. The
 chip's own drop adds to the block's, so the 3% limit on each rail is shared between
 the levels. The block takes half of it. Its own drop must stay within 1.5%
 (10.5 mV at 0.7 V), and the chip's grid down to the block's M7 pins has the
-other 1.5%. Sign-off of run 16 measured 0.91% (6.3 mV) in the block, so the
-block keeps about 40% of its share in hand. The figure is an estimate, because
-the SRAMs' share rests on the assumed 3 mW a macro and on the typical-only SRAM
-model.
+other 1.5%. Sign-off of run 18 measured 0.85% (5.96 mV) in the block, so the
+block keeps about 43% of its share in hand (release 1.1, run 16: 0.91%). The
+figure is an estimate, because the SRAMs' share rests on the assumed 3 mW a
+macro and on the typical-only SRAM model.
 
 7.3 Power figures
 -----------------
@@ -228,39 +320,47 @@ The following table gives the power figures used and measured. Sign-off's
 power analysis adds the specification's 3 mW for each SRAM to the SRAMs' own
 power from the typical-only SRAM model (4.33 mW with the bench's activity), so
 its SRAM and total figures are estimates that hold 12 mW of assumed SRAM power.
+Standard-cell power is the total less the SRAMs' figure.
 
 ================================  =========  ==========================================  =========
 Figure                            Value      Source                                      Run
 ================================  =========  ==========================================  =========
 SRAM power for IR analysis        3 mW each  specification, floorplan section            every run
-Total, sustained workload         43.27 mW   sign-off power analysis at TT               run 16
-SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 16
-Standard cells and SRAM model     31.27 mW   sign-off power analysis, all instances      run 16
-Leakage                           0.57 mW    sign-off power analysis at TT               run 16
+Total, sustained workload         41.50 mW   sign-off power analysis at TT               run 18
+SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 18
+Standard cells and SRAM model     29.50 mW   sign-off power analysis, all instances      run 18
+Standard cells                    25.18 mW   total less the SRAMs                        run 18
+Clock network                     4.27 mW    sign-off power analysis at TT               run 18
+Leakage                           0.57 mW    sign-off power analysis at TT               run 18
 ================================  =========  ==========================================  =========
 
+Release 1.1 (run 16) read 43.27 mW in total, 26.94 mW of standard cells and
+5.81 mW of clock network. The standard-cell figure of release 1.2 misses the
+release's own target of 24.2 mW (section 1).
+
 The following table gives the power of the two windows of the bench's sustained
-workload on the final database of run 16, with extracted parasitics at the
+workload on the final database of run 18, with extracted parasitics at the
 typical corner (scripts/power_ratio.py). SRAM power is kept apart. The idle
-standard-cell power is 4.30% of the load figure, against the specification's
+standard-cell power is 2.49% of the load figure, against the specification's
 limit of 15%.
 
 =====================  ===================  ==========  ==========
 Window                 Standard cells (mW)  Clock (mW)  SRAMs (mW)
 =====================  ===================  ==========  ==========
-load, 9.4 to 54.9 us   22.401               4.792       4.191
-idle, 55.9 to 59.0 us  0.963                0.773       0.516
+load, 9.4 to 54.9 us   20.780               3.285       4.191
+idle, 55.9 to 59.0 us  0.517                0.328       0.516
 =====================  ===================  ==========  ==========
 
 8. Hand-off views
 =================
 
-make eco1-views builds the hand-off views of release 1.1 from the ECO's
-database into build/eco1/views, with release 1.0's view scripts, and reads
-them back as make views-check does (make views does the same for release 1.0
-into build/views). make views-slack times release 1.0's hand-off constraints
-against the block's own (section 8.4). The release notes list the files of
-run 16 with their checksums.
+make signoff builds the hand-off views of release 1.2 from the final database
+into build/lp/handoff (make lp-views), reads them back as make views-check
+does, and compares the abstract's checksum with release 1.1's (make
+lp-lef-check). make lp-views-slack times release 1.2's hand-off constraints
+against the block's own (section 8.4). make eco1-views and make views build
+the views of release 1.1 into build/eco1/views and of release 1.0 into
+build/views. The release notes list the files of run 18 with their checksums.
 
 The following table gives each file with the corner and parasitics it rests on.
 
@@ -292,11 +392,16 @@ timing models were written with it.
 The abstract has the block's outline of 198.342 x 153.36 um. VDD and VSS are
 pins on twenty M7 straps each. The 422 signal pins lie on M4 along the west
 edge (channel stream) and the east edge (weights), and on M5 along the south
-edge (control, clocks, resets and scan). M1 to M7 are obstructed over the
-block's shapes, which end 151.799 um above the south edge, and M8 and M9 are
-left free. make views-check places the abstract on track in a test top, joins
-M8 straps at a 40 um pitch to its M7 pins (60 via stacks for VDD and 80 for VSS
-in run 13) and routes one net to a pin on each edge without a violation. The
+edge (control, clocks, resets and scan). M1 to M7 are obstructed from the
+south edge up to 151.799 um, and M8 and M9 are left free. This is the extent
+of release 1.1's shapes. The final stage draws one rectangle on every
+obstructed layer to it (ABSTRACT_OBSTRUCTION) and stops if any shape of the
+layout lies outside, so that the abstract stays release 1.1's byte for byte.
+The shapes of release 1.2 end lower, at 151.403 um in run 18, as
+write_abstract_lef reads them from the final database without the setting.
+make views-check places the abstract on track in a test top, joins M8 straps at
+a 40 um pitch to its M7 pins (60 via stacks for VDD and 80 for VSS in runs 13
+and 18) and routes one net to a pin on each edge without a violation. The
 make views-check-bad, run on the views of run 13, shows the same check failing
 on a copy of the abstract whose supply pins were moved to M8, the text check of
 section 8.4 failing on the block's own SDC and on one corner's raw
@@ -310,15 +415,15 @@ Each model is written in an OpenROAD session of its own corner, because with
 both corners loaded the fast model takes the slow clock-to-output. The models
 are in func mode and come from the block's constraints without
 set_driving_cell, which write_timing_model would otherwise count into every
-input arc. The following table gives the arcs of run 16, whose counts are the
-same at both corners and as in run 13. The insertion delays are the model's minimum and maximum
-clock tree paths.
+input arc. The following table gives the arcs of run 18, whose counts are the
+same at both corners and as in runs 13 and 16. The insertion delays are the
+rising values of the model's minimum and maximum clock tree paths.
 
 =========  =====  ====  ===============  ===================  ===================
 Clock      Setup  Hold  Clock-to-output  Insertion, SS (ps)   Insertion, FF (ps)
 =========  =====  ====  ===============  ===================  ===================
-clk_core   154    153   154              274 to 437           171 to 272
-clk_ctrl   31     30    30               418 to 442           243 to 262
+clk_core   154    153   154              306 to 402           180 to 241
+clk_ctrl   31     30    30               348 to 382           205 to 226
 =========  =====  ====  ===============  ===================  ===================
 
 The resets carry a setup arc only, since their hold paths are false. No arc is
@@ -346,39 +451,43 @@ does not see. The hand-off files count it from the clock port instead, with that
 register's clock arrival added to an input delay and taken from an output delay.
 A -max delay takes the late arrival at SS, and a -min delay the early arrival at
 FF, since setup binds at the one and hold at the other. The following table
-gives the arrivals of run 16.
+gives the arrivals of run 18.
 
 =======  =========  ====================  =====================
 Mode     Clock      Late at SS (ps)       Early at FF (ps)
 =======  =========  ====================  =====================
-func     clk_core   434.305               220.612
-func     clk_ctrl   459.869               237.803
-shift    clk_core   451.493               241.802
-shift    clk_ctrl   459.869               238.204
+func     clk_core   387.894               200.896
+func     clk_ctrl   388.120               200.026
+shift    clk_core   405.709               201.626
+shift    clk_ctrl   388.120               198.633
 =======  =========  ====================  =====================
 
-In func mode, for example, the channel inputs carry -max 844.305 ps and -min
-220.612 ps, and ch_tready carries -max -24.305 ps and -min -220.612 ps. The make
-rule checks the text of each file, and fails it on a command other than SDC, a
-variable or tool path, a reference pin, or a signal port without both bounds.
+In func mode, for example, the channel inputs carry -max 797.894 ps and -min
+200.896 ps, and ch_tready carries -max 22.106 ps and -min -200.896 ps. In
+release 1.1 (run 16) the same ports carried -max 844.305 ps and -min
+220.612 ps, and -max -24.305 ps and -min -220.612 ps. The make rule checks the
+text of each file, and fails it on a command other than SDC, a variable or
+tool path, a reference pin, or a signal port without both bounds.
 
-make views-slack times the database of release 1.0 with the block's
+make lp-views-slack times the final database of release 1.2 with the block's
 constraints and with the hand-off file of each mode, one file and one corner a
-session, and compares the slack of every port. make eco1-views-slack does the
-same for release 1.1's files on the ECO's database. Setup slack at SS and hold
-slack at FF agree port by port within 0.01 ps in both modes and both releases,
-as the following table gives (release 1.0 from runs 13 and 16 alike, release
-1.1 from run 16). The comparison fails on a copy of release 1.0's func file
-whose first late input delay was changed.
+session, and compares the slack of every port. make views-slack and make
+eco1-views-slack do the same for release 1.0's files and for release 1.1's
+files on the ECO's database. Setup slack at SS and hold slack at FF agree port
+by port within 0.01 ps in both modes and all three releases, as the following
+table gives (release 1.0 from runs 13 and 16 alike, release 1.1 from run 16,
+release 1.2 from run 18). The same ports are compared and left untimed in every
+release. The comparison fails on a copy of release 1.0's func file whose first
+late input delay was changed.
 
-=======  =====================  ==============  ===============  ===============  ===============
-Mode     Check                  Ports compared  Untimed in both  Largest, 1.0     Largest, 1.1
-=======  =====================  ==============  ===============  ===============  ===============
-func     setup at SS            407             13               0.0006 ps        0.0002 ps
-func     hold at FF             405             15               0.0003 ps        0.0003 ps
-shift    setup at SS            93              327              0.0020 ps        0.0010 ps
-shift    hold at FF             91              329              0.0003 ps        0.0004 ps
-=======  =====================  ==============  ===============  ===============  ===============
+=======  =============  ==============  ===============  ============  ============  ============
+Mode     Check          Ports compared  Untimed in both  Largest, 1.0  Largest, 1.1  Largest, 1.2
+=======  =============  ==============  ===============  ============  ============  ============
+func     setup at SS    407             13               0.0006 ps     0.0002 ps     0.0004 ps
+func     hold at FF     405             15               0.0003 ps     0.0003 ps     0.0004 ps
+shift    setup at SS    93              327              0.0020 ps     0.0010 ps     0.0010 ps
+shift    hold at FF     91              329              0.0003 ps     0.0004 ps     0.0002 ps
+=======  =============  ==============  ===============  ============  ============  ============
 
 In shift mode scan_en holds every scan flip-flop on its scan input, so the
 functional inputs reach no register. OpenSTA also passes no clock edge through

@@ -6,7 +6,118 @@ STEVIA-ZFP release notes
 .. release.rst: releases of stevia_zfp
 .. ---------------------------------------------------------------------------
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is a new layout of the frozen RTL of release 1.1 in the same
+outline, with the same pins, pin order and abstract. Its clock trees are built
+for power with ICGx4 gates, a BUFx16f at the clk_core port, delay cells in the
+balancing chains, smaller clock buffers and no dummy loads, its scan chains
+keep each clock leaf together on a shorter path, and hold is repaired with
+delay cells (physical implementation, sections 6.5 and 7).
+
+Release 1.2 rests on run 18, one make signoff from a clean checkout of commit
+d539615 with no build folder, which built the layout, its views and abstract
+and signed it off in 177 min 16 s. The release commit differs from d539615 in
+documents, runs/ and signoff/, so make signoff from a clean checkout of it runs
+the same flow. **Release 1.2 is not signed off**: its sign-off misses two of
+the release's own targets, standard-cell power and mean clock arrival, each
+after three attempts (records of runs 17 and 18), and they stand in
+signoff/pending. Every limit of the specification is met. The following table
+gives the verdicts of run 18.
+
+==============================================  ==============================  ===========
+Run                                             Verdict                         Run time
+==============================================  ==============================  ===========
+make signoff, build to the views                ends clean                      163 min
+make signoff, lp-lef-check                      abstract equal to 1.1's         0 s
+make signoff, sign-off of stevia_zfp_lp         SIGNOFF FAIL, 27 passed         14 min
+make signoff, own checks and layout targets     6 of 6 pass                     14 min
+==============================================  ==============================  ===========
+
+The sign-off failed goals on cell power and mean arrival, and on the pending
+rows of clock skew and hold, under which nothing failed any more and which were
+then removed. Record was open, since no run had written rows for
+stevia_zfp_lp. Section 1.3 gives the runs on the same database after make had
+ended.
+
+1.1 Targets
+-----------
+
+Release 1.2 has targets of its own beside every limit of the specification, as
+the following table gives with the figures of run 18. Power figures are at TT
+on the workload and rest on the typical-only SRAM model, so they are estimates.
+
+=================================  =====================  ====================  ==============
+Target                             Release 1.2            Run 18                Release 1.1
+=================================  =====================  ====================  ==============
+Standard-cell power                at most 24.2 mW        25.175 mW (missed)    26.93 mW
+Clock network power                at most 4.4 mW         4.267 mW              5.814 mW
+clk_core mean arrival at SS        at most 0.300 ns       0.3597 ns (missed)    0.401 ns
+Clock skew                         at most 0.100 ns       0.0790 ns             0.142 ns
+Hold buffers, by name              at most 1,348          1,025                 2,697
+Scan chain wire                    at most 30 mm          29.73 mm              46.48 mm
+Setup at SS, every mode            at least +5 ps         +15.9 ps              +7.8 ps
+Hold at FF, every mode             at least +6 ps         +6.17 ps              +9.04 ps
+Clock slew at TT                   at most 57 ps          55.62 ps              53.71 ps
+Abstract                           release 1.1's bytes    equal                 --
+=================================  =====================  ====================  ==============
+
+1.2 Changes for the chip team
+-----------------------------
+
+The integration notes (section 1.1) give what differs from release 1.1 for the
+chip team. The abstract is release 1.1's byte for byte, because the final
+stage draws its obstructions to release 1.1's extent, which covers every shape
+of the new layout. The netlist, GDS, SPEF, timing models and constraints are
+new. The clock insertion is shorter and narrower (clk_core mean at SS 359.7
+against 400.9 ps), and every port's arcs move with it.
+
+1.3 Runs after make signoff
+---------------------------
+
+The following runs were made on run 18's database after make had ended, each
+with its own output folder. The record run wrote release 1.2's rows into
+runs/signoff.csv, which the release run then compared.
+
+==================================================  ==========================================  ===========
+Run                                                 Verdict                                     Run time
+==================================================  ==========================================  ===========
+signoff run signoff/stevia_zfp_lp.toml --record     SIGNOFF OPEN, 27 passed, 20 figures         18 min
+                                                    written, goals open on the two targets
+signoff run signoff/stevia_zfp_lp.toml --release    SIGNOFF FAIL, 28 passed, record 22 of 22,   15 min
+                                                    goals failed on the two targets
+make lp-views-slack                                 hand-off constraints agree with the         --
+                                                    block's own within 0.001 ps at every port
+==================================================  ==========================================  ===========
+
+The release run admits nothing open, so it fails on the two targets that
+signoff/pending lists. Every other check of it passed.
+
+1.4 Hand-off files
+------------------
+
+make signoff writes the hand-off files of release 1.2 into build/lp/handoff.
+The following table is written by scripts/release_manifest.py from the views
+of run 18.
+
+.. include:: release_files_1_2.rst
+
+1.5 Open items
+--------------
+
+The items open at release 1.1 (section 2.5) stand, except that release 1.2
+keeps its clock nets' routing rule end to end (415 nets with the tree's rule,
+all routed under it). Also open:
+
+* Standard-cell power (25.175 against 24.2 mW) and the mean clock arrival of
+  clk_core at SS (0.3597 against 0.300 ns) miss the release's targets after
+  three attempts each (records of runs 17 and 18), so --release fails.
+* Release 1.1 rebuilt from this release's flow files: see the README's open
+  items for the run and its verdicts.
+* DRC samples of run 18's GDS: see the README's open items for their coverage.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with ECO 1, a routed timing ECO on release 1.0's
@@ -49,7 +160,7 @@ nothing left out.
 The own checks are the scan shift through every chain, the four-state reset
 simulation, the SLVT share and the idle power ratio.
 
-1.1 ECO targets
+2.1 ECO targets
 ---------------
 
 ECO 1 has targets of its own beside every limit of the specification, as the
@@ -70,7 +181,7 @@ Sign-off of stevia_zfp_eco1                 SIGNOFF PASS         SIGNOFF PASS
 Own checks on the ECO's database            pass                 4 of 4 pass
 ==========================================  ===================  ===============================
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The following table gives the main figures of the sign-off of ECO 1 beside
@@ -94,17 +205,17 @@ Cells                                 75,035 synthesized, 77,620     75,035 synt
                                       placed                         placed
 ====================================  =============================  =============================
 
-1.3 Changes for the chip team
+2.3 Changes for the chip team
 -----------------------------
 
-The integration notes (section 1.1) give what differs from release 1.0 for
+The integration notes (section 1.2) give what differs from release 1.0 for
 the chip team: the same abstract, a netlist with 50 more buffers, five input
 ports whose setup arcs rise by about 27 ps at SS, two outputs (wt_tuser[4]
 and [5]) whose clock-to-output arcs rise by 26 and 30 ps at SS, and port
 delays in the func constraints moved by up to 1.44 ps. The two outputs were
 missed in the first notes of release 1.1 (record of run 16, section 6).
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 make eco1-views writes the hand-off files of the ECO into build/eco1/views. The
@@ -114,10 +225,10 @@ shift constraints equal run 14's byte for byte.
 
 .. include:: release_files_1_1.rst
 
-1.5 Open items
+2.5 Open items
 --------------
 
-The items open at release 1.0 (section 2.5) stand, except that clock slew now
+The items open at release 1.0 (section 3.5) stand, except that clock slew now
 has 6.3 ps in hand and the ECO router works on a real repair. Also open:
 
 * The DRC deck of sign-off reads a sample of the die's windows, and eleven
@@ -126,10 +237,10 @@ has 6.3 ps in hand and the ECO router works on a real repair. Also open:
   wires, where the tree gave them double spacing (back-end datasheet, section
   8.2).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Run and verdicts
+3.1 Run and verdicts
 --------------------
 
 Release 1.0 of stevia_zfp is signed off. It rests on run 13, one make signoff
@@ -159,7 +270,7 @@ simulation, the SLVT share and the idle power ratio, and they ran beside the
 sign-off command. make views-slack times the hand-off constraints against the
 block's own, port by port (integration notes, section 8.4).
 
-2.2 Exit criteria
+3.2 Exit criteria
 -----------------
 
 The three exit criteria of the specification hold on the same routed database,
@@ -176,7 +287,7 @@ SLVT cells in the final netlist       at most 32%                 0.74%
 Every target at sign-off              SIGNOFF PASS                SIGNOFF PASS, no pending item
 ====================================  ==========================  ==========================================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The following table gives the main figures of the sign-off of run 13. Figures
@@ -199,7 +310,7 @@ Routing, DRC, LVS                     0 router violations; no DRC marker outside
 Cells                                 75,035 synthesized, 77,620 placed at sign-off
 ====================================  ============================================================
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 make views writes the hand-off files into build/views. The integration notes
@@ -213,7 +324,7 @@ files byte for byte. Their GDS, SPEF and Liberty models differ in their bytes
 while the sign-off figures agree to the digits recorded, so these checksums
 hold for run 13 only, and a rebuild may give others for those four files.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The following items are open at release 1.0. None of them is a target of the

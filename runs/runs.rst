@@ -101,6 +101,17 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 17   70557b6  8f97cd4  detail route  --     --      --     --        0       --       42 min
 17   70557b6  8f97cd4  final         +31.6  0       +4.6   --        0       --       routed repair, 2 ps hold margin
 17   70557b6  8f97cd4  sign-off      +31.6  0       +4.6   --        0       10,409   standard cells, goals and record fail
+17b  d2fcf12  8f97cd4  routed ECO    --     --      --     --        798     --       9 ps hold margin, stopped
+18a  c3b5543  8f97cd4  clock tree    +5.4   0       +7.1   --        --      --       963 hold bufs, 3 sinks moved
+18a  c3b5543  8f97cd4  global route  -32.1  -55.6   -1.3   0         --      --       14 ps hold margin, stopped
+18g  c3b5543  8f97cd4  global route  +7.3   0       -0.7   0         --      --       uncommitted trial, 10+14 ps
+18   d539615  8f97cd4  placement     --     --      --     --        --      --       placement equal to 16
+18   d539615  8f97cd4  clock tree    +5.4   0       +7.1   --        --      --       963 hold bufs, 3 sinks moved
+18   d539615  8f97cd4  global route  +7.3   0       +4.5   0         --      --       53 hold bufs
+18   d539615  8f97cd4  detail route  --     --      --     --        0       --       41 min
+18   d539615  8f97cd4  routed ECO    +16.0  0       +3.6   --        0       --       before; 9 bufs, 81 min
+18   d539615  8f97cd4  final         +15.9  0       +6.2   --        0       --       flow extraction
+18   d539615  8f97cd4  sign-off      +15.9  0       +6.2   --        0       10,407   standard cells, two goals open
 ===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -210,3 +221,6 @@ The runs that decided something have a record of their own:
 * 17_release_1_2.rst: the causes of release 1.1's clock power, insertion and
   hold buffers, the trial trees and scan stitching rules of release 1.2, and its
   first routed layout and sign-off.
+* 18_release_1_2.rst: the causes of run 17's skew, hold and abstract misses,
+  their fixes, the hold margin trials at global route (rows 18a and 18g) and
+  the release run of release 1.2.

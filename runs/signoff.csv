@@ -37,3 +37,23 @@ stevia_zfp_eco1,setup_slack_ns,0.007848
 stevia_zfp_eco1,synth_cells,75035
 stevia_zfp_eco1,timed_endpoints,37404
 stevia_zfp_eco1,wire_length_um,585511
+stevia_zfp_lp,bench_idle_end_ns,58950.9
+stevia_zfp_lp,bench_idle_start_ns,55899.9
+stevia_zfp_lp,bench_load_end_ns,54881.9
+stevia_zfp_lp,bench_load_start_ns,9391.49
+stevia_zfp_lp,bench_subband_cycles,8946
+stevia_zfp_lp,bench_t3_subband_cycles,11047
+stevia_zfp_lp,cell_area_um2,10407.3
+stevia_zfp_lp,cell_power_mw,25.1751
+stevia_zfp_lp,core_area_um2,28917
+stevia_zfp_lp,die_area_um2,30417.7
+stevia_zfp_lp,excepted_endpoints,16
+stevia_zfp_lp,exceptions,5
+stevia_zfp_lp,hold_slack_ns,0.006174
+stevia_zfp_lp,max_delays_ns,27.459
+stevia_zfp_lp,period_ns,1.017
+stevia_zfp_lp,power_mw,41.502
+stevia_zfp_lp,setup_slack_ns,0.015858
+stevia_zfp_lp,synth_cells,75035
+stevia_zfp_lp,timed_endpoints,37404
+stevia_zfp_lp,wire_length_um,565056

@@ -10,46 +10,57 @@ ports.
 
 ![Routed layout of stevia_zfp](doc/images/layout.png)
 
-The picture is drawn by `make layout-picture PICTURE_DB=build/eco1/6_final.odb
-PICTURE_RUN="run 16"` from the final database of run 16, release 1.1.
-Standard cells are coloured by unit, the four SRAMs are outlined and named
+The picture is drawn by `make layout-picture PICTURE_DB=build/lp/6_final.odb
+PICTURE_RUN="run 18, release 1.2"` from the final database of run 18, release
+1.2. Standard cells are coloured by unit, the four SRAMs are outlined and named
 along the north edge, and the M7 supply straps are drawn in red over the
 lighter M5 and M6 straps. `make marker-picture` draws the detailed
 router's markers of release 1.0's route in doc/images/route_markers.png, which
 for run 13 shows none.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 is a new layout of the frozen RTL in release 1.1's outline, with a
-clock tree built for power (section 6.5 of the physical implementation), scan
-chains that keep each clock leaf together on a shorter path, and delay cells for
-hold. It builds with `make signoff-1.2` into build/lp under its own
-configuration, signoff/stevia_zfp_lp.toml, while `make signoff` still rebuilds
-release 1.1 as released. **Release 1.2 is not signed off.** Run 17, built from
-commit 70557b6 (record of run 17), meets the clock power, hold buffer, scan
-wire, setup and clock slew targets and misses four: standard-cell power, mean
-clock arrival and clock skew, which stand in signoff/pending with their
-attempts, and hold at FF, whose repair did not finish its run. Its abstract differs from release 1.1's in
-the extent of the obstructions (section 5 of the record), so it is not yet the
-drop-in abstract that the release needs.
+Release 1.2 is a new layout of the frozen RTL in release 1.1's outline, pins
+and abstract, with a clock tree built for power (section 6.5 of the physical
+implementation), scan chains that keep each clock leaf together on a shorter
+path, and delay cells for hold. It rests on run 18, one `make signoff` from a
+clean checkout of commit d539615 with no build folder, which built it to GDS
+and the hand-off views in 163 minutes, held the abstract to release 1.1's
+checksum, and signed it off in 14 minutes. **Release 1.2 is not signed off.**
+Sign-off passed 27 checks and failed goals on two of the release's targets,
+standard-cell power and mean clock arrival, which stand in signoff/pending
+with their three attempts each (records of runs 17 and 18). Every other target
+of the release and every limit of the specification is met, and the project's
+own checks pass. The release notes (doc/release.rst, section 1) give the
+verdicts and the hand-off files with their checksums, and the integration
+notes (doc/integration.rst, section 1.1) what the chip team receives that
+differs from release 1.1.
 
-The following table compares release 1.2's targets with run 17 and release 1.1
-(run 16). Power figures are at TT on the workload and include the SRAMs' part
-only through the typical-only model, so they are estimates.
+The following table compares release 1.2's targets with run 18 (make signoff
+of commit d539615) and release 1.1 (run 16). Power figures are at TT on the
+workload and include the SRAMs' part through the typical-only model, so they
+are estimates.
 
-| Target | Release 1.2 target | Run 17 | Release 1.1 |
+| Target | Release 1.2 target | Run 18 | Release 1.1 |
 |---|---|---|---|
-| Standard-cell power, power_mw - macro_power_mw | at most 24.2 mW | 25.20 mW (missed) | 26.93 mW |
+| Standard-cell power, power_mw - macro_power_mw | at most 24.2 mW | 25.18 mW (missed) | 26.93 mW |
 | Clock network power | at most 4.4 mW | 4.27 mW | 5.81 mW |
-| clk_core mean clock arrival at SS | at most 0.300 ns | 0.357 ns (missed) | 0.401 ns |
-| Clock skew (register arrival spread) | at most 0.100 ns | 0.1004 ns (missed) | 0.142 ns |
-| Hold buffers by the repair's naming rule | at most 1,348 | 1,027 (run 17 before its routed hold repair) | 2,697 |
-| Scan chain wire, all chains | at most 30 mm, scan shift passing | 29.80 mm, 8 chains shift | 46.48 mm |
-| Setup at SS, every mode | at least +5 ps | +31.6 ps | +7.8 ps |
-| Hold at FF, every mode | at least +6 ps | +4.6 ps (missed) | +9.0 ps |
-| Clock slew at TT | at most 57 ps | 56.2 ps | 53.7 ps |
-| Idle power ratio, SLVT share | 15%, 32% | 2.49%, 0.66% | 4.30%, 0.74% |
+| clk_core mean clock arrival at SS | at most 0.300 ns | 0.360 ns (missed) | 0.401 ns |
+| Clock skew (register arrival spread) | at most 0.100 ns | 0.079 ns | 0.142 ns |
+| Hold buffers by the repair's naming rule | at most 1,348 | 1,025 | 2,697 |
+| Scan chain wire, all chains | at most 30 mm, scan shift passing | 29.73 mm, 8 chains shift | 46.48 mm |
+| Setup at SS, every mode | at least +5 ps | +15.9 ps | +7.8 ps |
+| Hold at FF, every mode | at least +6 ps | +6.2 ps | +9.0 ps |
+| Clock slew at TT | at most 57 ps | 55.6 ps | 53.7 ps |
+| Abstract | release 1.1's byte for byte | equal (`make lp-lef-check`) | -- |
+| Idle power ratio, SLVT share | 15%, 32% | 2.49%, 0.68% | 4.30%, 0.74% |
 | Everything else in sign-off | pass | 27 checks pass | pass |
+
+Total power on the workload fell from 43.26 to 41.50 mW. The figures of the
+specification's targets table below are release 1.1's. Run 18 meets each of
+them as well (record of run 18, section 2), with wire 565,056 um, 75,286
+placed cells, IR drop 0.85% and no router or DRC violation in sign-off's
+sample.
 
 ## Release 1.1
 
@@ -64,9 +75,9 @@ ended in SIGNOFF PASS on stevia_zfp_eco1 (30 passed), with the project's own
 checks passing on both databases, in 128 min 22 s as a whole. `signoff run
 signoff/stevia_zfp_eco1.toml --release` on run 16's ECO database
 also ended in SIGNOFF PASS (30 passed, nothing left out).
-The release notes (doc/release.rst, section 1) give the verdicts and the
+The release notes (doc/release.rst, section 2) give the verdicts and the
 hand-off files with their checksums, and the integration notes
-(doc/integration.rst, section 1.1) what the chip team receives that differs
+(doc/integration.rst, section 1.2) what the chip team receives that differs
 from release 1.0.
 
 The following table compares the specification's targets with the figures of
@@ -129,32 +140,38 @@ Release 1.0 rests on run 13, one `make signoff` from a clean checkout of
 commit 9fc2c8f, which rebuilt the block from the RTL to GDS and the hand-off
 views in 3 hours 36 minutes and ended in SIGNOFF PASS, with the project's own
 checks passing and `signoff run signoff/stevia_zfp.toml --release` passing on
-the same database. The release notes (doc/release.rst, section 2) keep its
+the same database. The release notes (doc/release.rst, section 3) keep its
 verdicts, figures and hand-off files.
 
 ## Open items
 
-`signoff/pending` holds three rows, all of release 1.2 (stevia_zfp_lp): cell
-power, mean clock arrival and clock skew, each with its figure and attempts.
-Release 1.2 also has these open items.
+`signoff/pending` holds two rows, both of release 1.2 (stevia_zfp_lp): cell
+power (25.18 against 24.2 mW) and mean clock arrival (0.360 against
+0.300 ns), each with its figure and three attempts. Release 1.2 also has these
+open items.
 
-- The abstract of release 1.2 differs from release 1.1's in the extent of 13
-  obstruction rectangles (top edge 151.367 against 151.799 um), because the
-  abstract writer bloats each layer to its own shapes. Pins and outline are
-  equal. `make lp-lef-check` fails on it as it must (record of run 17,
-  section 5).
-- The sizing step of the clock tree can make larger a buffer that lies outside
-  its size list; run 17's tree had none (record of run 17, section 5).
-- Hold at FF read +4.64 ps in run 17 against +6 ps. The routed repair now keeps
-  9 ps (commit d2fcf12), but its run (17b) was stopped before it ended.
-- The hand-off constraints of release 1.2 were not timed against the block's
-  own, the release sign-off was not run on it, no run wrote its record rows,
-  and release 1.1 was not rebuilt from the flow files of release 1.2.
-- DRC: on run 17's GDS 22 samples covered 303 of the 320 windows (95%) with no
-  marker outside the stock classes. The 17 windows left lie over the SRAMs. Sign-off weights its draw by the routed
-  shapes in each window, so windows over the SRAMs come up about once in a
-  hundred seeds; on release 1.1's GDS seeds 0 to 670 draw every window (record
-  of run 17, section 6).
+- `signoff run signoff/stevia_zfp_lp.toml --release` cannot pass while the two
+  goals are open. On run 18's database it ended in SIGNOFF FAIL with 28
+  checks passing, record among them after a `--record` run had written release
+  1.2's rows, and goals failing on those two targets (record of run 18,
+  section 3).
+- `make signoff-1.1`, which rebuilds release 1.1 from the same flow files, was
+  started in a clean clone of commit d539615 (run 19) after run 18 had its
+  final database, and had not ended when this commit was made.
+- DRC: three samples of run 18's GDS (seeds 0, 149 and 250, each matching the
+  draw computed for this layout) covered 159 of the 320 windows (50%) with no
+  marker outside the stock classes. Seeds 0 to 819 together draw every window,
+  and the smallest such set has 39 seeds with seed 0, but the other 36 did not
+  run for lack of time. Of the 161 windows left, 49 lie at least half over an
+  SRAM.
+- The routed hold repair took three router sessions (81 minutes) in run 18,
+  because the router lost the access point of pins on nets that the repair had
+  not touched (DRT-1231), two or three new ones in each session. The flow's
+  driver handles it, but the time of a routed repair is not bounded.
+- The sizing step of the clock tree could make larger a clock buffer smaller
+  than BUFx4, which lies outside its size list. Run 18's tree had none (1,292
+  BUFx12f, 122 BUFx8 and the port's BUFx16f before sizing), so no cell was
+  made larger.
 
 The following items are open for release 1.1, and none of them is a target of
 the specification.
@@ -225,9 +242,11 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff` on the lock, the design, the testbench, coverage and mutants,
-and in parallel synthesis, floorplan and placement at 1,017 ps. Once the
-placement is written, its timing in both modes, the floorplan check and
-`signoff --early` run side by side.
+and in parallel synthesis, floorplan and placement at 1,017 ps with release
+1.2's settings, into build/lp. Once the placement is written, its timing in both
+modes, the floorplan check and `signoff --early` on signoff/stevia_zfp_lp.toml
+run side by side. Release 1.2's settings change nothing up to placement, so its
+placed database equals release 1.1's.
 
 On a clean clone of commit bffa9df, with nothing else running on the machine
 of run 16, CI passed in 13 min 4 s, within the specification's aim of 20
@@ -241,26 +260,26 @@ placer's two whole-design repairs, which run on one thread. A faster global
 placement of the same result would give CI a margin that does not rest on
 the machine; no check is dropped to get there.
 
-The sign-off command rebuilds release 1.0 from a clean checkout to GDS and the
-views, runs `make signoff-checks` on it (the whole sign-off and the own checks
-side by side), then runs ECO 1 on its final database with its views, and signs
-that off with `make signoff-eco1`. It is release 1.1's, `make signoff-1.1`:
+The sign-off command builds release 1.2 from a clean build/lp: its views, with
+the abstract held to release 1.1's checksum (`make lp-lef-check`), then `make
+signoff-lp`, which runs the sign-off of signoff/stevia_zfp_lp.toml beside the
+project's checks and the release's layout targets (`scripts/layout_targets.py`:
+hold buffers and scan wire). It is `make signoff-1.2`:
 
     make signoff
 
-Release 1.2 builds from a clean build/lp with `make signoff-1.2`: its views,
-the abstract held to release 1.1's checksum (`make lp-lef-check`), then
-`make signoff-lp`, which runs the sign-off of signoff/stevia_zfp_lp.toml
-beside the project's checks and the release's layout targets
-(`scripts/layout_targets.py`: hold buffers and scan wire). `make lp-STAGE`
-builds one stage of it with the release's settings (lp-place, lp-cts, lp-grt,
+`make signoff-1.1` rebuilds release 1.1 from the same checkout: release 1.0
+from a clean checkout to GDS and the views, `make signoff-checks` on it (the
+whole sign-off and the own checks side by side), then ECO 1 on its final
+database with its views, signed off with `make signoff-eco1`. `make lp-STAGE`
+builds one stage of release 1.2 with its settings (lp-place, lp-cts, lp-grt,
 lp-route, lp-final, lp-views, lp-views-slack), and `make layout-targets-bad`
 shows the layout targets failing on release 1.1's database. The reading aids
 `make clock-branches`, `make power-estimate` and `make clock-causes` give the
 arrival by gate branch, a workload power estimate before sign-off, and the
 clock power, insertion and hold buffer causes of a routed database.
 
-In run 16 the whole of it took 128 min 22 s: release 1.0 to its views 80
+In run 16 `make signoff-1.1` took 128 min 22 s: release 1.0 to its views 80
 minutes, its sign-off with the own checks 15 minutes, ECO 1 12 min 28 s, its
 GDS and views 4 min 41 s, and its sign-off with the own checks 26 minutes. The
 same release 1.0 part had taken 3 hours 36 minutes in run 13 on another
