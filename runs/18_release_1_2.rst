@@ -200,5 +200,8 @@ SRAM, were not checked on this layout.
 
 Release 1.1 was rebuilt from the flow files of run 18 by ``make signoff-1.1``
 in a clean clone of commit d539615 (run 19), started once run 18 had its final
-database, so that the two detailed routes did not share the memory. It had
+database, so that the two detailed routes did not share the memory. Its
+detailed route was killed for lack of memory (the router holds up to 29 GB of
+the machine's 47 GB) while the release sign-off and a DRC sample of run 18 ran
+beside it, and run 19 was started again with nothing else beside it. It had
 not ended when this record was written.

@@ -155,9 +155,11 @@ open items.
   checks passing, record among them after a `--record` run had written release
   1.2's rows, and goals failing on those two targets (record of run 18,
   section 3).
-- `make signoff-1.1`, which rebuilds release 1.1 from the same flow files, was
-  started in a clean clone of commit d539615 (run 19) after run 18 had its
-  final database, and had not ended when this commit was made.
+- `make signoff-1.1`, which rebuilds release 1.1 from the same flow files, has
+  not yet run to its end on them. Its first run in a clean clone of commit
+  d539615 (run 19) was killed for memory in its detailed route, beside the
+  release sign-off and a DRC sample of run 18, and was started again with
+  nothing else beside it.
 - DRC: three samples of run 18's GDS (seeds 0, 149 and 250, each matching the
   draw computed for this layout) covered 159 of the 320 windows (50%) with no
   marker outside the stock classes. Seeds 0 to 819 together draw every window,
@@ -248,7 +250,9 @@ modes, the floorplan check and `signoff --early` on signoff/stevia_zfp_lp.toml
 run side by side. Release 1.2's settings change nothing up to placement, so its
 placed database equals release 1.1's.
 
-On a clean clone of commit bffa9df, with nothing else running on the machine
+With release 1.2's flow part, CI passed on clean clones of commit c3b5543 in
+15 min 29 s and of ab4c74b in 10 min 34 s, each beside a flow run of release
+1.2 or 1.1. On a clean clone of commit bffa9df, with nothing else running on the machine
 of run 16, CI passed in 13 min 4 s, within the specification's aim of 20
 minutes. On the machine of runs 13 and 14 it took 28 to 32 minutes (30 min
 53 s on a clean clone of 59a2ed6 beside run 14's sign-off, 28 min 27 s on one
