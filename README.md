@@ -56,7 +56,7 @@ are estimates.
 | Idle power ratio, SLVT share | 15%, 32% | 2.49%, 0.68% | 4.30%, 0.74% |
 | Everything else in sign-off | pass | 27 checks pass | pass |
 
-Total power on the workload fell from 43.26 to 41.50 mW. The figures of the
+Total power on the workload fell from 43.26 mW (run 16) to 41.50 mW (run 18). The figures of the
 specification's targets table below are release 1.1's. Run 18 meets each of
 them as well (record of run 18, section 2), with wire 565,056 um, 75,286
 placed cells, IR drop 0.85% and no router or DRC violation in sign-off's
@@ -158,8 +158,9 @@ open items.
 - `make signoff-1.1`, which rebuilds release 1.1 from the same flow files, has
   not yet run to its end on them. Its first run in a clean clone of commit
   d539615 (run 19) was killed for memory in its detailed route, beside the
-  release sign-off and a DRC sample of run 18, and was started again with
-  nothing else beside it.
+  release sign-off and a DRC sample of run 18. It was started again at 11:00
+  UTC with nothing else beside it, and it cannot finish before the session
+  that started it ends, so it must be run again.
 - DRC: three samples of run 18's GDS (seeds 0, 149 and 250, each matching the
   draw computed for this layout) covered 159 of the 320 windows (50%) with no
   marker outside the stock classes. Seeds 0 to 819 together draw every window,
