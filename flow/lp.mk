@@ -25,7 +25,8 @@ LP_SIZES       := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_
 # routed database against the release's +6 ps, so the routed repair keeps 7 ps, which 12 of
 # its endpoints lacked. At 9 ps it changed 33 cells, and the router had not settled their
 # nets after more than an hour (run 17b). Three pins lost their access point in that route,
-# the first of them also in run 9, so their nets are routed again from the start.
+# the first of them also in run 9, and three more in the routed repair of run 20, one in
+# each of its router sessions, so their nets are routed again from the start.
 LP_ROUTED_HOLD := 7
 LP_ACCESS_PINS := flow/eco_access_pins.txt
 LP_HOLD_CELLS  := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
