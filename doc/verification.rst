@@ -181,6 +181,8 @@ late (RTL of commit c1ede8d)
 output FIFO credit one beat short (RTL of   fifo_depth    K 16: 7 beats back to back after the stall, expected 8
 commit c1ede8d)
 expected pre-reset levels 0x1               status_reset  STATUS 0x00000003, expected 0x00000001, 0 or 0x00000008
+CORE_RESET a clk_core edge after the        status_reset  read taken 2 core edges after the fall: STATUS 0x00000000, expected 0x00000003 or 0x00000008
+levels
 no lag allowed after the fall               status_reset  read taken 1 core edges after the fall: STATUS 0x00000003, expected 0x00000008
 expected tdata bit 0 flipped                fifo_depth    subband tag 0x90 beat 100: TDATA ...0c35, expected ...0c34
 CORE_RESET bit stuck low                    core_reset    STATUS in core reset read 0, expected 8
@@ -320,11 +322,11 @@ them, for 16-user subbands with wt_tready high. The specification gives no count
 for other K and T, and the sweep run's channel gaps are random, so those runs
 check the weights alone. The delay of STATUS given in section 5.1 of the
 interface reference is checked only around a core reset (status_reset). A read
-with CORE_RESET clear taken within five core cycles of the pin's fall may show
-the levels from before the reset or zero, and the run accepts both, though the
-design never shows zero there. The second read of each trial lands five or six
-core cycles after the fall, since the slave takes a new address only after the
-previous response, so reads that must be exactly 0x8 begin at the third.
+with CORE_RESET clear taken within five core cycles of the pin's fall must show
+the levels from before the reset, and the run refuses zero there. The second
+read of each trial lands five or six core cycles after the fall, since the slave
+takes a new address only after the previous response, so reads that must be
+exactly 0x8 begin at the third.
 
 The padding entries of the channel cannot change any weight. Padding rows of X^-1
 are zero, so B keeps identity rows for the padding users, the padding rows and

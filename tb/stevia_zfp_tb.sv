@@ -2041,8 +2041,9 @@ module stevia_zfp_tb;
       fail($sformatf("%0d of %0d STATUS reads answered", status_value.size(), count));
   endtask
 
-  // A read with CORE_RESET set must be 0x8 alone. Without it, the levels may be
-  // those from before the reset, or zero, for up to STATUS_LAG core cycles.
+  // A read with CORE_RESET set must be 0x8 alone. Without it, the read must equal
+  // the levels from before the reset, and only for up to STATUS_LAG core cycles.
+  // Zero is refused because CORE_RESET changes on the same edge as the levels.
   task automatic check_status_reads(string name, logic [31:0] levels);
     for (int n = 0; n < status_value.size(); n++) begin
       longint      lag;
@@ -2057,8 +2058,8 @@ module stevia_zfp_tb;
           fail($sformatf("%s: STATUS 0x%08x with CORE_RESET, expected 0x00000008", read, data));
       end else if (lag > STATUS_LAG) begin
         fail($sformatf("%s: STATUS 0x%08x, expected 0x00000008", read, data));
-      end else if (data !== levels && data !== 32'h0) begin
-        fail($sformatf("%s: STATUS 0x%08x, expected 0x%08x, 0 or 0x00000008", read, data, levels));
+      end else if (data !== levels) begin
+        fail($sformatf("%s: STATUS 0x%08x, expected 0x%08x or 0x00000008", read, data, levels));
       end
     end
   endtask
