@@ -16,15 +16,18 @@ TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CEL
                   SINKS_TO_LEAVES STITCH_TOUR POWER_RECOVERY
 
 # The ECO stage repairs the routed database on extracted parasitics ahead of the final
-# stage; ECO=0 leaves it out.
+# stage; ECO=0 leaves it out. With ABSTRACT_OBSTRUCTION set, the fence stage routes again
+# inside that extent every net that the router took outside it.
 ECO            ?= 1
-FINAL_INPUT    := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
+ROUTED_DB      := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
+FINAL_INPUT    := $(if $(ABSTRACT_OBSTRUCTION),$(B)/5_fence.odb,$(ROUTED_DB))
 
-.PHONY: cts grt route eco final gds views views-slack views-slack-bad signoff-1.0 signoff-checks
+.PHONY: cts grt route eco fence final gds views views-slack views-slack-bad signoff-1.0 signoff-checks
 
 cts:   $(B)/4_cts.odb
 grt:   $(B)/5_1_grt.odb
 route: $(B)/5_route.odb
+fence: $(B)/5_fence.odb
 final: $(B)/6_final.odb
 gds:   $(B)/6_final.gds
 views: $(V)/stevia_zfp.gds $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib \
@@ -45,6 +48,9 @@ $(B)/stamps/route.sha: $(B)/5_1_grt.odb FORCE
 
 $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.py $(ECO_ACCESS_PINS),$(BACKEND_VARS) ROUTE_THREADS HOLD_CELLS ROUTED_HOLD_MARGIN_PS ECO_ACCESS_PINS)
+
+$(B)/stamps/fence.sha: $(ROUTED_DB) FORCE
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/fence.tcl flow/unfence.tcl flow/eco_route.tcl flow/eco_route.py,$(BACKEND_VARS) ROUTE_THREADS ABSTRACT_OBSTRUCTION)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/final.tcl,$(BACKEND_VARS) ABSTRACT_OBSTRUCTION)
@@ -98,6 +104,24 @@ $(B)/5_eco.odb: $(B)/stamps/eco.sha
 	OPENROAD="$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))" \
 	IN_DB=$(B)/5_eco_grt.odb OUT_DB=$@.tmp LOG=$(LOGS)/5_eco_route.log \
 	NO_ACCESS_PINS=$(B)/eco_no_access.txt ATTEMPTS=4 $(PYTHON_EXE) flow/eco_route.py
+	mv $@.tmp $@
+
+# Run 20's detailed route took a clock net of lane 3 over the SRAMs at y = 152.22 um, above
+# the extent that the abstract obstructs. The fence obstructs every routing layer outside the
+# extent, the router takes up those nets alone (flow/eco_route.py, with its own list of pins
+# that lose their access point), and the fence is removed again. Without such a net the
+# router is not run.
+$(B)/5_fence.odb: $(B)/stamps/fence.sha
+	IN_DB=$(ROUTED_DB) OUT_DB=$(B)/5_fence_grt.odb.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_fence.log flow/fence.tcl
+	mv $(B)/5_fence_grt.odb.tmp $(B)/5_fence_grt.odb
+	@mkdir -p $(REPORTS)/fence
+	: > $(B)/fence_no_access.txt
+	OPENROAD="$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))" REPORTS=$(REPORTS)/fence \
+	IN_DB=$(B)/5_fence_grt.odb OUT_DB=$(B)/5_fence_route.odb.tmp LOG=$(LOGS)/5_fence_route.log \
+	NO_ACCESS_PINS=$(B)/fence_no_access.txt ATTEMPTS=3 $(PYTHON_EXE) flow/eco_route.py
+	IN_DB=$(B)/5_fence_route.odb.tmp OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_unfence.log flow/unfence.tcl
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
