@@ -50,7 +50,7 @@ $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.py $(ECO_ACCESS_PINS),$(BACKEND_VARS) ROUTE_THREADS HOLD_CELLS ROUTED_HOLD_MARGIN_PS ECO_ACCESS_PINS)
 
 $(B)/stamps/fence.sha: $(ROUTED_DB) FORCE
-	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/fence.tcl flow/unfence.tcl flow/eco_route.tcl flow/eco_route.py,$(BACKEND_VARS) ROUTE_THREADS ABSTRACT_OBSTRUCTION)
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/fence.tcl flow/unfence.tcl flow/eco_route.tcl flow/eco_route.py $(ECO_ACCESS_PINS),$(BACKEND_VARS) ROUTE_THREADS ABSTRACT_OBSTRUCTION ECO_ACCESS_PINS)
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/final.tcl,$(BACKEND_VARS) ABSTRACT_OBSTRUCTION)
@@ -108,15 +108,16 @@ $(B)/5_eco.odb: $(B)/stamps/eco.sha
 
 # Run 20's detailed route took a clock net of lane 3 over the SRAMs at y = 152.22 um, above
 # the extent that the abstract obstructs. The fence obstructs every routing layer outside the
-# extent, the router takes up those nets alone (flow/eco_route.py, with its own list of pins
-# that lose their access point), and the fence is removed again. Without such a net the
-# router is not run.
+# extent, the router takes up those nets, and the fence is removed again. Without such a net
+# the router is not run. The router's first pass reworks most of the die even for one net,
+# and in run 21 it lost the access point of a pin of ECO_ACCESS_PINS, so those pins' nets
+# lose their wires here too.
 $(B)/5_fence.odb: $(B)/stamps/fence.sha
 	IN_DB=$(ROUTED_DB) OUT_DB=$(B)/5_fence_grt.odb.tmp \
 	  $(OPENROAD) -log $(LOGS)/5_fence.log flow/fence.tcl
 	mv $(B)/5_fence_grt.odb.tmp $(B)/5_fence_grt.odb
 	@mkdir -p $(REPORTS)/fence
-	: > $(B)/fence_no_access.txt
+	$(if $(ECO_ACCESS_PINS),cp $(ECO_ACCESS_PINS) $(B)/fence_no_access.txt,: > $(B)/fence_no_access.txt)
 	OPENROAD="$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))" REPORTS=$(REPORTS)/fence \
 	IN_DB=$(B)/5_fence_grt.odb OUT_DB=$(B)/5_fence_route.odb.tmp LOG=$(LOGS)/5_fence_route.log \
 	NO_ACCESS_PINS=$(B)/fence_no_access.txt ATTEMPTS=3 $(PYTHON_EXE) flow/eco_route.py
