@@ -342,8 +342,9 @@ three steps, each in sessions of its own:
   sign-off, so that the router has few new cells to fit among routed wires.
   Release 1.2 keeps 7 ps here, because its routed layout lost 3.3 ps of hold
   from global route (record of run 17), and its routed repair routes the nets
-  of three pins (flow/eco_access_pins.txt) again from the start, because they
-  lost their access point in earlier routed repairs (record of run 18).
+  of the pins in flow/eco_access_pins.txt again from the start, because they
+  lost their access point in earlier routed repairs (records of runs 18 and
+  21).
   Cells that were there before are locked during legalization, so only new
   and resized cells move. The nets on new, resized or moved cells lose their
   wires, and from 8e80438 so do the nets of every cell within 1 um across and
@@ -365,8 +366,21 @@ sign-off found hold met by 3.8 ps without them, and the router lost a pin's
 access point in its first pass and, started again, in its third (record of run
 11, section 5); that stage was not run to its end. In run 13 the repair
 changed no cell, so the driver's one session found every net routed and
-started no router, and the stage took 5 minutes. A repair has therefore not yet been routed to
-its end on this design.
+started no router, and the stage took 5 minutes. Run 18 routed a repair of 9
+cells in three sessions, and run 21 one of 48 cells in one session of 69
+minutes, with the pins of earlier sessions listed from the start.
+
+With ABSTRACT_OBSTRUCTION set, a fence stage follows the routed repair
+(flow/fence.tcl and flow/unfence.tcl). Every net with a wire outside that
+extent loses its wire, every routing layer is obstructed from the extent to
+the die's edge, an incremental global route gives those nets new guides, the
+router runs under flow/eco_route.py with the routed repair's list of pins, and
+the obstructions are removed. The abstract is drawn to the extent, so a wire
+outside it would lie where the chip may route. Run 20's detailed route had put
+an M4 wire of a lane 3 clock net at y = 152.22 um, above release 1.1's extent
+of 151.799 um, and the fence stage routed it inside in one session of 61
+minutes (record of run 21). The route changed that net's delay after the
+repair, and hold at FF at one of its sinks fell from +7 to +0.7 ps.
 
 The following table gives the global route of run 13, ahead of its repair.
 

@@ -148,7 +148,8 @@ A7    A weights output started only while the         minor     desc_count + 1 <
       long stall the FIFO gave seven beats, not                 retires its descriptor.
       eight.
 A8    IR drop fed from four straps of each rail at    serious   Sign-off feeds each rail at its worst height,   sign-off ir of run 20; alignments
-      one height, while the chip may place the block            three straps, against 1.5%.                     in its record
+      one height, while the chip may place the block            three straps, against 1.5%.                     in its record; sign-off ir of
+                                                                                                                run 21 (1.025%)
       at any height under straps 40 um apart, where
       three straps of a rail cross it, and the bar
       was the whole 3% instead of the block's 1.5%.

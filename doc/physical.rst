@@ -347,8 +347,10 @@ With delay cells, smaller buffers and no dummy loads, a trial tree drew
 4.39 mW on placement estimates, where release 1.1's tree read 5.92 mW on the
 same estimates, and run 17's routed tree drew 4.27 mW at sign-off. Its mean
 arrival at sign-off was 357 ps and its spread 100.4 ps (record of run 17,
-section 5). The release run, run 18, drew 4.27 mW with a mean of 359.7 ps and a
-spread of 79.0 ps at sign-off (record of run 18, section 2).
+section 5). The release run of release 1.2, run 18, drew 4.27 mW with a mean
+of 359.7 ps and a spread of 79.0 ps at sign-off (record of run 18, section 2).
+Release 1.3's new placement gave a tree that drew 4.21 mW with a mean of
+344.9 ps and a spread of 113.5 ps at sign-off (record of run 21).
 
 7. Scan
 =======

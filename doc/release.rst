@@ -6,7 +6,102 @@ STEVIA-ZFP release notes
 .. release.rst: releases of stevia_zfp
 .. ---------------------------------------------------------------------------
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 repairs two faults at the ports of release 1.2. CORE_RESET is a
+clk_core register, so STATUS reads exactly 0x8 whenever it is set, and the
+asynchronous edge of neither reset reaches a port register or a register of
+the other clock. The output FIFO gives eight beats back to back after a stall.
+The block's share of static IR drop, 1.5% per rail, is analysed at the worst
+height that the integration notes allow (section 7.1 there). The layout is new,
+made with release 1.2's flow and settings in the same outline, with the same
+pins and an abstract equal to release 1.1's byte for byte.
+
+Release 1.3 rests on run 21, make signoff of commit 2fc5774 in a clean clone
+with a copy of run 20's build folder. make found every stage up to run 20's
+routed database unchanged by its content stamp and built the routed repair,
+the fence stage, the final stage, the views and the sign-off. The release
+commit differs from 2fc5774 in documents, runs/ and signoff/, so make signoff
+from it runs the same flow. **Release 1.3 is not signed off.** Its sign-off
+passed every check of the specification's limits and failed goals on four of
+release 1.2's targets, which stand in signoff/pending with the scan wire of the
+layout targets. The following table gives the verdicts of run 21.
+
+==============================================  ==============================  ===========
+Run                                             Verdict                         Run time
+==============================================  ==============================  ===========
+make signoff, routed repair to the views        ends clean                      156 min
+make signoff, lp-lef-check                      abstract equal to 1.1's         0 s
+make signoff, sign-off of stevia_zfp_lp         SIGNOFF FAIL, 28 passed         29 min
+make signoff, own checks                        4 of 4 pass                     38 min
+make signoff, layout targets                    hold cells pass, scan wire      --
+                                                fails (30.24 mm)
+==============================================  ==============================  ===========
+
+The sign-off failed goals on standard-cell power, mean arrival, clock skew and
+hold at FF. Record passed (22 of 22 figures within 2% of release 1.2's rows in
+runs/signoff.csv), so no --record run was made. The run time of the routed
+repair to the views leaves out a first start of the fence stage, stopped after
+79 minutes (record of run 21, section 3).
+
+1.1 Targets
+-----------
+
+Release 1.3 keeps release 1.2's targets beside every limit of the
+specification, as the following table gives with the figures of run 21. Power
+figures are at TT on the workload and rest on the typical-only SRAM model, so
+they are estimates.
+
+=================================  =====================  ====================  ==============
+Target                             Release 1.2 and 1.3    Run 21                Run 18
+=================================  =====================  ====================  ==============
+Standard-cell power                at most 24.2 mW        25.170 mW (missed)    25.175 mW
+Clock network power                at most 4.4 mW         4.209 mW              4.267 mW
+clk_core mean arrival at SS        at most 0.300 ns       0.3449 ns (missed)    0.3597 ns
+Clock skew                         at most 0.100 ns       0.1135 ns (missed)    0.0790 ns
+Hold buffers, by name              at most 1,348          1,006                 1,025
+Scan chain wire                    at most 30 mm          30.24 mm (missed)     29.73 mm
+Setup at SS, every mode            at least +5 ps         +10.0 ps              +15.9 ps
+Hold at FF, every mode             at least +6 ps         +0.72 ps (missed)     +6.17 ps
+Clock slew at TT                   at most 57 ps          46.48 ps              55.62 ps
+Static IR drop, each rail          at most 1.5%           1.025%                0.85% (3% bar)
+Abstract                           release 1.1's bytes    equal                 equal
+=================================  =====================  ====================  ==============
+
+Hold at FF is within the specification, whose 8 ps uncertainty it keeps, but
+not within the 6 ps that the chip's flat timing can take away. The fence stage
+routed a clock net of lane 3 again after the routed repair had left +7 ps, and
+g_lane[3].u_lane/store10[2], a sink of that net, lost the margin.
+
+1.2 Changes for the chip team
+-----------------------------
+
+The integration notes (section 1.1) give what differs from release 1.2 for the
+chip team. The abstract is release 1.1's byte for byte. The netlist, GDS, SPEF,
+timing models and constraints are new.
+
+1.3 Hand-off files
+------------------
+
+make signoff writes the hand-off files of release 1.3 into build/lp/handoff.
+The following table is written by scripts/release_manifest.py from the views
+of run 21.
+
+.. include:: release_files_1_3.rst
+
+1.4 Open items
+--------------
+
+The items open at release 1.2 (section 2.5) stand. Also open:
+
+* Clock skew, hold at FF and the scan wire miss release 1.2's targets on the
+  new layout, and no attempt has been made on them yet. Standard-cell power
+  and mean arrival miss them after three attempts on release 1.2.
+* make signoff of release 1.3 has not run from an empty build folder.
+* DRC was read on sign-off's own sample of 64 of the 320 windows only.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is a new layout of the frozen RTL of release 1.1 in the same
@@ -38,10 +133,10 @@ make signoff, own checks and layout targets     6 of 6 pass                     
 The sign-off failed goals on cell power and mean arrival, and on the pending
 rows of clock skew and hold, under which nothing failed any more and which were
 then removed. Record was open, since no run had written rows for
-stevia_zfp_lp. Section 1.3 gives the runs on the same database after make had
+stevia_zfp_lp. Section 2.3 gives the runs on the same database after make had
 ended.
 
-1.1 Targets
+2.1 Targets
 -----------
 
 Release 1.2 has targets of its own beside every limit of the specification, as
@@ -63,7 +158,7 @@ Clock slew at TT                   at most 57 ps          55.62 ps              
 Abstract                           release 1.1's bytes    equal                 --
 =================================  =====================  ====================  ==============
 
-1.2 Changes for the chip team
+2.2 Changes for the chip team
 -----------------------------
 
 The integration notes (section 1.2) give what differs from release 1.1 for the
@@ -73,7 +168,7 @@ of the new layout. The netlist, GDS, SPEF, timing models and constraints are
 new. The clock insertion is shorter and narrower (clk_core mean at SS 359.7
 against 400.9 ps), and every port's arcs move with it.
 
-1.3 Runs after make signoff
+2.3 Runs after make signoff
 ---------------------------
 
 The following runs were made on run 18's database after make had ended, each
@@ -94,7 +189,7 @@ make lp-views-slack                                 hand-off constraints agree w
 The release run admits nothing open, so it fails on the two targets that
 signoff/pending lists. Every other check of it passed.
 
-1.4 Hand-off files
+2.4 Hand-off files
 ------------------
 
 make signoff writes the hand-off files of release 1.2 into build/lp/handoff.
@@ -103,10 +198,10 @@ of run 18.
 
 .. include:: release_files_1_2.rst
 
-1.5 Open items
+2.5 Open items
 --------------
 
-The items open at release 1.1 (section 2.5) stand, except that release 1.2
+The items open at release 1.1 (section 3.5) stand, except that release 1.2
 keeps its clock nets' routing rule end to end (415 nets with the tree's rule,
 all routed under it). Also open:
 
@@ -117,7 +212,7 @@ all routed under it). Also open:
   items for the run and its verdicts.
 * DRC samples of run 18's GDS: see the README's open items for their coverage.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with ECO 1, a routed timing ECO on release 1.0's
@@ -160,7 +255,7 @@ nothing left out.
 The own checks are the scan shift through every chain, the four-state reset
 simulation, the SLVT share and the idle power ratio.
 
-2.1 ECO targets
+3.1 ECO targets
 ---------------
 
 ECO 1 has targets of its own beside every limit of the specification, as the
@@ -181,7 +276,7 @@ Sign-off of stevia_zfp_eco1                 SIGNOFF PASS         SIGNOFF PASS
 Own checks on the ECO's database            pass                 4 of 4 pass
 ==========================================  ===================  ===============================
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The following table gives the main figures of the sign-off of ECO 1 beside
@@ -205,7 +300,7 @@ Cells                                 75,035 synthesized, 77,620     75,035 synt
                                       placed                         placed
 ====================================  =============================  =============================
 
-2.3 Changes for the chip team
+3.3 Changes for the chip team
 -----------------------------
 
 The integration notes (section 1.3) give what differs from release 1.0 for
@@ -215,7 +310,7 @@ and [5]) whose clock-to-output arcs rise by 26 and 30 ps at SS, and port
 delays in the func constraints moved by up to 1.44 ps. The two outputs were
 missed in the first notes of release 1.1 (record of run 16, section 6).
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 make eco1-views writes the hand-off files of the ECO into build/eco1/views. The
@@ -225,10 +320,10 @@ shift constraints equal run 14's byte for byte.
 
 .. include:: release_files_1_1.rst
 
-2.5 Open items
+3.5 Open items
 --------------
 
-The items open at release 1.0 (section 3.5) stand, except that clock slew now
+The items open at release 1.0 (section 4.5) stand, except that clock slew now
 has 6.3 ps in hand and the ECO router works on a real repair. Also open:
 
 * The DRC deck of sign-off reads a sample of the die's windows, and eleven
@@ -237,10 +332,10 @@ has 6.3 ps in hand and the ECO router works on a real repair. Also open:
   wires, where the tree gave them double spacing (back-end datasheet, section
   8.2).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Run and verdicts
+4.1 Run and verdicts
 --------------------
 
 Release 1.0 of stevia_zfp is signed off. It rests on run 13, one make signoff
@@ -270,7 +365,7 @@ simulation, the SLVT share and the idle power ratio, and they ran beside the
 sign-off command. make views-slack times the hand-off constraints against the
 block's own, port by port (integration notes, section 8.4).
 
-3.2 Exit criteria
+4.2 Exit criteria
 -----------------
 
 The three exit criteria of the specification hold on the same routed database,
@@ -287,7 +382,7 @@ SLVT cells in the final netlist       at most 32%                 0.74%
 Every target at sign-off              SIGNOFF PASS                SIGNOFF PASS, no pending item
 ====================================  ==========================  ==========================================
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The following table gives the main figures of the sign-off of run 13. Figures
@@ -310,7 +405,7 @@ Routing, DRC, LVS                     0 router violations; no DRC marker outside
 Cells                                 75,035 synthesized, 77,620 placed at sign-off
 ====================================  ============================================================
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 make views writes the hand-off files into build/views. The integration notes
@@ -324,7 +419,7 @@ files byte for byte. Their GDS, SPEF and Liberty models differ in their bytes
 while the sign-off figures agree to the digits recorded, so these checksums
 hold for run 13 only, and a rebuild may give others for those four files.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The following items are open at release 1.0. None of them is a target of the

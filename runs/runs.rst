@@ -117,6 +117,10 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 20   1833cda  1833cda  global route  -20.1  -25.8   -2.2   0         --      --       708,288 um wire
 20   1833cda  1833cda  detail route  --     --      --     --        0       --       98 min
 20   1833cda  1833cda  routed ECO    +8.5   0       -6.2   --        1,277   --       before; 48 bufs, stopped
+21   2fc5774  1833cda  routed ECO    +8.5   0       -6.2   --        0       --       before; 48 bufs, 69 min route
+21   2fc5774  1833cda  fence         --     --      --     --        0       --       1 clock net, 61 min route
+21   2fc5774  1833cda  final         +9.5   0       +0.7   --        0       --       flow extraction
+21   2fc5774  1833cda  sign-off      +10.0  0       +0.7   --        0       10,413   standard cells, four goals open
 ===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -186,6 +190,12 @@ synthesized netlist differs from release 1.2's, so its placement does too. It
 was stopped in the third router session of its routed repair when the session
 that ran it had to end; its DRC figure is the router's count at that stop.
 
+Run 21 continues run 20 in a clean clone of commit 2fc5774 with a copy of run
+20's build folder, whose stages up to the routed database make found unchanged
+by their content stamps. It ran the routed repair, the fence stage that routes
+a clock net again inside the abstract's extent, the final stage, the views and
+the sign-off. It is the run that release 1.3 rests on.
+
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
 198.342 x 153.36 um. Run 3 continues
@@ -238,3 +248,6 @@ The runs that decided something have a record of their own:
   ports, the output FIFO's eighth beat and the IR-drop share, with the tests
   that fail on release 1.2's RTL, the IR drop at four alignments, and the first
   layout run of release 1.3, stopped in its routed repair.
+* 21_release_1_3.rst: the routed repair of run 20's database in one router
+  session, the clock net outside the abstract and the fence stage, the hold
+  that its route moved, and the sign-off of release 1.3.
