@@ -10,25 +10,35 @@ STEVIA-ZFP integration notes
 ========
 
 stevia_zfp is one flat hard macro with four SRAMs, timed at 983.04 MHz. The
-hand-off is release 1.2, the final database of run 18: one make signoff from a
-clean checkout of commit d539615 with no build folder, which built the layout,
-its views and abstract. The hand-off views of section 8 come from run 18's
-final database. Release 1.2 is released without sign-off on two of its own
-targets, standard-cell power and the mean clock arrival of clk_core at SS, and
-the release notes (section 1) give the verdicts. The RTL of release 1.3
-(section 1.1) has replaced release 1.2's, but its layout has not been built to
-the end or signed off, so it is not handed off. Outline, pins and abstract are
-those of releases 1.0 to 1.2. Every figure below names the run that produced
-it, and a figure that rests on the typical-only SRAM model is marked as an
-estimate.
+hand-off is release 1.3, the final database of run 21. Run 21 ran make
+lp-lef-check and make signoff-lp, the targets of make signoff, in a clean clone
+of commit 2fc5774 that held run 20's build folder. Every stage up to the
+routed database matched its content stamp, so make kept run 20's routed
+database and ran the routed repair, the fence stage (section 8.2), the final
+stage, the views and the sign-off. The hand-off views of section 8 come from
+run 21's final database. Outline, pins and abstract are those of releases 1.0
+to 1.2. Every figure below names the run that produced it, and a figure that
+rests on the typical-only SRAM model is marked as an estimate.
+
+Release 1.3 is not signed off. Its sign-off ended in SIGNOFF FAIL with 28
+checks passed and its goals failed. Two goals of release 1.2 are still missed,
+standard-cell power (25.17 mW against 24.2 mW) and the mean clock arrival of
+clk_core at SS (344.9 ps against 300 ps, an estimate). Two more are missed on
+the new layout, clock skew (113.5 ps against 100 ps, 79.0 ps in release 1.2)
+and hold at FF (+0.7 ps against +6 ps). The release's layout targets pass on
+1,006 hold cells (limit 1,348) and fail on 30.24 mm of scan chains (limit
+30 mm), so make signoff-lp fails. The four goals and the scan wire stand in
+signoff/pending. The project's own checks passed on the final database
+(four-state reset, SLVT share, scan shift and idle power ratio). The release
+notes (section 1) give the verdicts.
 
 1.1 Changes from release 1.2
 ----------------------------
 
-Release 1.3 carries three repairs. Its layout is to be made with release
+Release 1.3 carries three repairs of the RTL. Its layout was made with release
 1.2's flow and settings in the same outline, with the same pins and pin order,
-and run 20, its first layout run, did not reach its final database (record of
-run 20). The following changes will reach the chip team.
+and a fence stage keeps every wire inside the abstract's obstructions (records
+of runs 20 and 21). The following changes reach the chip team.
 
 * CORE_RESET is a clk_core register. It is set on the first clk_core edge
   after rst_core_n falls, on the same edge that clears the levels, so STATUS
@@ -48,8 +58,48 @@ run 20). The following changes will reach the chip team.
 * The block's share of static IR drop is 1.5% per rail. It is met only where
   four M8 straps of each rail cross the block, and sign-off analyses the worst
   such height (section 7).
-* The netlist, GDS, SPEF, timing models and constraints will be new. The
-  abstract is to stay byte for byte release 1.2's.
+* The LEF is byte for byte release 1.1's and 1.2's. Its SHA-256 checksum in
+  run 21 is c223c4291758d36ce7b0974e65a8bfa8a3aee28464eaa12edd417973a668bb09,
+  as make lp-lef-check and sha256sum on the hand-off file read it.
+* The netlist, GDS, SPEF, timing models and constraints are new. The layout
+  holds 1,006 hold cells by the repair's naming rule, against 1,025 in
+  release 1.2 (run 18), and its scan chains are stitched in a new order
+  (section 5).
+* The clock arrives at the registers as the following table gives for run 18
+  (release 1.2) and run 21 (release 1.3). The mean arrival is sign-off's, and
+  the insertion delays are the rising values of the models' minimum and
+  maximum clock tree paths. The clk_core figures are estimates (section 8.3).
+
+  =========  ======================  ==============  ==============  ==============  ==============
+  Clock      Figure (ps)             1.2 at SS       1.3 at SS       1.2 at FF       1.3 at FF
+  =========  ======================  ==============  ==============  ==============  ==============
+  clk_core   mean arrival            359.7           344.9           216.7           208.8
+  clk_core   model insertion         306 to 402      281 to 409      180 to 241      176 to 248
+  clk_ctrl   mean arrival            365.4           366.6           212.8           212.5
+  clk_ctrl   model insertion         348 to 382      341 to 376      205 to 226      199 to 218
+  =========  ======================  ==============  ==============  ==============  ==============
+
+  clk_core arrives earlier on the mean, but its insertion range is wider by
+  32 ps at SS, and clk_ctrl is nearly unchanged.
+
+* The port delays of both constraint files move with the arrivals of section
+  8.4, by 1.4 to 16.9 ps, the most on the -max delays of clk_core in func mode.
+  The channel inputs, for example, carry -max 781.017 ps and -min 193.943 ps
+  in func mode, against 797.894 ps and 200.896 ps in release 1.2.
+* Clock slew at TT is 46.5 ps against 60 ps, setup at SS +10.0 ps and hold
+  at FF +0.7 ps (run 21), against 55.6 ps, +15.9 ps and +6.2 ps in release
+  1.2 (run 18). The hold endpoint is g_lane[3].u_lane/store10[2] on lane 3's
+  gated clock tree, a net of which the fence stage routed again after the
+  routed repair (section 8.2). Hold at FF keeps the 8 ps uncertainty of the
+  block's constraints but not the 6 ps that release 1.2 kept for the chip's
+  flat timing, which reads hold inside a block a few ps worse than the block
+  alone. The chip team must check hold at FF in its own flat timing of the
+  block until a later release repairs it (signoff/pending).
+* The timing models of releases 1.2 and 1.3 were not compared pin by pin
+  (scripts/lib_diff.py), because that comparison reads both releases' files
+  and release 1.2's hand-off files are no longer kept. The moves above are
+  taken from the figures of run 18 that these notes give, so no table of arc
+  changes by pin is given for release 1.3.
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -217,16 +267,18 @@ constraints add the 20 ps to the uncertainty of these paths in both directions
 (50 ps for setup and 28 ps for hold).
 
 The following table gives the mean clock arrival at the block's registers,
-from each clock port, at sign-off of run 18. The chip balances its own tree
-against these insertion delays. The clk_core figures include the SRAMs' clock
-pins, whose load comes from the typical-only SRAM model, so they are estimates.
-Release 1.1's arrivals are given in section 1.2.
+from each clock port, at sign-off of run 21. Each figure is the sign-off
+report's clock_arrival figure of the clock and corner in func mode, and shift
+mode reads the same. The chip balances its own tree against these insertion
+delays. The clk_core figures include the SRAMs' clock pins, whose load comes
+from the typical-only SRAM model, so they are estimates. The arrivals of
+releases 1.1 and 1.2 are given in sections 1.1 and 1.2.
 
 =========  ==========  ==========  ==========
 Clock      SS (ps)     TT (ps)     FF (ps)
 =========  ==========  ==========  ==========
-clk_core   359.7       268.0       216.7
-clk_ctrl   365.4       269.3       212.8
+clk_core   344.9       257.4       208.8
+clk_ctrl   366.6       269.8       212.5
 =========  ==========  ==========  ==========
 
 4. Resets
@@ -270,26 +322,27 @@ chain inverts at each stage, and a chain of odd length returns its input
 inverted. No chain mixes the two clocks, and no chain contains a reset
 synchronizer.
 
-The following table gives the chains of the final database of run 18, as the
+The following table gives the chains of the final database of run 21, as the
 scan shift check traced them (scripts/scan_chains.py). The stitched length is
-the distance from flop to flop along the chain, 29.73 mm in all against
-46.48 mm in release 1.1. A shift takes 1,271 cycles of clk_core, as in release
-1.1.
+the distance from flop to flop along the chain, 30.24 mm in all against
+29.73 mm in release 1.2 (run 18) and the 30 mm target of release 1.2. The
+check shifted patterns through every chain and read each one back unchanged.
+A shift takes 1,271 cycles of clk_core, as in releases 1.1 and 1.2.
 
 =======  =========  ===========  =======  ================
 Chain    Clock      Ports        Flops    Stitched length
 =======  =========  ===========  =======  ================
-0        clk_core   scan_*[0]    1,263    5.05 mm
-1        clk_core   scan_*[1]    1,266    5.74 mm
-2        clk_core   scan_*[2]    1,271    4.26 mm
-3        clk_core   scan_*[3]    1,267    4.44 mm
-4        clk_core   scan_*[4]    1,267    3.26 mm
-5        clk_core   scan_*[5]    1,266    3.30 mm
-6        clk_core   scan_*[6]    1,268    3.51 mm
-7        clk_ctrl   scan_*[7]    43       0.19 mm
+0        clk_core   scan_*[0]    1,270    5.39 mm
+1        clk_core   scan_*[1]    1,259    5.67 mm
+2        clk_core   scan_*[2]    1,271    4.71 mm
+3        clk_core   scan_*[3]    1,268    3.69 mm
+4        clk_core   scan_*[4]    1,261    3.27 mm
+5        clk_core   scan_*[5]    1,270    3.77 mm
+6        clk_core   scan_*[6]    1,267    3.55 mm
+7        clk_ctrl   scan_*[7]    43       0.20 mm
 =======  =========  ===========  =======  ================
 
-The four reset synchronizer flip-flops are not scanned, so 8,911 of the 8,915
+The four reset synchronizer flip-flops are not scanned, so 8,909 of the 8,913
 flip-flops are in the chains.
 
 6. Port timing
@@ -310,11 +363,13 @@ every port        shift      3.0                3.0                 tester path
 ================  =========  =================  ==================  ==============================
 
 Every input is characterized as driven by BUFx4_ASAP7_75t_R, and every output
-drives 5 fF. The port registers stand within 25.4 ps of the mean clock arrival
-at SS in run 18 (331 registers of clk_core, and 18.2 ps for the 37 of
+drives 5 fF. The port registers stand within 46.6 ps of the mean clock arrival
+at SS in run 21 (329 registers of clk_core, and 15.0 ps for the 37 of
 clk_ctrl), against a limit of 5% of the clock's period (50.85 ps for clk_core
-and 101.7 ps for clk_ctrl). The largest spread at any corner is 29.4 ps, for
-clk_core at FF.
+and 101.7 ps for clk_ctrl). SS gives the largest spread of the three corners,
+and clk_core reads 30.6 ps at TT and 21.6 ps at FF (sign-off's port skew
+items). Release 1.2 (run 18) read 25.4 ps at SS and 29.4 ps at FF. The
+clk_core figures are estimates.
 
 7. Power
 ========
@@ -351,11 +406,17 @@ pins has the other 1.5%.
 
 Sign-off feeds each rail from four straps, with its lowest strap at 2.951 um,
 the worst end of the heights that section 7.1 allows, because the drop peaks
-under the SRAMs at the north end of the straps. The following table gives the
-drop at the alignments that were analysed on run 20's routed database ahead of
-its routed repair, with the sign-off's power of the workload (41.49 mW). The
-figures are estimates, because the SRAMs' share rests on the assumed 3 mW a
-macro and on the typical-only SRAM model.
+under the SRAMs at the north end of the straps. On run 21's final database the
+sign-off read 1.002% (7.01 mV) on VDD and 1.025% (7.17 mV) on VSS at this
+feed, within the block's share. The peaks lie under clock buffers beside the
+SRAMs, clkbuf_leaf_1_clk_core at (99.36, 149.85) um for VDD and
+clkbuf_leaf_3_g_lane[3].u_lane/_08483_ at (97.092, 149.58) um for VSS. Every
+IR figure of this section is an estimate, because the SRAMs' share rests on
+the assumed 3 mW a macro and on the typical-only SRAM model.
+
+The following table gives the drop at the alignments that were analysed on
+run 20's routed database ahead of its routed repair, with the sign-off's power
+of the workload (41.49 mW).
 
 =======================================  =================================  ==========  ==========
 Alignment                                Lowest strap of each rail (um)     VDD         VSS
@@ -385,41 +446,44 @@ Standard-cell power is the total less the SRAMs' figure.
 Figure                            Value      Source                                      Run
 ================================  =========  ==========================================  =========
 SRAM power for IR analysis        3 mW each  specification, floorplan section            every run
-Total, sustained workload         41.50 mW   sign-off power analysis at TT               run 18
-SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 18
-Standard cells and SRAM model     29.50 mW   sign-off power analysis, all instances      run 18
-Standard cells                    25.18 mW   total less the SRAMs                        run 18
-Clock network                     4.27 mW    sign-off power analysis at TT               run 18
-Leakage                           0.57 mW    sign-off power analysis at TT               run 18
+Total, sustained workload         41.50 mW   sign-off power analysis at TT               run 21
+SRAMs, sustained workload         16.33 mW   4.33 mW from the SRAM model, 12 mW assumed  run 21
+Standard cells and SRAM model     29.50 mW   sign-off power analysis, all instances      run 21
+Standard cells                    25.17 mW   total less the SRAMs                        run 21
+Clock network                     4.21 mW    sign-off power analysis at TT               run 21
+Leakage                           0.58 mW    sign-off power analysis at TT               run 21
 ================================  =========  ==========================================  =========
 
-Release 1.1 (run 16) read 43.27 mW in total, 26.94 mW of standard cells and
-5.81 mW of clock network. The standard-cell figure of release 1.2 misses the
-release's own target of 24.2 mW (section 1).
+Release 1.2 (run 18) read 41.50 mW in total, 25.18 mW of standard cells and
+4.27 mW of clock network, and release 1.1 (run 16) 43.27, 26.94 and 5.81 mW.
+The standard-cell figure still misses release 1.2's target of 24.2 mW
+(section 1).
 
 The following table gives the power of the two windows of the bench's sustained
-workload on the final database of run 18, with extracted parasitics at the
-typical corner (scripts/power_ratio.py). SRAM power is kept apart. The idle
-standard-cell power is 2.49% of the load figure, against the specification's
-limit of 15%.
+workload on the final database of run 21, with extracted parasitics at the
+typical corner (scripts/power_ratio.py). SRAM power is kept apart, and it is an
+estimate. The idle standard-cell power is 2.50% of the load figure, against
+the specification's limit of 15% (2.49% in release 1.2, run 18).
 
 =====================  ===================  ==========  ==========
 Window                 Standard cells (mW)  Clock (mW)  SRAMs (mW)
 =====================  ===================  ==========  ==========
-load, 9.4 to 54.9 us   20.780               3.285       4.191
-idle, 55.9 to 59.0 us  0.517                0.328       0.516
+load, 9.4 to 54.9 us   20.808               3.268       4.191
+idle, 55.9 to 59.0 us  0.520                0.332       0.516
 =====================  ===================  ==========  ==========
 
 8. Hand-off views
 =================
 
-make signoff builds the hand-off views of release 1.2 from the final database
+make signoff builds the hand-off views of release 1.3 from the final database
 into build/lp/handoff (make lp-views), reads them back as make views-check
 does, and compares the abstract's checksum with release 1.1's (make
-lp-lef-check). make lp-views-slack times release 1.2's hand-off constraints
-against the block's own (section 8.4). make eco1-views and make views build
-the views of release 1.1 into build/eco1/views and of release 1.0 into
-build/views. The release notes list the files of run 18 with their checksums.
+lp-lef-check). In run 21 every check of the views passed, and the abstract's
+checksum equals release 1.1's. make lp-views-slack times release 1.3's
+hand-off constraints against the block's own (section 8.4). make eco1-views
+and make views build the views of release 1.1 into build/eco1/views and of
+release 1.0 into build/views. The release notes list the hand-off files with
+their checksums.
 
 The following table gives each file with the corner and parasitics it rests on.
 
@@ -456,11 +520,19 @@ south edge up to 151.799 um, and M8 and M9 are left free. This is the extent
 of release 1.1's shapes. The final stage draws one rectangle on every
 obstructed layer to it (ABSTRACT_OBSTRUCTION) and stops if any shape of the
 layout lies outside, so that the abstract stays release 1.1's byte for byte.
-The shapes of release 1.2 end lower, at 151.403 um in run 18, as
-write_abstract_lef reads them from the final database without the setting.
+
+The router can still take a wire into the die's margin above the SRAMs, so a
+fence stage runs ahead of the final stage. It obstructs every routing layer
+above the extent, routes again inside it each net that had a wire outside, and
+removes the obstructions. In run 21 it found one net, the clock net
+clknet_2_2_0_g_lane[3].u_lane/_08482_ with an M4 wire at y = 152.22 um, and
+routed it again in one router session of six passes. The layout's shapes
+then end at 151.754 um, as write_abstract_lef reads them from run 21's final
+database without the setting, against 151.403 um in release 1.2 (run 18).
+
 make views-check places the abstract on track in a test top, joins M8 straps at
-a 40 um pitch to its M7 pins (60 via stacks for VDD and 80 for VSS in runs 13
-and 18) and routes one net to a pin on each edge without a violation. The
+a 40 um pitch to its M7 pins (60 via stacks for VDD and 80 for VSS in runs 13,
+18 and 21) and routes one net to a pin on each edge without a violation. The
 make views-check-bad, run on the views of run 13, shows the same check failing
 on a copy of the abstract whose supply pins were moved to M8, the text check of
 section 8.4 failing on the block's own SDC and on one corner's raw
@@ -474,15 +546,15 @@ Each model is written in an OpenROAD session of its own corner, because with
 both corners loaded the fast model takes the slow clock-to-output. The models
 are in func mode and come from the block's constraints without
 set_driving_cell, which write_timing_model would otherwise count into every
-input arc. The following table gives the arcs of run 18, whose counts are the
-same at both corners and as in runs 13 and 16. The insertion delays are the
+input arc. The following table gives the arcs of run 21, whose counts are the
+same at both corners and as in runs 13, 16 and 18. The insertion delays are the
 rising values of the model's minimum and maximum clock tree paths.
 
 =========  =====  ====  ===============  ===================  ===================
 Clock      Setup  Hold  Clock-to-output  Insertion, SS (ps)   Insertion, FF (ps)
 =========  =====  ====  ===============  ===================  ===================
-clk_core   154    153   154              306 to 402           180 to 241
-clk_ctrl   31     30    30               348 to 382           205 to 226
+clk_core   154    153   154              281 to 409           176 to 248
+clk_ctrl   31     30    30               341 to 376           199 to 218
 =========  =====  ====  ===============  ===================  ===================
 
 The resets carry a setup arc only, since their hold paths are false. No arc is
@@ -510,43 +582,48 @@ does not see. The hand-off files count it from the clock port instead, with that
 register's clock arrival added to an input delay and taken from an output delay.
 A -max delay takes the late arrival at SS, and a -min delay the early arrival at
 FF, since setup binds at the one and hold at the other. The following table
-gives the arrivals of run 18.
+gives the arrivals of run 21, which are estimates for clk_core.
 
 =======  =========  ====================  =====================
 Mode     Clock      Late at SS (ps)       Early at FF (ps)
 =======  =========  ====================  =====================
-func     clk_core   387.894               200.896
-func     clk_ctrl   388.120               200.026
-shift    clk_core   405.709               201.626
-shift    clk_ctrl   388.120               198.633
+func     clk_core   371.017               193.943
+func     clk_ctrl   393.589               198.619
+shift    clk_core   397.331               193.348
+shift    clk_ctrl   376.895               194.492
 =======  =========  ====================  =====================
 
-In func mode, for example, the channel inputs carry -max 797.894 ps and -min
-200.896 ps, and ch_tready carries -max 22.106 ps and -min -200.896 ps. In
-release 1.1 (run 16) the same ports carried -max 844.305 ps and -min
-220.612 ps, and -max -24.305 ps and -min -220.612 ps. The make rule checks the
+In func mode, for example, the channel inputs carry -max 781.017 ps and -min
+193.943 ps, and ch_tready carries -max 38.983 ps and -min -193.943 ps. In
+release 1.2 (run 18) the same ports carried -max 797.894 ps and -min
+200.896 ps, and -max 22.106 ps and -min -200.896 ps. The make rule checks the
 text of each file, and fails it on a command other than SDC, a variable or
 tool path, a reference pin, or a signal port without both bounds.
 
-make lp-views-slack times the final database of release 1.2 with the block's
+make lp-views-slack times the final database of release 1.3 with the block's
 constraints and with the hand-off file of each mode, one file and one corner a
 session, and compares the slack of every port. make views-slack and make
 eco1-views-slack do the same for release 1.0's files and for release 1.1's
 files on the ECO's database. Setup slack at SS and hold slack at FF agree port
-by port within 0.01 ps in both modes and all three releases, as the following
+by port within 0.01 ps in both modes and all four releases, as the following
 table gives (release 1.0 from runs 13 and 16 alike, release 1.1 from run 16,
-release 1.2 from run 18). The same ports are compared and left untimed in every
-release. The comparison fails on a copy of release 1.0's func file whose first
-late input delay was changed.
+release 1.2 from run 18, release 1.3 from run 21's final database and hand-off
+files). Releases 1.0 to 1.2 compare the same ports. Release 1.3 compares as
+many in func mode and 17 fewer in shift mode, which its two files leave
+untimed alike. In shift mode every bit of ctl_rdata is untimed in release 1.3,
+because its registers lost their reset and now load through a clock gate of
+u_csr (see below). The comparison
+fails on a copy of release 1.0's func file whose first late input delay was
+changed.
 
-=======  =============  ==============  ===============  ============  ============  ============
-Mode     Check          Ports compared  Untimed in both  Largest, 1.0  Largest, 1.1  Largest, 1.2
-=======  =============  ==============  ===============  ============  ============  ============
-func     setup at SS    407             13               0.0006 ps     0.0002 ps     0.0004 ps
-func     hold at FF     405             15               0.0003 ps     0.0003 ps     0.0004 ps
-shift    setup at SS    93              327              0.0020 ps     0.0010 ps     0.0010 ps
-shift    hold at FF     91              329              0.0003 ps     0.0004 ps     0.0002 ps
-=======  =============  ==============  ===============  ============  ============  ============
+=======  =============  ==============  ===============  ============  ============  ============  ============
+Mode     Check          Ports compared  Untimed in both  Largest, 1.0  Largest, 1.1  Largest, 1.2  Largest, 1.3
+=======  =============  ==============  ===============  ============  ============  ============  ============
+func     setup at SS    407             13               0.0006 ps     0.0002 ps     0.0004 ps     0.0002 ps
+func     hold at FF     405             15               0.0003 ps     0.0003 ps     0.0004 ps     0.0003 ps
+shift    setup at SS    93 (1.3: 76)    327 (1.3: 344)   0.0020 ps     0.0010 ps     0.0010 ps     0.0010 ps
+shift    hold at FF     91 (1.3: 74)    329 (1.3: 346)   0.0003 ps     0.0004 ps     0.0002 ps     0.0004 ps
+=======  =============  ==============  ===============  ============  ============  ============  ============
 
 In shift mode scan_en holds every scan flip-flop on its scan input, so the
 functional inputs reach no register. OpenSTA also passes no clock edge through
