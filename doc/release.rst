@@ -99,7 +99,7 @@ The items open at release 1.2 (section 2.5) stand. Also open:
   new layout, and no attempt has been made on them yet. Standard-cell power
   and mean arrival miss them after three attempts on release 1.2.
 * make signoff of release 1.3 has not run from an empty build folder.
-* DRC was read on sign-off's own sample of 64 of the 320 windows only.
+* DRC was read on three samples, 160 of the 320 windows (README, open items).
 
 2. Release 1.2
 ==============

@@ -164,7 +164,8 @@ of release 1.2, each with its figure and cause.
 Run 21 did not start from an empty build folder, so make signoff of release
 1.3 as one run from a clean checkout has not been made. The stages it took from
 run 20 matched their content stamps. signoff run --release was not run, since
-goals are open. No further DRC seeds were run, so 256 of the 320 windows of run
-21's GDS were not checked. No attempt has been made yet on clock skew, hold or
+goals are open. Two more DRC samples (seeds 149 and 250) passed with no marker
+outside the stock classes, so with sign-off's own sample 160 of the 320 windows
+(50%) were checked (scripts/drc_windows.py) and 160 were not. No attempt has been made yet on clock skew, hold or
 the scan wire of the new layout. make lp-views-slack was run afterwards for the
 integration notes (see their section 8.4).

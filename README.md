@@ -153,8 +153,10 @@ the repair. Also open:
   hour (69 and 61 minutes in run 21), and a pin that loses its access point
   (DRT-1231) starts a new session. The flow's driver handles it, and the pins
   seen so far are listed, but the time is not bounded.
-- DRC: sign-off's sample of run 21's GDS covered 64 of the 320 windows, with no
-  marker outside the stock classes. Further seeds were not run.
+- DRC: sign-off's sample of run 21's GDS and two more (seeds 149 and 250, each
+  `signoff run signoff/stevia_zfp_lp.toml --only drc --seed N -j 2` with its own
+  --out) covered 160 of the 320 windows (50%, `scripts/drc_windows.py`), with
+  no marker outside the stock classes. The other 160 windows were not checked.
 - The run status_reset samples STATUS at 1, 2, 5, 6 and 11 or more core cycles
   after the fall, not at 3 or 4, and only its three trials with the fall after
   a clk_ctrl edge read at 2. The bench has twelve runs, the most that the
@@ -236,7 +238,8 @@ low-power settings, into build/lp. Once the netlist is written, `make
 check-resets` runs on it, and once the placement is written, its timing in both
 modes, the floorplan check and `signoff --early` on signoff/stevia_zfp_lp.toml
 run side by side. On a clean clone of e8d6f25 CI passed in 31 min 38 s beside
-run 20's detailed route at 14 threads, and on one of b78f8fc in 30 min 7 s with
+run 20's detailed route at 14 threads, on one of 93e0a06 in 29 min 3 s beside
+run 21's own checks and DRC samples, and on one of b78f8fc in 30 min 7 s with
 nothing else running, over the aim of 20 minutes (open items).
 
 With release 1.2's flow part, CI passed on clean clones of commit c3b5543 in
