@@ -17,17 +17,21 @@ TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CEL
 
 # The ECO stage repairs the routed database on extracted parasitics ahead of the final
 # stage; ECO=0 leaves it out. With ABSTRACT_OBSTRUCTION set, the fence stage routes again
-# inside that extent every net that the router took outside it.
+# inside that extent every net that the router took outside it. With TUNE_SKEW_PS or
+# TUNE_HOLD_PS set, the tune stage then changes threshold flavours without new wires.
 ECO            ?= 1
 ROUTED_DB      := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
-FINAL_INPUT    := $(if $(ABSTRACT_OBSTRUCTION),$(B)/5_fence.odb,$(ROUTED_DB))
+FENCED_DB      := $(if $(ABSTRACT_OBSTRUCTION),$(B)/5_fence.odb,$(ROUTED_DB))
+FINAL_INPUT    := $(if $(TUNE_SKEW_PS)$(TUNE_HOLD_PS),$(B)/5_tune.odb,$(FENCED_DB))
+TUNE_VARS      := TUNE_SKEW_PS TUNE_HOLD_PS TUNE_SETUP_FLOOR_PS TUNE_HOLD_FLOOR_PS
 
-.PHONY: cts grt route eco fence final gds views views-slack views-slack-bad signoff-1.0 signoff-checks
+.PHONY: cts grt route eco fence tune final gds views views-slack views-slack-bad signoff-1.0 signoff-checks
 
 cts:   $(B)/4_cts.odb
 grt:   $(B)/5_1_grt.odb
 route: $(B)/5_route.odb
 fence: $(B)/5_fence.odb
+tune:  $(B)/5_tune.odb
 final: $(B)/6_final.odb
 gds:   $(B)/6_final.gds
 views: $(V)/stevia_zfp.gds $(V)/stevia_zfp_slow.lib $(V)/stevia_zfp_fast.lib \
@@ -51,6 +55,9 @@ $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
 
 $(B)/stamps/fence.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/fence.tcl flow/unfence.tcl flow/eco_route.tcl flow/eco_route.py $(ECO_ACCESS_PINS),$(BACKEND_VARS) ROUTE_THREADS ABSTRACT_OBSTRUCTION ECO_ACCESS_PINS)
+
+$(B)/stamps/tune.sha: $(FENCED_DB) FORCE
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/tune.tcl,$(BACKEND_VARS) $(TUNE_VARS))
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/final.tcl,$(BACKEND_VARS) ABSTRACT_OBSTRUCTION)
@@ -123,6 +130,15 @@ $(B)/5_fence.odb: $(B)/stamps/fence.sha
 	NO_ACCESS_PINS=$(B)/fence_no_access.txt ATTEMPTS=3 $(PYTHON_EXE) flow/eco_route.py
 	IN_DB=$(B)/5_fence_route.odb.tmp OUT_DB=$@.tmp \
 	  $(OPENROAD) -log $(LOGS)/5_unfence.log flow/unfence.tcl
+	mv $@.tmp $@
+
+# Threshold flavours share one layout, so the tune stage narrows the clock skew and mends
+# short hold paths with no wire changed and no router run.
+$(B)/5_tune.odb: $(B)/stamps/tune.sha
+	IN_DB=$(FENCED_DB) OUT_SPEF=$(B)/5_tune.spef \
+	  $(OPENROAD) -log $(LOGS)/5_tune_extract.log flow/extract.tcl
+	IN_DB=$(FENCED_DB) IN_SPEF=$(B)/5_tune.spef OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_tune.log flow/tune.tcl
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

@@ -34,7 +34,12 @@ LP_HOLD_CELLS  := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75
 # Release 1.1's obstruction extent, which covers every shape of the new layout
 LP_OBSTRUCTION := 0 0 198.342 151.799
 
-LP_SETTINGS    := CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
+# Threshold flavours on the routed database. Sign-off holds the clock skew to 100 ps and
+# hold at FF to 6 ps, and the tune stage aims 5 ps and 2 ps inside them, while setup keeps
+# 7 ps against its goal of 5 and no hold path goes negative on the way.
+LP_TUNE        := TUNE_SKEW_PS=95 TUNE_HOLD_PS=8 TUNE_SETUP_FLOOR_PS=7 TUNE_HOLD_FLOOR_PS=0
+
+LP_SETTINGS    := $(LP_TUNE) CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
                   CTS_OPTIONS=-dont_use_dummy_load SINKS_TO_LEAVES=1 DELAY_CELL=$(LP_DELAY_CELL) \
                   'CLOCK_SIZES=$(LP_SIZES)' 'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest \
                   ROUTED_HOLD_MARGIN_PS=$(LP_ROUTED_HOLD) ECO_ACCESS_PINS=$(LP_ACCESS_PINS) \
