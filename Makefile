@@ -237,13 +237,18 @@ clock-slew-tt:
 # (POWER_ACTIVITY, its activity/activity.tcl), on POWER_SPEF if given. clock-causes gives
 # the clock power by level and cell type, the insertion by gate, the balancing buffers and
 # the hold buffers of a routed database (CAUSES_DB, CAUSES_SPEF) with sign-off's power table
-# of the same database (CAUSES_POWER, its power/instances.tsv).
+# of the same database (CAUSES_POWER, its power/instances.tsv). scan-order gives the scan
+# wire that a new order of each chain would reach on ORDER_DB, keeping each chain's ends,
+# its buffered links and its hops between clock leaves, and writes the scan inputs that
+# would move. No stage applies the list yet.
 BRANCH_DB      ?= $(B)/4_cts.odb
 POWER_DB       ?= $(B)/4_cts.odb
 CAUSES_DB      ?= $(B)/6_final.odb
 CAUSES_SPEF    ?= $(B)/6_final.spef
 
-.PHONY: clock-branches power-estimate clock-causes
+ORDER_DB       ?= $(B)/6_final.odb
+
+.PHONY: clock-branches power-estimate clock-causes scan-order
 
 clock-branches:
 	@mkdir -p $(REPORTS)
@@ -260,6 +265,11 @@ clock-causes:
 	@mkdir -p $(REPORTS)
 	IN_DB=$(CAUSES_DB) IN_SPEF=$(CAUSES_SPEF) POWER_TSV=$(CAUSES_POWER) \
 	  $(OPENROAD) scripts/clock_causes.tcl | tee $(REPORTS)/clock_causes.txt
+
+scan-order:
+	@mkdir -p $(REPORTS)
+	IN_DB=$(ORDER_DB) OUT_LIST=$(REPORTS)/scan_order.txt openroad -python -no_splash -exit scripts/scan_order.py \
+	  | tee $(REPORTS)/scan_order.log
 
 # The databases are read as they stand, so drawing a picture never restarts the flow.
 # PICTURE_RUN names the run in the titles, for example PICTURE_RUN="run 6".
