@@ -382,6 +382,21 @@ of 151.799 um, and the fence stage routed it inside in one session of 61
 minutes (record of run 21). The route changed that net's delay after the
 repair, and hold at FF at one of its sinks fell from +7 to +0.7 ps.
 
+With TUNE_SKEW_PS or TUNE_HOLD_PS set, a tune stage follows (flow/tune.tcl).
+The three threshold flavours of an ASAP7 cell differ only in their implant
+layers, so a cell can change flavour on the routed database with no wire
+changed and no router run. The stage reads its own extraction and first
+narrows the spread of register clock arrivals at SS. It takes the latest
+register's clock path from the port down and gives SLVT to the first cell
+whose registers all lie well above the earliest arrival, or RVT to the first
+such cell over the earliest register, and keeps a change only if the spread
+falls and setup and hold stay above TUNE_SETUP_FLOOR_PS and TUNE_HOLD_FLOOR_PS.
+It then takes each endpoint under TUNE_HOLD_PS at FF and gives slower flavours
+to the cells of its path back to the launching register, keeping a change only
+if that endpoint gains and setup stays above its floor. Many of the shortest
+hold paths are scan links, where the launching register's output drives the
+next scan input directly, so the launching register is among the cells tried.
+
 The following table gives the global route of run 13, ahead of its repair.
 
 =====  ============  ============  ==========  ========

@@ -10,27 +10,30 @@ STEVIA-ZFP integration notes
 ========
 
 stevia_zfp is one flat hard macro with four SRAMs, timed at 983.04 MHz. The
-hand-off is release 1.3, the final database of run 21. Run 21 ran make
+hand-off is release 1.3, the final database of run 22. Run 22 ran make
 lp-lef-check and make signoff-lp, the targets of make signoff, in a clean clone
-of commit 2fc5774 that held run 20's build folder. Every stage up to the
-routed database matched its content stamp, so make kept run 20's routed
-database and ran the routed repair, the fence stage (section 8.2), the final
-stage, the views and the sign-off. The hand-off views of section 8 come from
-run 21's final database. Outline, pins and abstract are those of releases 1.0
-to 1.2. Every figure below names the run that produced it, and a figure that
-rests on the typical-only SRAM model is marked as an estimate.
+of commit b875831 that held run 21's build folder. Every stage up to the fence
+stage (section 8.2) matched its content stamp, so make kept run 21's database
+and ran the tune stage, the final stage, the views and the sign-off. The tune
+stage changed the threshold flavour of 29 cells of run 21's layout and no
+wire, so the shapes, the abstract and the parasitics' wires are run 21's. The
+hand-off views come from run 22's final database. Against run 21's, the
+functional constraints moved by up to 3.2 ps on 618 of 1,297 lines and the
+shift constraints did not change. Figures below that name run 21 were not
+measured again on run 22. Outline, pins and abstract are those of releases
+1.0 to 1.2. Every figure below names the run that produced it, and a figure
+that rests on the typical-only SRAM model is marked as an estimate.
 
 Release 1.3 is not signed off. Its sign-off ended in SIGNOFF FAIL with 28
 checks passed and its goals failed. Two goals of release 1.2 are still missed,
 standard-cell power (25.17 mW against 24.2 mW) and the mean clock arrival of
-clk_core at SS (344.9 ps against 300 ps, an estimate). Two more are missed on
-the new layout, clock skew (113.5 ps against 100 ps, 79.0 ps in release 1.2)
-and hold at FF (+0.7 ps against +6 ps). The release's layout targets pass on
-1,006 hold cells (limit 1,348) and fail on 30.24 mm of scan chains (limit
-30 mm), so make signoff-lp fails. The four goals and the scan wire stand in
-signoff/pending. The project's own checks passed on the final database
-(four-state reset, SLVT share, scan shift and idle power ratio). The release
-notes (section 1) give the verdicts.
+clk_core at SS (340.4 ps against 300 ps, an estimate). Clock skew (94.5 ps
+against 100 ps) and hold at FF (+7.9 ps against +6 ps) meet their goals. The
+release's layout targets pass on 1,006 hold cells (limit 1,348) and fail on
+30.24 mm of scan chains (limit 30 mm), so make signoff-lp fails. The two goals
+and the scan wire stand in signoff/pending. The project's own checks passed on
+the final database (four-state reset, SLVT share, scan shift and idle power
+ratio). The release notes (section 1) give the verdicts.
 
 1.1 Changes from release 1.2
 ----------------------------
@@ -86,15 +89,12 @@ of runs 20 and 21). The following changes reach the chip team.
   8.4, by 1.4 to 16.9 ps, the most on the -max delays of clk_core in func mode.
   The channel inputs, for example, carry -max 781.017 ps and -min 193.943 ps
   in func mode, against 797.894 ps and 200.896 ps in release 1.2.
-* Clock slew at TT is 46.5 ps against 60 ps, setup at SS +10.0 ps and hold
-  at FF +0.7 ps (run 21), against 55.6 ps, +15.9 ps and +6.2 ps in release
-  1.2 (run 18). The hold endpoint is g_lane[3].u_lane/store10[2] on lane 3's
-  gated clock tree, a net of which the fence stage routed again after the
-  routed repair (section 8.2). Hold at FF keeps the 8 ps uncertainty of the
-  block's constraints but not the 6 ps that release 1.2 kept for the chip's
+* Clock slew at TT is 46.5 ps against 60 ps, setup at SS +18.9 ps and hold
+  at FF +7.9 ps (run 22), against 55.6 ps, +15.9 ps and +6.2 ps in release
+  1.2 (run 18). Hold at FF keeps the 6 ps that release 1.2 kept for the chip's
   flat timing, which reads hold inside a block a few ps worse than the block
-  alone. The chip team must check hold at FF in its own flat timing of the
-  block until a later release repairs it (signoff/pending).
+  alone. 29 cells are of another threshold flavour than the flow's repair
+  chose (section 8.2), among them 5 clock cells, 4 of them SLVT.
 * The timing models of releases 1.2 and 1.3 were not compared pin by pin
   (scripts/lib_diff.py), because that comparison reads both releases' files
   and release 1.2's hand-off files are no longer kept. The moves above are
@@ -529,6 +529,12 @@ clknet_2_2_0_g_lane[3].u_lane/_08482_ with an M4 wire at y = 152.22 um, and
 routed it again in one router session of six passes. The layout's shapes
 then end at 151.754 um, as write_abstract_lef reads them from run 21's final
 database without the setting, against 151.403 um in release 1.2 (run 18).
+
+A tune stage follows the fence stage and changes only threshold flavours, which
+share one layout apart from the implant layers. In run 22 it gave SLVT to 4
+clock cells over the latest branches and RVT to one over the earliest, and RVT
+to 23 registers that launch the shortest hold paths and to one AND2 cell
+(record of run 22).
 
 make views-check places the abstract on track in a test top, joins M8 straps at
 a 40 um pitch to its M7 pins (60 via stacks for VDD and 80 for VSS in runs 13,

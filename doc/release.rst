@@ -18,61 +18,59 @@ height that the integration notes allow (section 7.1 there). The layout is new,
 made with release 1.2's flow and settings in the same outline, with the same
 pins and an abstract equal to release 1.1's byte for byte.
 
-Release 1.3 rests on run 21, make signoff of commit 2fc5774 in a clean clone
-with a copy of run 20's build folder. make found every stage up to run 20's
-routed database unchanged by its content stamp and built the routed repair,
-the fence stage, the final stage, the views and the sign-off. The release
-commit differs from 2fc5774 in documents, runs/ and signoff/, so make signoff
+Release 1.3 rests on run 22, make signoff of commit b875831 in a clean clone
+with a copy of run 21's build folder. make found every stage up to run 21's
+fence stage unchanged by its content stamp and built the tune stage, the final
+stage, the views and the sign-off. Run 21 had built the routed repair and the
+fence stage on run 20's routed database. The release commit differs from
+b875831 in documents, runs/, signoff/pending and a reading aid, so make signoff
 from it runs the same flow. **Release 1.3 is not signed off.** Its sign-off
-passed every check of the specification's limits and failed goals on four of
+passed every check of the specification's limits and failed goals on two of
 release 1.2's targets, which stand in signoff/pending with the scan wire of the
-layout targets. The following table gives the verdicts of run 21.
+layout targets. The following table gives the verdicts of run 22.
 
 ==============================================  ==============================  ===========
 Run                                             Verdict                         Run time
 ==============================================  ==============================  ===========
-make signoff, routed repair to the views        ends clean                      156 min
+make signoff, tune stage to the views           ends clean                      23 min
 make signoff, lp-lef-check                      abstract equal to 1.1's         0 s
 make signoff, sign-off of stevia_zfp_lp         SIGNOFF FAIL, 28 passed         29 min
-make signoff, own checks                        4 of 4 pass                     38 min
+make signoff, own checks                        4 of 4 pass                     47 min
 make signoff, layout targets                    hold cells pass, scan wire      --
                                                 fails (30.24 mm)
 ==============================================  ==============================  ===========
 
-The sign-off failed goals on standard-cell power, mean arrival, clock skew and
-hold at FF. Record passed (22 of 22 figures within 2% of release 1.2's rows in
-runs/signoff.csv), so no --record run was made. The run time of the routed
-repair to the views leaves out a first start of the fence stage, stopped after
-79 minutes (record of run 21, section 3).
+The sign-off failed goals on standard-cell power and mean arrival. Record
+passed (22 of 22 figures within 2% of release 1.2's rows in runs/signoff.csv),
+so no --record run was made.
 
 1.1 Targets
 -----------
 
 Release 1.3 keeps release 1.2's targets beside every limit of the
-specification, as the following table gives with the figures of run 21. Power
+specification, as the following table gives with the figures of run 22. Power
 figures are at TT on the workload and rest on the typical-only SRAM model, so
 they are estimates.
 
 =================================  =====================  ====================  ==============
-Target                             Release 1.2 and 1.3    Run 21                Run 18
+Target                             Release 1.2 and 1.3    Run 22                Run 18
 =================================  =====================  ====================  ==============
-Standard-cell power                at most 24.2 mW        25.170 mW (missed)    25.175 mW
-Clock network power                at most 4.4 mW         4.209 mW              4.267 mW
-clk_core mean arrival at SS        at most 0.300 ns       0.3449 ns (missed)    0.3597 ns
-Clock skew                         at most 0.100 ns       0.1135 ns (missed)    0.0790 ns
+Standard-cell power                at most 24.2 mW        25.171 mW (missed)    25.175 mW
+Clock network power                at most 4.4 mW         4.211 mW              4.267 mW
+clk_core mean arrival at SS        at most 0.300 ns       0.3404 ns (missed)    0.3597 ns
+Clock skew                         at most 0.100 ns       0.0945 ns             0.0790 ns
 Hold buffers, by name              at most 1,348          1,006                 1,025
 Scan chain wire                    at most 30 mm          30.24 mm (missed)     29.73 mm
-Setup at SS, every mode            at least +5 ps         +10.0 ps              +15.9 ps
-Hold at FF, every mode             at least +6 ps         +0.72 ps (missed)     +6.17 ps
+Setup at SS, every mode            at least +5 ps         +18.9 ps              +15.9 ps
+Hold at FF, every mode             at least +6 ps         +7.86 ps              +6.17 ps
 Clock slew at TT                   at most 57 ps          46.48 ps              55.62 ps
 Static IR drop, each rail          at most 1.5%           1.025%                0.85% (3% bar)
 Abstract                           release 1.1's bytes    equal                 equal
 =================================  =====================  ====================  ==============
 
-Hold at FF is within the specification, whose 8 ps uncertainty it keeps, but
-not within the 6 ps that the chip's flat timing can take away. The fence stage
-routed a clock net of lane 3 again after the routed repair had left +7 ps, and
-g_lane[3].u_lane/store10[2], a sink of that net, lost the margin.
+Run 21 read clock skew 0.1135 ns and hold at FF +0.72 ps on the same wires. The
+tune stage changed the threshold flavour of 5 clock cells and 24 registers and
+data path cells, with no wire changed (record of run 22).
 
 1.2 Changes for the chip team
 -----------------------------
@@ -86,7 +84,7 @@ timing models and constraints are new.
 
 make signoff writes the hand-off files of release 1.3 into build/lp/handoff.
 The following table is written by scripts/release_manifest.py from the views
-of run 21.
+of run 22.
 
 .. include:: release_files_1_3.rst
 
@@ -95,9 +93,10 @@ of run 21.
 
 The items open at release 1.2 (section 2.5) stand. Also open:
 
-* Clock skew, hold at FF and the scan wire miss release 1.2's targets on the
-  new layout, and no attempt has been made on them yet. Standard-cell power
-  and mean arrival miss them after three attempts on release 1.2.
+* Standard-cell power and mean arrival miss release 1.2's targets after three
+  attempts on release 1.2. The scan wire misses its target on the new
+  layout. make scan-order finds an order of 29.88 mm on the same placement,
+  which needs a routed repair that has not been run.
 * make signoff of release 1.3 has not run from an empty build folder.
 * DRC was read on three samples, 160 of the 320 windows (README, open items).
 

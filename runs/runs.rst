@@ -121,6 +121,9 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 21   2fc5774  1833cda  fence         --     --      --     --        0       --       1 clock net, 61 min route
 21   2fc5774  1833cda  final         +9.5   0       +0.7   --        0       --       flow extraction
 21   2fc5774  1833cda  sign-off      +10.0  0       +0.7   --        0       10,413   standard cells, four goals open
+22   b875831  1833cda  tune          +18.9  0       +8.0   --        --      --       29 cells change flavour
+22   b875831  1833cda  final         +18.9  0       +8.0   --        0       --       flow extraction
+22   b875831  1833cda  sign-off      +18.9  0       +7.9   --        0       10,413   standard cells, two goals open
 ===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -251,3 +254,5 @@ The runs that decided something have a record of their own:
 * 21_release_1_3.rst: the routed repair of run 20's database in one router
   session, the clock net outside the abstract and the fence stage, the hold
   that its route moved, and the sign-off of release 1.3.
+* 22_tune.rst: the tune stage, which mends clock skew and hold of release 1.3
+  by threshold flavour on the routed database, and the new sign-off.

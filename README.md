@@ -11,7 +11,7 @@ ports.
 ![Routed layout of stevia_zfp](doc/images/layout.png)
 
 The picture is drawn by `make layout-picture PICTURE_DB=build/lp/6_final.odb
-PICTURE_RUN="run 21, release 1.3"` from the final database of run 21, release
+PICTURE_RUN="run 22, release 1.3"` from the final database of run 22, release
 1.3. Standard cells are coloured by unit, the four SRAMs are outlined and named
 along the north edge, and the M7 supply straps are drawn in red over the
 lighter M5 and M6 straps. `make marker-picture` draws the detailed
@@ -38,56 +38,56 @@ database read 1.70% (VDD) and 1.67% (VSS). The integration notes (section 7)
 therefore require a height at which four straps of each rail cross the block,
 and sign-off feeds each rail at the worst such height.
 
-Release 1.3 rests on run 21, `make signoff` of commit 2fc5774. Run 21 took
-run 20's build folder, whose stages make found unchanged by their content
-stamps up to the routed database, and ran the routed repair, the new fence
-stage, the final stage, the views and the sign-off (record of run 21). The fence
-stage routes again, inside the abstract's extent, a clock net that the detailed
-route had taken over the SRAMs above it.
+Release 1.3 rests on run 22, `make signoff` of commit b875831. Run 22 took
+run 21's build folder, whose stages make found unchanged by their content
+stamps up to the fence stage, and ran the new tune stage, the final stage, the
+views and the sign-off (record of run 22). Run 21 had routed run 20's database
+through the routed repair and the fence stage, which routes again, inside the
+abstract's extent, a clock net that the detailed route had taken over the SRAMs
+above it. The tune stage then changes the threshold flavour of 5 clock cells
+and 24 registers and data path cells on the routed database, with no wire
+changed, which narrowed the register arrival spread from 113.5 to 94.5 ps and
+raised hold at FF from +0.7 to +8.0 ps in the flow's timing.
 
-**Release 1.3 is not signed off.** The sign-off of run 21 ended in SIGNOFF
+**Release 1.3 is not signed off.** The sign-off of run 22 ended in SIGNOFF
 FAIL with 28 checks passing. Every check of the specification's limits
-passed, IR drop at 1.5% among them, and goals failed on four of release 1.2's
-own targets: standard-cell power and mean clock arrival (missed by release 1.2
-too, after three attempts each), clock skew and hold at FF. They stand in
-signoff/pending with the scan wire of the layout targets. Hold at FF reads
-+0.7 ps, within the specification but under the 6 ps that the chip's flat
-timing can take away, because the fence stage routed a clock net of lane 3
-again after the routed repair had left +7 ps (record of run 21, section 4).
-Release 1.3 replaces release 1.2 as the hand-off, because it carries the two
-repairs at the ports and meets every limit of the specification, and the
-integration notes (section 1.1) state the hold margin that the chip must allow
-for.
+passed, IR drop at 1.5% among them, and goals failed on two of release 1.2's
+own targets, standard-cell power and mean clock arrival, each missed by
+release 1.2 too after three attempts. They stand in signoff/pending with the
+scan wire of the layout targets. Clock skew (94.5 ps) and hold at FF
+(+7.9 ps), which run 21 missed, now meet their goals. Release 1.3 replaces
+release 1.2 as the hand-off, because it carries the two repairs at the ports
+and meets every limit of the specification.
 
-The following table compares release 1.3 (run 21) with release 1.2 (run 18)
+The following table compares release 1.3 (run 22) with release 1.2 (run 18)
 on the targets that release 1.2 set itself. Power figures are at TT on the
 workload and include the SRAMs' part through the typical-only model, so they
 are estimates.
 
-| Target | Target value | Run 21, release 1.3 | Run 18, release 1.2 |
+| Target | Target value | Run 22, release 1.3 | Run 18, release 1.2 |
 |---|---|---|---|
 | Standard-cell power, power_mw - macro_power_mw | at most 24.2 mW | 25.17 mW (missed) | 25.18 mW (missed) |
 | Clock network power | at most 4.4 mW | 4.21 mW | 4.27 mW |
-| clk_core mean clock arrival at SS | at most 0.300 ns | 0.345 ns (missed) | 0.360 ns (missed) |
-| Clock skew (register arrival spread) | at most 0.100 ns | 0.114 ns (missed) | 0.079 ns |
+| clk_core mean clock arrival at SS | at most 0.300 ns | 0.340 ns (missed) | 0.360 ns (missed) |
+| Clock skew (register arrival spread) | at most 0.100 ns | 0.0945 ns | 0.079 ns |
 | Hold buffers by the repair's naming rule | at most 1,348 | 1,006 | 1,025 |
 | Scan chain wire, all chains | at most 30 mm, scan shift passing | 30.24 mm (missed), 8 chains shift | 29.73 mm |
-| Setup at SS, every mode | at least +5 ps | +10.0 ps | +15.9 ps |
-| Hold at FF, every mode | at least +6 ps | +0.7 ps (missed) | +6.2 ps |
+| Setup at SS, every mode | at least +5 ps | +18.9 ps | +15.9 ps |
+| Hold at FF, every mode | at least +6 ps | +7.9 ps | +6.2 ps |
 | Clock slew at TT | at most 57 ps | 46.5 ps | 55.6 ps |
 | Abstract | release 1.1's byte for byte | equal (`make lp-lef-check`) | equal |
 | Static IR drop, worst allowed height | at most 1.5% per rail | 1.02% (7.17 mV) | 0.85% (release 1.2's feed, 3% bar) |
 
-The following table compares the specification's targets with run 21 and with
+The following table compares the specification's targets with run 22 and with
 release 1.1 (run 16). Figures that include an SRAM arc or SRAM power rest on
 the typical-only SRAM model and are estimates.
 
-| Target | Specification | Run 21, release 1.3 | Run 16, release 1.1 | Check |
+| Target | Specification | Run 22, release 1.3 | Run 16, release 1.1 | Check |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 1,017 ps | WNS +10.0 ps (wt_tready to a clock-gate enable in u_stream_out) | +7.8 ps | sign-off slack |
+| Core clock, setup at SS with OCV | 1,017 ps | WNS +18.9 ps | +7.8 ps | sign-off slack |
 | Control clock | 2,034 ps | met | met | sign-off slack |
-| Hold at FF | 8 ps uncertainty | WNS +0.7 ps (+7.8 ps at SS, +12.1 ps at TT) | +9.0 ps | sign-off slack |
-| Port registers near the clock mean | 5% of the period (50.85 ps) | 46.6 ps at SS | 37.8 ps at SS | sign-off clocks |
+| Hold at FF | 8 ps uncertainty | WNS +7.9 ps (+9.8 ps at SS, +14.4 ps at TT) | +9.0 ps | sign-off slack |
+| Port registers near the clock mean | 5% of the period (50.85 ps) | 44.0 ps at SS | 37.8 ps at SS | sign-off clocks |
 | Clock slew | 60 ps | 46.5 ps at TT (u_stream_in/drop_event), 0 of 8,913 pins over | 53.7 ps at TT | sign-off clocks |
 | Slew, capacitance, fanout | Liberty and the SDC's limits | 0 pins over; worst slew 311.1 ps at SS against 320 ps | 0 pins over | sign-off electrical |
 | Uncertainty, port budgets, driver, load, derates | 30/8 ps, 410/510/915 ps, BUFx4, 5 fF, 5% | met; 20 ps more between the clocks | met | sign-off sdc, constrained, exceptions |
@@ -97,7 +97,7 @@ the typical-only SRAM model and are estimates.
 | Bit-exact against the model | all outputs | every bench run passes on RTL, synthesized and final netlists | pass | sign-off bench, gatesim |
 | Elimination step | at most 16 cycles | 15 cycles, ERU unit bench at commit 6c15864, not rerun since | same | unit bench |
 | Cells | at most 100,000 | 74,634 synthesized, 75,168 placed | 75,035 synthesized, 77,670 placed | sign-off size |
-| Idle standard-cell power | at most 15% of load | 2.50% (20.81 mW load, 0.52 mW idle, extracted) | 4.30% | `scripts/power_ratio.py` |
+| Idle standard-cell power | at most 15% of load | 2.51% (20.81 mW load, 0.52 mW idle, extracted) | 4.30% | `scripts/power_ratio.py` |
 | SLVT share | at most 32% | 1.12% | 0.74% | `scripts/vt_share.py` |
 | Static IR drop | 3% per rail, 1.5% for the block | 1.02% (7.17 mV) at the worst height that the integration notes allow, an estimate | 0.91% | sign-off ir |
 | Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes in sign-off's 64 of 320 windows; 0 shorts, 0 opens | clean in 249 of 320 windows | sign-off routing, drc, lvs |
@@ -133,21 +133,21 @@ the release run (release notes, section 4).
 
 ## Open items
 
-`signoff/pending` holds five rows of release 1.3 (stevia_zfp_lp), each with its
-figure from run 21 and its cause: standard-cell power (25.17 against 24.2 mW)
-and mean clock arrival (0.345 against 0.300 ns), each after three attempts on
-release 1.2; clock skew (0.114 against 0.100 ns), hold at FF (+0.7 against
-+6 ps) and the scan wire of the layout targets (30.24 against 30 mm), on which
-no attempt has been made yet. The next work is a hold repair after the fence
-stage, or the fence in the detailed route itself, so that no route follows
-the repair. Also open:
+`signoff/pending` holds three rows of release 1.3 (stevia_zfp_lp), each with
+its figure from run 22 and its cause: standard-cell power (25.17 against
+24.2 mW) and mean clock arrival (0.340 against 0.300 ns), each after three
+attempts on release 1.2, and the scan wire of the layout targets (30.24
+against 30 mm). `make scan-order` finds a chain order of 29.88 mm on the same
+placement that keeps every chain's ends, buffered links and hops between clock
+leaves, but it moves 1,207 scan inputs, so it needs a routed repair with its
+own router session, which has not been written or run. Also open:
 
-- Run 21 took run 20's build folder, so `make signoff` of release 1.3 has not
-  run from an empty build folder. Every stage up to the routed database matched
-  its content stamp, so make rebuilt nothing there, and the runs repeat at the
-  pinned thread counts.
+- Runs 21 and 22 took the build folders of runs 20 and 21, so `make signoff`
+  of release 1.3 has not run from an empty build folder. Every stage taken over
+  matched its content stamp, so make rebuilt nothing there, and the runs repeat
+  at the pinned thread counts.
 - `signoff run signoff/stevia_zfp_lp.toml --release` cannot pass while goals
-  are open, and was not run on run 21.
+  are open, and was not run on runs 21 and 22.
 - The router reworks most of the die in its first pass even for one net, so
   each router session of the routed repair or the fence stage costs about an
   hour (69 and 61 minutes in run 21), and a pin that loses its access point
@@ -157,6 +157,8 @@ the repair. Also open:
   `signoff run signoff/stevia_zfp_lp.toml --only drc --seed N -j 2` with its own
   --out) covered 160 of the 320 windows (50%, `scripts/drc_windows.py`), with
   no marker outside the stock classes. The other 160 windows were not checked.
+  Run 22 changes the threshold flavour of 29 cells of run 21's layout and no
+  wire, and only sign-off's own sample of 64 windows was read on its GDS.
 - The run status_reset samples STATUS at 1, 2, 5, 6 and 11 or more core cycles
   after the fall, not at 3 or 4, and only its three trials with the fall after
   a clk_ctrl edge read at 2. The bench has twelve runs, the most that the
@@ -178,8 +180,8 @@ target of the specification.
   outside the stock classes (`scripts/drc_windows.py`, record of run 16,
   section 7). The other 71 windows were not checked.
 - CI meets the aim of 20 minutes on the machine of run 16 (13 min 4 s on a
-  clean clone of bffa9df with nothing else running) but took 28 to 32 minutes
-  on the machine of runs 13 and 14 and of runs 20 and 21, most of it in
+  clean clone of bffa9df with nothing else running) but took 28 to 36 minutes
+  on the machine of runs 13 and 14 and of runs 20 to 22, most of it in
   synthesis and global placement (see Commands). The flow was not made faster,
   so the margin rests on the machine.
 - Three mutants survive the sign-off bench (29 of 30 and 18 of 20 caught):
@@ -239,8 +241,9 @@ check-resets` runs on it, and once the placement is written, its timing in both
 modes, the floorplan check and `signoff --early` on signoff/stevia_zfp_lp.toml
 run side by side. On a clean clone of e8d6f25 CI passed in 31 min 38 s beside
 run 20's detailed route at 14 threads, on one of 93e0a06 in 29 min 3 s beside
-run 21's own checks and DRC samples, and on one of b78f8fc in 30 min 7 s with
-nothing else running, over the aim of 20 minutes (open items).
+run 21's own checks and DRC samples, on one of b78f8fc in 30 min 7 s with
+nothing else running, and on one of b875831 in 35 min 28 s beside run 22's
+sign-off, over the aim of 20 minutes (open items).
 
 With release 1.2's flow part, CI passed on clean clones of commit c3b5543 in
 15 min 29 s and of ab4c74b in 10 min 34 s, each beside a flow run of release
@@ -268,18 +271,19 @@ hold buffers and scan wire). It is `make signoff-1.3`:
 lp-cts, lp-grt, lp-route, lp-final, lp-views, lp-views-slack), `make
 signoff-1.0` builds and signs off the default flow into build/flow, and `make
 layout-targets-bad` shows the layout targets failing on its database. The
-reading aids `make clock-branches`, `make power-estimate` and `make
-clock-causes` give the arrival by gate branch, a workload power estimate before
-sign-off, and the clock power, insertion and hold buffer causes of a routed
-database. Run 18 built release 1.2 in 177 minutes. Release 1.3 needs about 7
+reading aids `make clock-branches`, `make power-estimate`, `make
+clock-causes` and `make scan-order` give the arrival by gate branch, a workload
+power estimate before sign-off, the clock power, insertion and hold buffer
+causes of a routed database, and a shorter order of the scan chains. Run 18 built release 1.2 in 177 minutes. Release 1.3 needs about 7
 hours on this machine: run 20 took 165 minutes to its routed database (98 of
 them in the detailed route), and run 21 took 76 minutes for the routed repair,
 65 for the fence stage, 15 for the final stage and views and 29 for the
-sign-off. The detailed router holds up to 30 GB, so make signoff runs outside
+sign-off, and run 22 took 7 minutes for the tune stage. The detailed router holds up to 30 GB, so make signoff runs outside
 CI.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make fence`
-(nets routed outside ABSTRACT_OBSTRUCTION routed again inside it), `make final`,
+(nets routed outside ABSTRACT_OBSTRUCTION routed again inside it), `make tune`
+(threshold flavours for clock skew and hold, with no wire changed), `make final`,
 `make eco` (the repair round on the routed database ahead of the final stage,
 which release 1.0's build runs unless ECO=0 is given),
 `make views` (GDS, LEF, Liberty, netlist, SPEF and SDC of the hand-off, read
