@@ -23,8 +23,10 @@ with a copy of run 21's build folder. make found every stage up to run 21's
 fence stage unchanged by its content stamp and built the tune stage, the final
 stage, the views and the sign-off. Run 21 had built the routed repair and the
 fence stage on run 20's routed database. The release commit differs from
-b875831 in documents, runs/, signoff/pending and a reading aid, so make signoff
-from it runs the same flow. **Release 1.3 is not signed off.** Its sign-off
+b875831 in documents, runs/, signoff/pending, a reading aid and the banner and
+one unused line of flow/tune.tcl. The tune stage, run again with that file on
+run 21's database, wrote a database identical byte for byte to run 22's, so
+make signoff from the release commit runs the same flow. **Release 1.3 is not signed off.** Its sign-off
 passed every check of the specification's limits and failed goals on two of
 release 1.2's targets, which stand in signoff/pending with the scan wire of the
 layout targets. The following table gives the verdicts of run 22.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# tune.tcl: clock skew, scan order and hold on the routed database
+# tune.tcl: clock skew and hold by threshold flavour
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -10,9 +10,6 @@ read_spef -corner slow $::env(IN_SPEF)
 read_spef -corner fast $::env(IN_SPEF)
 read_sdc $::env(SDC_FILE)
 report_stage 5_tune_before
-
-set block [ord::get_db_block]
-set db [ord::get_db]
 
 # ----------------------------------------------------------------------------
 # Clock skew by threshold voltage
@@ -143,7 +140,6 @@ if {[info exists ::env(TUNE_SKEW_PS)]} {
     }
     puts [format "tune: %d clock cells changed flavour, spread %.1f ps" $swaps $width]
 }
-
 
 # ----------------------------------------------------------------------------
 # Hold by threshold voltage
