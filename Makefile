@@ -240,7 +240,7 @@ clock-slew-tt:
 # of the same database (CAUSES_POWER, its power/instances.tsv). scan-order gives the scan
 # wire that a new order of each chain would reach on ORDER_DB, keeping each chain's ends,
 # its buffered links and its hops between clock leaves, and writes the scan inputs that
-# would move. No stage applies the list yet.
+# would move; the scan stage (SCAN_REORDER=1) applies such a list to the fenced database.
 BRANCH_DB      ?= $(B)/4_cts.odb
 POWER_DB       ?= $(B)/4_cts.odb
 CAUSES_DB      ?= $(B)/6_final.odb
@@ -268,7 +268,7 @@ clock-causes:
 
 scan-order:
 	@mkdir -p $(REPORTS)
-	IN_DB=$(ORDER_DB) OUT_LIST=$(REPORTS)/scan_order.txt openroad -python -no_splash -exit scripts/scan_order.py \
+	IN_DB=$(ORDER_DB) OUT_LIST=$(REPORTS)/scan_order.txt openroad -python -no_splash -exit flow/scan_order.py \
 	  | tee $(REPORTS)/scan_order.log
 
 # The databases are read as they stand, so drawing a picture never restarts the flow.

@@ -17,20 +17,23 @@ TREE_VARS      := CLOCK_GATE_MASTER CTS_CLUSTER CTS_BUFFERS CTS_OPTIONS HOLD_CEL
 
 # The ECO stage repairs the routed database on extracted parasitics ahead of the final
 # stage; ECO=0 leaves it out. With ABSTRACT_OBSTRUCTION set, the fence stage routes again
-# inside that extent every net that the router took outside it. With TUNE_SKEW_PS or
-# TUNE_HOLD_PS set, the tune stage then changes threshold flavours without new wires.
+# inside that extent every net that the router took outside it. With SCAN_REORDER=1, the scan
+# stage then links each chain in a shorter order and routes the moved nets. With TUNE_SKEW_PS
+# or TUNE_HOLD_PS set, the tune stage then changes threshold flavours without new wires.
 ECO            ?= 1
 ROUTED_DB      := $(if $(filter 1,$(ECO)),$(B)/5_eco.odb,$(B)/5_route.odb)
 FENCED_DB      := $(if $(ABSTRACT_OBSTRUCTION),$(B)/5_fence.odb,$(ROUTED_DB))
-FINAL_INPUT    := $(if $(TUNE_SKEW_PS)$(TUNE_HOLD_PS),$(B)/5_tune.odb,$(FENCED_DB))
+SCANNED_DB     := $(if $(filter 1,$(SCAN_REORDER)),$(B)/5_scan.odb,$(FENCED_DB))
+FINAL_INPUT    := $(if $(TUNE_SKEW_PS)$(TUNE_HOLD_PS),$(B)/5_tune.odb,$(SCANNED_DB))
 TUNE_VARS      := TUNE_SKEW_PS TUNE_HOLD_PS TUNE_SETUP_FLOOR_PS TUNE_HOLD_FLOOR_PS
 
-.PHONY: cts grt route eco fence tune final gds views views-slack views-slack-bad signoff-1.0 signoff-checks
+.PHONY: cts grt route eco fence scan tune final gds views views-slack views-slack-bad signoff-1.0 signoff-checks
 
 cts:   $(B)/4_cts.odb
 grt:   $(B)/5_1_grt.odb
 route: $(B)/5_route.odb
 fence: $(B)/5_fence.odb
+scan:  $(B)/5_scan.odb
 tune:  $(B)/5_tune.odb
 final: $(B)/6_final.odb
 gds:   $(B)/6_final.gds
@@ -56,7 +59,10 @@ $(B)/stamps/eco.sha: $(B)/5_route.odb FORCE
 $(B)/stamps/fence.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/fence.tcl flow/unfence.tcl flow/eco_route.tcl flow/eco_route.py $(ECO_ACCESS_PINS),$(BACKEND_VARS) ROUTE_THREADS ABSTRACT_OBSTRUCTION ECO_ACCESS_PINS)
 
-$(B)/stamps/tune.sha: $(FENCED_DB) FORCE
+$(B)/stamps/scan.sha: $(FENCED_DB) FORCE
+	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/scan_order.py flow/scan_route.tcl flow/unfence.tcl flow/eco_route.tcl flow/eco_route.py $(ECO_ACCESS_PINS),$(BACKEND_VARS) ROUTE_THREADS ABSTRACT_OBSTRUCTION ECO_ACCESS_PINS HOLD_CELLS SCAN_HOLD_CELL SCAN_HOLD_MARGIN_PS)
+
+$(B)/stamps/tune.sha: $(SCANNED_DB) FORCE
 	$(call stamp,$< $(SDC_FILE) $(CORNER_SCRIPTS) flow/cut_rc.tcl flow/extract.tcl flow/tune.tcl,$(BACKEND_VARS) $(TUNE_VARS))
 
 $(B)/stamps/final.sha: $(FINAL_INPUT) FORCE
@@ -132,12 +138,31 @@ $(B)/5_fence.odb: $(B)/stamps/fence.sha
 	  $(OPENROAD) -log $(LOGS)/5_unfence.log flow/unfence.tcl
 	mv $@.tmp $@
 
+# The chains were stitched by clock leaf on the placement. The scan stage orders each chain
+# again on the routed database (flow/scan_order.py, keeping its ends, its links through hold
+# buffers and its hops between leaves), moves the scan inputs, gives new links short of hold
+# a delay cell and routes the moved nets inside the fence, as the fence stage does.
+$(B)/5_scan.odb: $(B)/stamps/scan.sha
+	IN_DB=$(FENCED_DB) OUT_LIST=$(B)/scan_order.txt \
+	  $(ODB_PYTHON) flow/scan_order.py 2>&1 | tee $(LOGS)/5_scan_order.log
+	IN_DB=$(FENCED_DB) SCAN_ORDER=$(B)/scan_order.txt OUT_DB=$(B)/5_scan_grt.odb.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_scan.log flow/scan_route.tcl
+	mv $(B)/5_scan_grt.odb.tmp $(B)/5_scan_grt.odb
+	@mkdir -p $(REPORTS)/scan
+	$(if $(ECO_ACCESS_PINS),cp $(ECO_ACCESS_PINS) $(B)/scan_no_access.txt,: > $(B)/scan_no_access.txt)
+	OPENROAD="$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))" REPORTS=$(REPORTS)/scan \
+	IN_DB=$(B)/5_scan_grt.odb OUT_DB=$(B)/5_scan_route.odb.tmp LOG=$(LOGS)/5_scan_route.log \
+	NO_ACCESS_PINS=$(B)/scan_no_access.txt ATTEMPTS=3 $(PYTHON_EXE) flow/eco_route.py
+	IN_DB=$(B)/5_scan_route.odb.tmp OUT_DB=$@.tmp \
+	  $(OPENROAD) -log $(LOGS)/5_scan_unfence.log flow/unfence.tcl
+	mv $@.tmp $@
+
 # Threshold flavours share one layout, so the tune stage narrows the clock skew and mends
 # short hold paths with no wire changed and no router run.
 $(B)/5_tune.odb: $(B)/stamps/tune.sha
-	IN_DB=$(FENCED_DB) OUT_SPEF=$(B)/5_tune.spef \
+	IN_DB=$(SCANNED_DB) OUT_SPEF=$(B)/5_tune.spef \
 	  $(OPENROAD) -log $(LOGS)/5_tune_extract.log flow/extract.tcl
-	IN_DB=$(FENCED_DB) IN_SPEF=$(B)/5_tune.spef OUT_DB=$@.tmp \
+	IN_DB=$(SCANNED_DB) IN_SPEF=$(B)/5_tune.spef OUT_DB=$@.tmp \
 	  $(OPENROAD) -log $(LOGS)/5_tune.log flow/tune.tcl
 	mv $@.tmp $@
 

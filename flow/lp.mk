@@ -39,7 +39,12 @@ LP_OBSTRUCTION := 0 0 198.342 151.799
 # 7 ps against its goal of 5 and no hold path goes negative on the way.
 LP_TUNE        := TUNE_SKEW_PS=95 TUNE_HOLD_PS=8 TUNE_SETUP_FLOOR_PS=7 TUNE_HOLD_FLOOR_PS=0
 
-LP_SETTINGS    := $(LP_TUNE) CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
+# The scan stage orders each chain again on the routed database. A new link gets an RVT
+# delay cell where the placement estimate of its hold at FF is under 10 ps, which the
+# tune stage and the extracted parasitics then judge as any other path.
+LP_SCAN        := SCAN_REORDER=1 SCAN_HOLD_CELL=HB1xp67_ASAP7_75t_R SCAN_HOLD_MARGIN_PS=10
+
+LP_SETTINGS    := $(LP_SCAN) $(LP_TUNE) CLOCK_GATE_MASTER=$(LP_GATE) CLOCK_PORT_BUFFER=$(LP_PORT_BUFFER) \
                   CTS_OPTIONS=-dont_use_dummy_load SINKS_TO_LEAVES=1 DELAY_CELL=$(LP_DELAY_CELL) \
                   'CLOCK_SIZES=$(LP_SIZES)' 'HOLD_CELLS=$(LP_HOLD_CELLS)' STITCH_TOUR=nearest \
                   ROUTED_HOLD_MARGIN_PS=$(LP_ROUTED_HOLD) ECO_ACCESS_PINS=$(LP_ACCESS_PINS) \
@@ -51,11 +56,11 @@ LP_CONFIG      := signoff/stevia_zfp_lp.toml
 # The settings reach the flow scripts through the environment, since make exports every
 # variable set on its command line. An exported but unset one would reach them empty.
 
-.PHONY: lp-place lp-cts lp-grt lp-route lp-final lp-views lp-views-slack lp-lef-check lp-checks signoff-lp signoff-1.3 \
+.PHONY: lp-place lp-cts lp-grt lp-route lp-scan lp-final lp-views lp-views-slack lp-lef-check lp-checks signoff-lp signoff-1.3 \
         layout-targets-bad
 
 # lp-STAGE builds STAGE of the low-power flow, for example make lp-cts.
-lp-place lp-cts lp-grt lp-route lp-final lp-views lp-views-slack:
+lp-place lp-cts lp-grt lp-route lp-scan lp-final lp-views lp-views-slack:
 	$(LP_MAKE) $(patsubst lp-%,%,$@) $(if $(filter lp-place,$@),timing check-floorplan)
 
 # The abstract must equal release 1.1's byte for byte (its checksum from the hand-off
