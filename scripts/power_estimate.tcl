@@ -9,6 +9,8 @@
 # them, since the timer would otherwise give every clock pin the full clock rate, gated or
 # not. Other new cells (repair and hold buffers) take the timer's propagated activity.
 # Parasitics come from IN_SPEF if given, else from global routing (GRT=1) or placement.
+# POWER_FLAVOUR=R gives every LVT and SLVT cell its RVT twin first, with no timing judged,
+# to bound what threshold flavours alone can save.
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners typ
@@ -16,6 +18,23 @@ foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner typ [string map {_SS_ _TT_} $lib]
 }
 read_db $::env(IN_DB)
+if {[info exists ::env(POWER_FLAVOUR)]} {
+    if {$::env(POWER_FLAVOUR) ne "R"} {
+        error "power_estimate: POWER_FLAVOUR must be R"
+    }
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base]} continue
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+        if {$twin eq "NULL"} {
+            error "power_estimate: $name has no RVT twin"
+        }
+        $inst swapMaster $twin
+        incr swapped
+    }
+    puts "power_estimate: $swapped cells in RVT"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
