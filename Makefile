@@ -46,9 +46,9 @@ ci:
 	echo "ci: $$passed passed, $$(( 2 - passed )) failed"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
 
-# make signoff builds and signs off release 1.3, the low-power layout (flow/lp.mk).
+# make signoff builds and signs off release 1.4, the low-power layout (flow/lp.mk).
 .PHONY: signoff
-signoff: signoff-1.3
+signoff: signoff-1.4
 
 ci-function:
 	signoff run signoff/stevia_zfp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function

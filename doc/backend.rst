@@ -382,6 +382,28 @@ of 151.799 um, and the fence stage routed it inside in one session of 61
 minutes (record of run 21). The route changed that net's delay after the
 repair, and hold at FF at one of its sinks fell from +7 to +0.7 ps.
 
+With SCAN_REORDER=1, a scan stage follows the fence stage (flow/scan_order.py
+and flow/scan_route.tcl). The chains are stitched by clock leaf on the
+placement, before the tree's repair and the legalization that follow move
+their flops. The stage orders each chain again on the routed database: it keeps
+the chain's first and last flop, every link through a hold buffer and every
+hop between clock leaves, finds the shortest path through each leaf's flops,
+and then reverses and moves whole blocks of a chain while its length falls.
+The scan inputs whose predecessor changed are moved to their new nets, and a
+new link whose hold at FF, on placement parasitics with the scan enable free,
+is under SCAN_HOLD_MARGIN_PS gets a SCAN_HOLD_CELL ahead of its scan input.
+Every net that gained or lost a pin, and the nets of each new cell and of the
+cells beside it, lose their wires, the fence obstructions of the fence stage
+are put back, and the router runs under flow/eco_route.py with the routed
+repair's list of pins before the obstructions are removed. The chains keep
+their ports, lengths and parity, so the shift check and the chain table of the
+integration notes follow the database. In run 23 the stage moved 1,207 scan inputs, added 24
+delay cells on 22 links (the worst at -17.7 ps on the estimate) and routed
+1,665 nets again in two router sessions of 65 and 77 minutes, the first
+stopped by a pin that lost its access point; the chains fell from 30.24 to
+29.88 mm, and hold at FF read +0.8 ps on the extraction, against +0.7 ps
+before (record of run 23).
+
 With TUNE_SKEW_PS or TUNE_HOLD_PS set, a tune stage follows (flow/tune.tcl).
 The three threshold flavours of an ASAP7 cell differ only in their implant
 layers, so a cell can change flavour on the routed database with no wire

@@ -10,32 +10,57 @@ STEVIA-ZFP integration notes
 ========
 
 stevia_zfp is one flat hard macro with four SRAMs, timed at 983.04 MHz. The
-hand-off is release 1.3, the final database of run 22. Run 22 ran make
-lp-lef-check and make signoff-lp, the targets of make signoff, in a clean clone
-of commit b875831 that held run 21's build folder. Every stage up to the fence
-stage (section 8.2) matched its content stamp, so make kept run 21's database
-and ran the tune stage, the final stage, the views and the sign-off. The tune
-stage changed the threshold flavour of 29 cells of run 21's layout and no
-wire, so the shapes, the abstract and the parasitics' wires are run 21's. The
-hand-off views come from run 22's final database. Against run 21's, the
-functional constraints moved by up to 3.2 ps on 618 of 1,297 lines and the
-shift constraints did not change. Figures below that name run 21 were not
-measured again on run 22. Outline, pins and abstract are those of releases
-1.0 to 1.2. Every figure below names the run that produced it, and a figure
-that rests on the typical-only SRAM model is marked as an estimate.
+hand-off is release 1.4, the final database of run 23. Run 23 ran make
+lp-final, make lp-lef-check and make signoff-lp in a clean clone of commit
+fb3d39b that held run 22's build folder. Every stage up to the fence stage
+(section 8.2) matched its content stamp, so make kept run 21's routed and
+fenced database and ran the scan stage, which orders the scan chains again and
+routes 1,665 nets anew, then the tune stage, the final stage, the views and the
+sign-off. The shapes, the abstract and the wires of every other net are run
+21's. Figures below that name run 21 or run 22 were not measured again on run
+23. Outline, pins and abstract are those of releases 1.0 to 1.3. Every figure
+below names the run that produced it, and a figure that rests on the
+typical-only SRAM model is marked as an estimate.
 
-Release 1.3 is not signed off. Its sign-off ended in SIGNOFF FAIL with 28
-checks passed and its goals failed. Two goals of release 1.2 are still missed,
-standard-cell power (25.17 mW against 24.2 mW) and the mean clock arrival of
-clk_core at SS (340.4 ps against 300 ps, an estimate). Clock skew (94.5 ps
-against 100 ps) and hold at FF (+7.9 ps against +6 ps) meet their goals. The
-release's layout targets pass on 1,006 hold cells (limit 1,348) and fail on
-30.24 mm of scan chains (limit 30 mm), so make signoff-lp fails. The two goals
-and the scan wire stand in signoff/pending. The project's own checks passed on
-the final database (four-state reset, SLVT share, scan shift and idle power
-ratio). The release notes (section 1) give the verdicts.
+Release 1.4 is not signed off. Its sign-off ended in SIGNOFF OPEN with 28
+checks passed and the goals check open. Two goals of release 1.2 are still
+missed, standard-cell power (25.17 mW against 24.2 mW) and the mean clock
+arrival of clk_core at SS (337.9 ps against 300 ps, an estimate). Clock skew
+(94.2 ps against 100 ps) and hold at FF (+8.1 ps against +6 ps) meet their
+goals. The release's layout targets pass on 29.88 mm of scan chains (limit
+30 mm) and 1,030 hold cells (limit 1,348). The two goals stand in
+signoff/pending. The project's own checks passed on the final database
+(four-state reset, SLVT share, scan shift and idle power ratio). The release
+notes (section 1) give the verdicts.
 
-1.1 Changes from release 1.2
+1.1 Changes from release 1.3
+----------------------------
+
+Release 1.4 is release 1.3's layout with its scan chains ordered again on the
+routed database (section 5 and section 8.2): the same RTL, outline, pins,
+clock tree and wires but for the scan stage's nets. The following changes reach
+the chip team.
+
+* Each chain keeps its ports, clock, length, first and last flop and parity,
+  but the order of its flops changed: 1,207 scan inputs moved. Test patterns
+  must be generated from release 1.4's netlist.
+* 24 RVT delay cells (HB1xp67_ASAP7_75t_R, named scan_hold<N>) sit ahead of
+  the scan inputs of 22 new links. With them the layout holds 1,030 hold
+  cells by the repair's naming rule (scripts/hold_buffers.py counts
+  scan_hold<N> too), against 1,006 in release 1.3.
+* The LEF is byte for byte release 1.3's (make lp-lef-check). The netlist,
+  GDS, SPEF, timing models and constraints are new.
+* Setup at SS is +18.4 ps, hold at FF +8.1 ps, clock skew 94.2 ps and the
+  mean arrival of clk_core at SS 337.9 ps (run 23), against +18.9 ps, +7.9 ps,
+  94.5 ps and 340.4 ps in release 1.3 (run 22). Port registers lie within
+  47.1 ps of the clk_core mean at SS (limit 50.85 ps), against 44.0 ps, so the
+  port delays of both constraint files move by a few ps. 30 cells are of
+  another threshold flavour than the flow's repair chose (section 8.2), among
+  them 6 clock cells, all SLVT.
+* The timing models and constraints of releases 1.3 and 1.4 were not compared
+  line by line.
+
+1.2 Changes from release 1.2
 ----------------------------
 
 Release 1.3 carries three repairs of the RTL. Its layout was made with release
@@ -101,7 +126,7 @@ of runs 20 and 21). The following changes reach the chip team.
   taken from the figures of run 18 that these notes give, so no table of arc
   changes by pin is given for release 1.3.
 
-1.2 Changes from release 1.1
+1.3 Changes from release 1.1
 ----------------------------
 
 Release 1.2 is a new layout of the frozen RTL in release 1.1's outline, with
@@ -184,7 +209,7 @@ following changes reach the chip team.
   FF +6.2 ps (run 18), against 53.7 ps, +7.8 ps and +9.0 ps in release 1.1
   (run 16).
 
-1.3 Changes from release 1.0
+1.4 Changes from release 1.0
 ----------------------------
 
 ECO 1 moved the clock pins of u_stream_in/beat_index[2] and [5] to a nearer
@@ -272,7 +297,7 @@ report's clock_arrival figure of the clock and corner in func mode, and shift
 mode reads the same. The chip balances its own tree against these insertion
 delays. The clk_core figures include the SRAMs' clock pins, whose load comes
 from the typical-only SRAM model, so they are estimates. The arrivals of
-releases 1.1 and 1.2 are given in sections 1.1 and 1.2.
+releases 1.1 and 1.2 are given in sections 1.2 and 1.3.
 
 =========  ==========  ==========  ==========
 Clock      SS (ps)     TT (ps)     FF (ps)
@@ -322,25 +347,28 @@ chain inverts at each stage, and a chain of odd length returns its input
 inverted. No chain mixes the two clocks, and no chain contains a reset
 synchronizer.
 
-The following table gives the chains of the final database of run 21, as the
-scan shift check traced them (scripts/scan_chains.py). The stitched length is
-the distance from flop to flop along the chain, 30.24 mm in all against
-29.73 mm in release 1.2 (run 18) and the 30 mm target of release 1.2. The
-check shifted patterns through every chain and read each one back unchanged.
-A shift takes 1,271 cycles of clk_core, as in releases 1.1 and 1.2.
+The following table gives the chains of the final database of run 23, as the
+layout targets' check traced them (scripts/scan_chains.py). The stitched length
+is the distance from flop to flop along the chain, 29.88 mm in all against
+30.24 mm in release 1.3 (run 22), 29.73 mm in release 1.2 (run 18) and the
+30 mm target of release 1.2. Release 1.4 keeps release 1.3's chain ports,
+lengths, clocks, ends and parity, and orders the flops within each chain
+anew. The scan shift check shifted patterns through every chain and read each
+one back unchanged. A shift takes 1,271 cycles of clk_core, as in releases
+1.1 to 1.3.
 
-=======  =========  ===========  =======  ================
-Chain    Clock      Ports        Flops    Stitched length
-=======  =========  ===========  =======  ================
-0        clk_core   scan_*[0]    1,270    5.39 mm
-1        clk_core   scan_*[1]    1,259    5.67 mm
-2        clk_core   scan_*[2]    1,271    4.71 mm
-3        clk_core   scan_*[3]    1,268    3.69 mm
-4        clk_core   scan_*[4]    1,261    3.27 mm
-5        clk_core   scan_*[5]    1,270    3.77 mm
-6        clk_core   scan_*[6]    1,267    3.55 mm
-7        clk_ctrl   scan_*[7]    43       0.20 mm
-=======  =========  ===========  =======  ================
+=======  =========  ===========  =======  ================  =========
+Chain    Clock      Ports        Flops    Stitched length   Output
+=======  =========  ===========  =======  ================  =========
+0        clk_core   scan_*[0]    1,270    5.32 mm           true
+1        clk_core   scan_*[1]    1,259    5.59 mm           inverted
+2        clk_core   scan_*[2]    1,271    4.65 mm           inverted
+3        clk_core   scan_*[3]    1,268    3.63 mm           true
+4        clk_core   scan_*[4]    1,261    3.22 mm           inverted
+5        clk_core   scan_*[5]    1,270    3.75 mm           true
+6        clk_core   scan_*[6]    1,267    3.51 mm           inverted
+7        clk_ctrl   scan_*[7]    43       0.20 mm           inverted
+=======  =========  ===========  =======  ================  =========
 
 The four reset synchronizer flip-flops are not scanned, so 8,909 of the 8,913
 flip-flops are in the chains.
@@ -530,11 +558,16 @@ routed it again in one router session of six passes. The layout's shapes
 then end at 151.754 um, as write_abstract_lef reads them from run 21's final
 database without the setting, against 151.403 um in release 1.2 (run 18).
 
-A tune stage follows the fence stage and changes only threshold flavours, which
-share one layout apart from the implant layers. In run 22 it gave SLVT to 4
-clock cells over the latest branches and RVT to one over the earliest, and RVT
-to 23 registers that launch the shortest hold paths and to one AND2 cell
-(record of run 22).
+A scan stage follows the fence stage. It orders each scan chain again on the
+routed database, gives new links short of hold a delay cell, and routes the
+moved nets under the same obstructions as the fence stage, which it then
+removes. In run 23 it moved 1,207 scan inputs, added 24 delay cells and routed
+1,665 nets again in two router sessions (record of run 23).
+
+A tune stage follows the scan stage and changes only threshold flavours, which
+share one layout apart from the implant layers. In run 23 it gave SLVT to 6
+clock cells over the latest branches, and RVT to 24 registers that launch the
+shortest hold paths (records of runs 22 and 23).
 
 make views-check places the abstract on track in a test top, joins M8 straps at
 a 40 um pitch to its M7 pins (60 via stacks for VDD and 80 for VSS in runs 13,

@@ -6,7 +6,103 @@ STEVIA-ZFP release notes
 .. release.rst: releases of stevia_zfp
 .. ---------------------------------------------------------------------------
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is release 1.3 with its scan chains ordered again on the routed
+database. The RTL, outline, pins, abstract, clock tree and the wires of every
+net but 1,665 are release 1.3's. The scan stage (flow/scan_order.py and
+flow/scan_route.tcl, back-end datasheet) keeps each chain's ports, clock,
+length, ends and parity, moves 1,207 scan inputs, gives 22 new links 24 RVT
+delay cells for hold, and routes the moved nets inside the abstract's extent.
+The scan wire falls from 30.24 to 29.88 mm, under release 1.2's target of
+30 mm.
+
+Release 1.4 rests on run 23, make lp-final, make lp-lef-check and make
+signoff-lp of commit fb3d39b in a clean clone with a copy of run 22's build
+folder. make found every stage up to run 21's fence stage unchanged by its
+content stamp and built the scan stage, the tune stage, the final stage, the
+views and the sign-off. The release commit differs from fb3d39b in documents,
+runs/, signoff/pending, a comment of signoff/stevia_zfp_lp.toml, the name of
+the make target (signoff-1.4), the reading aid make power-estimate and the
+naming rule of scripts/hold_buffers.py, which now also counts the scan stage's
+scan_hold<N> cells; none of these is an input of a stage, so make signoff from
+the release commit runs the same flow. **Release 1.4 is not signed off.** Its
+sign-off passed every check of the specification's limits, and its goals
+check is open on two of release 1.2's targets, which stand in
+signoff/pending. The following table gives the verdicts of run 23.
+
+==============================================  ==============================  ===========
+Run                                             Verdict                         Run time
+==============================================  ==============================  ===========
+make lp-final, scan stage to the final stage    ends clean                      158 min
+make lp-lef-check, views                        abstract equal to 1.1's         10 min
+make signoff-lp, sign-off of stevia_zfp_lp      SIGNOFF OPEN, 28 passed         28 min
+make signoff-lp, own checks                     4 of 4 pass                     47 min
+make signoff-lp, layout targets                 pass (29.88 mm, 1,006 hold      --
+                                                cells by fb3d39b's rule)
+scripts/layout_targets.py of the release        pass (29.88 mm, 1,030 hold      --
+commit, run again on run 23's database          cells)
+==============================================  ==============================  ===========
+
+Record passed (22 of 22 figures within 2% of release 1.2's rows in
+runs/signoff.csv), so no --record run was made.
+
+1.1 Targets
+-----------
+
+Release 1.4 keeps release 1.2's targets beside every limit of the
+specification, as the following table gives with the figures of run 23. Power
+figures are at TT on the workload and rest on the typical-only SRAM model, so
+they are estimates.
+
+=================================  =====================  ====================  ==============
+Target                             Release 1.2 to 1.4     Run 23                Run 22
+=================================  =====================  ====================  ==============
+Standard-cell power                at most 24.2 mW        25.168 mW (missed)    25.171 mW
+Clock network power                at most 4.4 mW         4.212 mW              4.211 mW
+clk_core mean arrival at SS        at most 0.300 ns       0.3379 ns (missed)    0.3404 ns
+Clock skew                         at most 0.100 ns       0.0942 ns             0.0945 ns
+Hold buffers, by name              at most 1,348          1,030                 1,006
+Scan chain wire                    at most 30 mm          29.88 mm              30.24 mm
+Setup at SS, every mode            at least +5 ps         +18.4 ps              +18.9 ps
+Hold at FF, every mode             at least +6 ps         +8.07 ps              +7.86 ps
+Clock slew at TT                   at most 57 ps          46.49 ps              46.48 ps
+Static IR drop, each rail          at most 1.5%           1.025%                1.025%
+Abstract                           release 1.1's bytes    equal                 equal
+=================================  =====================  ====================  ==============
+
+1.2 Changes for the chip team
+-----------------------------
+
+The integration notes (section 1.1) give what differs from release 1.3 for the
+chip team: the order of the flops in each chain, 24 delay cells, and new
+netlist, GDS, SPEF, timing models and constraints with the same abstract.
+
+1.3 Hand-off files
+------------------
+
+make signoff writes the hand-off files of release 1.4 into build/lp/handoff.
+The following table is written by scripts/release_manifest.py from the views
+of run 23.
+
+.. include:: release_files_1_4.rst
+
+1.4 Open items
+--------------
+
+The items open at release 1.2 (section 3.5) stand. Also open:
+
+* Standard-cell power and mean arrival miss release 1.2's targets after three
+  attempts on release 1.2. Threshold flavours alone cannot close the power
+  target: with every LVT and SLVT cell in RVT, run 22's database reads 0.70 mW
+  less on make power-estimate, 24.31 mW.
+* make signoff of release 1.4 has not run from an empty build folder.
+* DRC was read on sign-off's own sample of 64 windows of run 23's GDS, and on
+  three samples (160 of the 320 windows) of run 21's, whose wires differ in
+  1,665 nets (README, open items).
+
+2. Release 1.3
 ==============
 
 Release 1.3 repairs two faults at the ports of release 1.2. CORE_RESET is a
@@ -46,7 +142,7 @@ The sign-off failed goals on standard-cell power and mean arrival. Record
 passed (22 of 22 figures within 2% of release 1.2's rows in runs/signoff.csv),
 so no --record run was made.
 
-1.1 Targets
+2.1 Targets
 -----------
 
 Release 1.3 keeps release 1.2's targets beside every limit of the
@@ -74,14 +170,14 @@ Run 21 read clock skew 0.1135 ns and hold at FF +0.72 ps on the same wires. The
 tune stage changed the threshold flavour of 5 clock cells and 24 registers and
 data path cells, with no wire changed (record of run 22).
 
-1.2 Changes for the chip team
+2.2 Changes for the chip team
 -----------------------------
 
-The integration notes (section 1.1) give what differs from release 1.2 for the
+The integration notes (section 1.2) give what differs from release 1.2 for the
 chip team. The abstract is release 1.1's byte for byte. The netlist, GDS, SPEF,
 timing models and constraints are new.
 
-1.3 Hand-off files
+2.3 Hand-off files
 ------------------
 
 make signoff writes the hand-off files of release 1.3 into build/lp/handoff.
@@ -90,19 +186,19 @@ of run 22.
 
 .. include:: release_files_1_3.rst
 
-1.4 Open items
+2.4 Open items
 --------------
 
-The items open at release 1.2 (section 2.5) stand. Also open:
+The items open at release 1.2 (section 3.5) stand. Also open:
 
 * Standard-cell power and mean arrival miss release 1.2's targets after three
   attempts on release 1.2. The scan wire misses its target on the new
   layout. make scan-order finds an order of 29.88 mm on the same placement,
-  which needs a routed repair that has not been run.
+  which release 1.4 applies (section 1).
 * make signoff of release 1.3 has not run from an empty build folder.
 * DRC was read on three samples, 160 of the 320 windows (README, open items).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is a new layout of the frozen RTL of release 1.1 in the same
@@ -137,7 +233,7 @@ then removed. Record was open, since no run had written rows for
 stevia_zfp_lp. Section 2.3 gives the runs on the same database after make had
 ended.
 
-2.1 Targets
+3.1 Targets
 -----------
 
 Release 1.2 has targets of its own beside every limit of the specification, as
@@ -159,17 +255,17 @@ Clock slew at TT                   at most 57 ps          55.62 ps              
 Abstract                           release 1.1's bytes    equal                 --
 =================================  =====================  ====================  ==============
 
-2.2 Changes for the chip team
+3.2 Changes for the chip team
 -----------------------------
 
-The integration notes (section 1.2) give what differs from release 1.1 for the
+The integration notes (section 1.3) give what differs from release 1.1 for the
 chip team. The abstract is release 1.1's byte for byte, because the final
 stage draws its obstructions to release 1.1's extent, which covers every shape
 of the new layout. The netlist, GDS, SPEF, timing models and constraints are
 new. The clock insertion is shorter and narrower (clk_core mean at SS 359.7
 against 400.9 ps), and every port's arcs move with it.
 
-2.3 Runs after make signoff
+3.3 Runs after make signoff
 ---------------------------
 
 The following runs were made on run 18's database after make had ended, each
@@ -190,7 +286,7 @@ make lp-views-slack                                 hand-off constraints agree w
 The release run admits nothing open, so it fails on the two targets that
 signoff/pending lists. Every other check of it passed.
 
-2.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 make signoff writes the hand-off files of release 1.2 into build/lp/handoff.
@@ -199,10 +295,10 @@ of run 18.
 
 .. include:: release_files_1_2.rst
 
-2.5 Open items
+3.5 Open items
 --------------
 
-The items open at release 1.1 (section 3.5) stand, except that release 1.2
+The items open at release 1.1 (section 4.5) stand, except that release 1.2
 keeps its clock nets' routing rule end to end (415 nets with the tree's rule,
 all routed under it). Also open:
 
@@ -213,7 +309,7 @@ all routed under it). Also open:
   items for the run and its verdicts.
 * DRC samples of run 18's GDS: see the README's open items for their coverage.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with ECO 1, a routed timing ECO on release 1.0's
@@ -256,7 +352,7 @@ nothing left out.
 The own checks are the scan shift through every chain, the four-state reset
 simulation, the SLVT share and the idle power ratio.
 
-3.1 ECO targets
+4.1 ECO targets
 ---------------
 
 ECO 1 has targets of its own beside every limit of the specification, as the
@@ -277,7 +373,7 @@ Sign-off of stevia_zfp_eco1                 SIGNOFF PASS         SIGNOFF PASS
 Own checks on the ECO's database            pass                 4 of 4 pass
 ==========================================  ===================  ===============================
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The following table gives the main figures of the sign-off of ECO 1 beside
@@ -301,17 +397,17 @@ Cells                                 75,035 synthesized, 77,620     75,035 synt
                                       placed                         placed
 ====================================  =============================  =============================
 
-3.3 Changes for the chip team
+4.3 Changes for the chip team
 -----------------------------
 
-The integration notes (section 1.3) give what differs from release 1.0 for
+The integration notes (section 1.4) give what differs from release 1.0 for
 the chip team: the same abstract, a netlist with 50 more buffers, five input
 ports whose setup arcs rise by about 27 ps at SS, two outputs (wt_tuser[4]
 and [5]) whose clock-to-output arcs rise by 26 and 30 ps at SS, and port
 delays in the func constraints moved by up to 1.44 ps. The two outputs were
 missed in the first notes of release 1.1 (record of run 16, section 6).
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 make eco1-views writes the hand-off files of the ECO into build/eco1/views. The
@@ -321,10 +417,10 @@ shift constraints equal run 14's byte for byte.
 
 .. include:: release_files_1_1.rst
 
-3.5 Open items
+4.5 Open items
 --------------
 
-The items open at release 1.0 (section 4.5) stand, except that clock slew now
+The items open at release 1.0 (section 5.5) stand, except that clock slew now
 has 6.3 ps in hand and the ECO router works on a real repair. Also open:
 
 * The DRC deck of sign-off reads a sample of the die's windows, and eleven
@@ -333,10 +429,10 @@ has 6.3 ps in hand and the ECO router works on a real repair. Also open:
   wires, where the tree gave them double spacing (back-end datasheet, section
   8.2).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Run and verdicts
+5.1 Run and verdicts
 --------------------
 
 Release 1.0 of stevia_zfp is signed off. It rests on run 13, one make signoff
@@ -366,7 +462,7 @@ simulation, the SLVT share and the idle power ratio, and they ran beside the
 sign-off command. make views-slack times the hand-off constraints against the
 block's own, port by port (integration notes, section 8.4).
 
-4.2 Exit criteria
+5.2 Exit criteria
 -----------------
 
 The three exit criteria of the specification hold on the same routed database,
@@ -383,7 +479,7 @@ SLVT cells in the final netlist       at most 32%                 0.74%
 Every target at sign-off              SIGNOFF PASS                SIGNOFF PASS, no pending item
 ====================================  ==========================  ==========================================
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The following table gives the main figures of the sign-off of run 13. Figures
@@ -406,7 +502,7 @@ Routing, DRC, LVS                     0 router violations; no DRC marker outside
 Cells                                 75,035 synthesized, 77,620 placed at sign-off
 ====================================  ============================================================
 
-4.4 Hand-off files
+5.4 Hand-off files
 ------------------
 
 make views writes the hand-off files into build/views. The integration notes
@@ -420,7 +516,7 @@ files byte for byte. Their GDS, SPEF and Liberty models differ in their bytes
 while the sign-off figures agree to the digits recorded, so these checksums
 hold for run 13 only, and a rebuild may give others for those four files.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The following items are open at release 1.0. None of them is a target of the

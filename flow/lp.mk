@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# lp.mk: the low-power layout, releases 1.2 and 1.3
+# lp.mk: the low-power layout, releases 1.2 to 1.4
 # ----------------------------------------------------------------------------
 
 # The same stages as release 1.1, in a build folder of their own and with the settings below
@@ -56,7 +56,7 @@ LP_CONFIG      := signoff/stevia_zfp_lp.toml
 # The settings reach the flow scripts through the environment, since make exports every
 # variable set on its command line. An exported but unset one would reach them empty.
 
-.PHONY: lp-place lp-cts lp-grt lp-route lp-scan lp-final lp-views lp-views-slack lp-lef-check lp-checks signoff-lp signoff-1.3 \
+.PHONY: lp-place lp-cts lp-grt lp-route lp-scan lp-final lp-views lp-views-slack lp-lef-check lp-checks signoff-lp signoff-1.4 \
         layout-targets-bad
 
 # lp-STAGE builds STAGE of the low-power flow, for example make lp-cts.
@@ -91,8 +91,8 @@ signoff-lp:
 layout-targets-bad:
 	! CHECKS_BUILD=$(LP_B)/checks $(PYTHON_EXE) scripts/layout_targets.py $(B)/6_final.odb
 
-# Release 1.3 from a clean tree: the views, then the sign-off and the project's checks.
-signoff-1.3:
+# Release 1.4 from a clean tree: the views, then the sign-off and the project's checks.
+signoff-1.4:
 	rm -rf $(LP_B)
 	$(MAKE) $(SELF) lp-lef-check
 	$(MAKE) $(SELF) signoff-lp

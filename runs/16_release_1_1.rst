@@ -70,7 +70,7 @@ Pass   Run 12      Run 13      Run 16      Run 16 time
 The routed ECO stage found nothing to repair, as in run 13. Sign-off read
 setup +7.854 ps at SS, hold +3.028 ps at FF and 826,712 vias, as in run 13,
 and 585,510.4 um of wire against 585,510.5 um. Of the hand-off files, the LEF, the netlist and both
-SDC files have release 1.0's checksums (release notes, section 3). The GDS,
+SDC files have release 1.0's checksums (release notes, section 4). The GDS,
 the SPEF and both Liberty models differ from run 13's; run 13's record gives
 the same for runs 12 and 13, and the cause was not looked into.
 

@@ -124,6 +124,10 @@ Run  Flow     RTL      Stage         WNS    TNS     Hold   Overflow  DRC     Are
 22   b875831  1833cda  tune          +18.9  0       +8.0   --        --      --       29 cells change flavour
 22   b875831  1833cda  final         +18.9  0       +8.0   --        0       --       flow extraction
 22   b875831  1833cda  sign-off      +18.9  0       +7.9   --        0       10,413   standard cells, two goals open
+23   fb3d39b  1833cda  scan          +9.4   0       +0.8   --        0       --       1,207 SI moved, 142 min route
+23   fb3d39b  1833cda  tune          +20.4  0       +8.1   --        --      --       30 cells change flavour
+23   fb3d39b  1833cda  final         +18.4  0       +8.1   --        0       --       flow extraction
+23   fb3d39b  1833cda  sign-off      +18.4  0       +8.1   --        0       10,415   standard cells, two goals open
 ===  =======  =======  ============  =====  ======  =====  ========  ======  =======  ========================
 
 Run 4 stitches the chains again by clock leaf after the tree and leaves more
@@ -197,7 +201,17 @@ Run 21 continues run 20 in a clean clone of commit 2fc5774 with a copy of run
 20's build folder, whose stages up to the routed database make found unchanged
 by their content stamps. It ran the routed repair, the fence stage that routes
 a clock net again inside the abstract's extent, the final stage, the views and
-the sign-off. It is the run that release 1.3 rests on.
+the sign-off.
+
+Run 22 continues run 21 in the same way in a clean clone of commit b875831
+with a copy of run 21's build folder, and ran the tune stage, the final stage,
+the views and the sign-off. It is the run that release 1.3 rests on.
+
+Run 23 continues run 22 in a clean clone of commit fb3d39b with a copy of run
+22's build folder, and ran the scan stage, which orders the scan chains again
+on the fenced database and routes the moved nets, then the tune stage, the
+final stage, the views and the sign-off. It is the run that release 1.4 rests
+on.
 
 Run 2b is the placement on the frozen RTL (commit cac014e and earlier) and on the
 outline that the floorplan fixes at RTL freeze: core 194.022 x 149.04 um, die
@@ -256,3 +270,6 @@ The runs that decided something have a record of their own:
   that its route moved, and the sign-off of release 1.3.
 * 22_tune.rst: the tune stage, which mends clock skew and hold of release 1.3
   by threshold flavour on the routed database, and the new sign-off.
+* 23_scan_order.rst: the scan stage, which orders each chain again on the
+  routed database for release 1.4's scan wire, its router sessions and the new
+  sign-off.

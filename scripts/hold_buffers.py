@@ -12,8 +12,9 @@ db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["IN_DB"])
 block = db.getChip().getBlock()
 
-# The resizer names each hold buffer hold<N>, in the hierarchy of its load.
-name_rule = re.compile(r"(^|/)hold\d+$")
+# The resizer names each hold buffer hold<N>, in the hierarchy of its load, and the scan
+# stage (flow/scan_route.tcl) names its delay cells scan_hold<N>.
+name_rule = re.compile(r"(^|/)(scan_)?hold\d+$")
 cell_rule = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 
 count = 0

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# stevia_zfp_lp.toml: sign-off configuration of releases 1.2 and 1.3, the low-power layout
+# stevia_zfp_lp.toml: sign-off configuration of releases 1.2 to 1.4, the low-power layout
 # ---------------------------------------------------------------------------
 
 include = "signoff/stevia_zfp.design.toml"
