@@ -98,9 +98,9 @@ The items open at release 1.2 (section 3.5) stand. Also open:
   target: with every LVT and SLVT cell in RVT, run 22's database reads 0.70 mW
   less on make power-estimate, 24.31 mW.
 * make signoff of release 1.4 has not run from an empty build folder.
-* DRC was read on sign-off's own sample of 64 windows of run 23's GDS, and on
-  three samples (160 of the 320 windows) of run 21's, whose wires differ in
-  1,665 nets (README, open items).
+* DRC was read on 159 of the 320 windows of run 23's GDS, in sign-off's own
+  sample and two more (seeds 149 and 250), with no marker outside the stock
+  classes; the other 161 windows were not checked (README, open items).
 
 2. Release 1.3
 ==============

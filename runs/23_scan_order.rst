@@ -161,10 +161,12 @@ and the idle power ratio 2.51% (20.81 mW of standard cells in the load window,
 5. Not run or open
 ==================
 
-Only sign-off's own DRC sample of 64 windows was read on run 23's GDS; the
-further samples of run 21's GDS (160 of 320 windows) cover wires that the scan
-stage did not touch, and the 1,665 rerouted nets were read only in that
-sample. make signoff of release 1.4 has not run from an empty build folder.
+After the sign-off, two more DRC samples of run 23's GDS ran (signoff run
+signoff/stevia_zfp_lp.toml --only drc --seed N -j 2, seeds 149 and 250, each
+with its own --out, 47 minutes each side by side with CI). Both passed, and
+with sign-off's own sample they cover 159 of the 320 windows (50%,
+scripts/drc_windows.py 20 16 on the three folders) with no marker outside the
+stock classes; the other 161 windows were not checked. make signoff of release 1.4 has not run from an empty build folder.
 signoff run --release was not run, since goals are open. Standard-cell power
 stayed at 25.17 mW: make power-estimate with POWER_FLAVOUR=R on run 22's final
 database bounds what threshold flavours can save at 0.70 mW (25.01 to 24.31 mW

@@ -104,7 +104,7 @@ the typical-only SRAM model and are estimates.
 | Idle standard-cell power | at most 15% of load | 2.51% (20.81 mW load, 0.52 mW idle, extracted) | 4.30% | `scripts/power_ratio.py` |
 | SLVT share | at most 32% | 1.12% | 0.74% | `scripts/vt_share.py` |
 | Static IR drop | 3% per rail, 1.5% for the block | 1.02% (7.17 mV) at the worst height that the integration notes allow, an estimate | 0.91% | sign-off ir |
-| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes in sign-off's 64 of 320 windows; 0 shorts, 0 opens | clean in 249 of 320 windows | sign-off routing, drc, lvs |
+| Routing, DRC, LVS | clean | 0 router violations; no DRC marker outside the stock classes in 159 of 320 windows (sign-off's sample and seeds 149 and 250); 0 shorts, 0 opens | clean in 249 of 320 windows | sign-off routing, drc, lvs |
 | Grid, placement, macros | clean | pass | pass | sign-off grid, placement, macros |
 | Equivalence, crossings, structure, RTL comparison | clean | pass | pass | sign-off equiv, crossings, structure, rtl |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 caught | 99.8% and 98.9%; 29 of 30 and 18 of 20 | sign-off coverage, mutants |
@@ -170,9 +170,10 @@ reach the power target. Also open:
 - DRC: sign-off's sample of run 21's GDS and two more (seeds 149 and 250, each
   `signoff run signoff/stevia_zfp_lp.toml --only drc --seed N -j 2` with its own
   --out) covered 160 of the 320 windows (50%, `scripts/drc_windows.py`), with
-  no marker outside the stock classes. The other 160 windows were not checked.
-  Runs 22 and 23 change threshold flavours and, in run 23, the wires of 1,665
-  nets, and only sign-off's own sample of 64 windows was read on each GDS.
+  no marker outside the stock classes. On run 23's GDS, release 1.4's, the
+  same two seeds beside sign-off's own sample covered 159 windows (50%), again
+  with no marker outside the stock classes; the other 161 windows were not
+  checked.
 - The run status_reset samples STATUS at 1, 2, 5, 6 and 11 or more core cycles
   after the fall, not at 3 or 4, and only its three trials with the fall after
   a clk_ctrl edge read at 2. The bench has twelve runs, the most that the
@@ -264,8 +265,9 @@ run side by side. On a clean clone of e8d6f25 CI passed in 31 min 38 s beside
 run 20's detailed route at 14 threads, on one of 93e0a06 in 29 min 3 s beside
 run 21's own checks and DRC samples, on one of b78f8fc in 30 min 7 s with
 nothing else running, on one of b875831 in 35 min 28 s beside run 22's
-sign-off, and on one of 10c0dde in 35 min 10 s at nice 19 beside run 23's
-router, over the aim of 20 minutes (open items).
+sign-off, on one of 10c0dde in 35 min 10 s at nice 19 beside run 23's
+router, and on one of 0a29247 in 38 min 23 s beside two DRC samples of run
+23's GDS, over the aim of 20 minutes (open items).
 
 With release 1.2's flow part, CI passed on clean clones of commit c3b5543 in
 15 min 29 s and of ab4c74b in 10 min 34 s, each beside a flow run of release
