@@ -974,12 +974,13 @@ foreach clock_name {clk_core clk_ctrl} {
 
 ruled "4. Hold buffers, their endpoints and the clock skew they answer at FF (fast corner)"
 
-# Hold repair names its buffers hold<n>, inside a module's name where the cell sits in one.
+# Hold repair names its buffers hold<n>, inside a module's name where the cell sits in one,
+# and the scan stage scan_hold<n>, as scripts/hold_buffers.py counts them.
 set hold_buffers {}
 set misfits {}
 foreach inst [sta::network_leaf_instances] {
     set name [get_full_name $inst]
-    if {![regexp {^hold[0-9]+$} [lindex [split [plain $name] /] end]]} continue
+    if {![regexp {^(scan_)?hold[0-9]+$} [lindex [split [plain $name] /] end]]} continue
     set cell [get_lib_cells -of_objects $inst]
     set output [output_pin $inst]
     set input [get_pins -quiet -of_objects $inst -filter "direction == input"]

@@ -146,8 +146,8 @@ the release run (release notes, section 5).
 `signoff/pending` holds two rows of release 1.4 (stevia_zfp_lp), each with
 its figure from run 23 and its cause: standard-cell power (25.17 against
 24.2 mW) and mean clock arrival (0.338 against 0.300 ns), each after three
-attempts on release 1.2. `make power-estimate POWER_FLAVOUR=R` on run 22's
-final database puts every LVT and SLVT cell in RVT with no timing judged and
+attempts on release 1.2. `make power-estimate POWER_FLAVOUR=R` (commit
+10c0dde) on run 22's final database puts every LVT and SLVT cell in RVT with no timing judged and
 reads 24.31 mW against 25.01 mW as built, so threshold flavours alone cannot
 reach the power target. Also open:
 
